@@ -1,0 +1,386 @@
+Cutter-SCE interface
+====================
+
+Cutter-SCE is seen from outside through three AXI4-Stream ports on the core clock, a byte-wide control ring on its own clock, and the scan ports.
+This document gives everything that is visible at those ports and in the ring registers, so that a testbench can be written from it alone.
+The arithmetic that produces the output values is given in the specification (sections "Convolution", "Hash folds" and "Requantizer").
+
+In this document ``C`` is the number of array columns (``ARRAY_COLUMNS``, 4 in this build) and ``GMAX`` is ceil(32 / ``C``), 8 in this build.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 888.9 ps in function mode
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core
+     - synchronous reset of the core, active low
+   * - ``load_tvalid``, ``load_tlast``
+     - in
+     - 1
+     - core
+     - load stream
+   * - ``load_tdest``
+     - in
+     - 2
+     - core
+     - packet type (see "Load stream")
+   * - ``load_tdata``
+     - in
+     - 128
+     - core
+     - load stream data
+   * - ``load_tready``
+     - out
+     - 1
+     - core
+     - load stream ready
+   * - ``site_tvalid``, ``site_tlast``
+     - in
+     - 1
+     - core
+     - site stream, ``site_tlast`` closes a tile
+   * - ``site_tdata``
+     - in
+     - 32
+     - core
+     - one output site ``{8'b0, z, y, x}``
+   * - ``site_tready``
+     - out
+     - 1
+     - core
+     - site stream ready
+   * - ``out_tvalid``, ``out_tlast``
+     - out
+     - 1
+     - core
+     - output stream, ``out_tlast`` closes a tile
+   * - ``out_tdata``
+     - out
+     - 32
+     - core
+     - results of one site and one column group
+   * - ``out_tready``
+     - in
+     - 1
+     - core
+     - output stream ready
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 10 ns, asynchronous to ``core_clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ring
+     - synchronous reset of the ring node, active low
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - ring
+     - ring bytes from the previous engine
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - ring
+     - ring bytes to the next engine
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 9
+     -
+     - scan chain inputs, chains 0 to 7 on ``core_clk``, chain 8 on ``ring_clk``
+   * - ``scan_out``
+     - out
+     - 9
+     -
+     - scan chain outputs (driven low until scan insertion)
+
+Every stream input and output is registered at the pin.
+The streams follow AXI4-Stream: a beat is transferred in a cycle in which both ``tvalid`` and ``tready`` are high, and a source keeps its beat stable while ``tready`` is low.
+``scan_en`` must be low in function mode.
+
+Data layout
+-----------
+
+A voxel has 32 signed 8-bit input channels.
+A coordinate is packed as ``c = {z, y, x}``, 8 bits each, so ``c[7:0]`` is ``x``.
+The chunk holds up to 512 voxels, numbered 0 to 511.
+Voxel ``v`` is stored in feature bank ``v[1:0]`` at rows ``{v[8:2], 0}`` (channels 0 to 15) and ``{v[8:2], 1}`` (channels 16 to 31), channel ``i`` of a row in byte ``i mod 16``.
+
+The hash table has 1,024 slots.
+Slot ``s`` is row ``s[9:2]`` of hash bank ``s[1:0]``.
+An entry is 34 bits, ``{valid, z, y, x, voxel[8:0]}`` from bit 33 down to bit 0.
+
+A weight bank holds one column group of ``C`` output channels.
+For offset ``k`` (0 to 26), input channel ``i`` (0 to 31) and column ``j`` (0 to ``C`` - 1), let ``n = C * i + j``.
+The weight byte sits in row ``2 * C * k + n / 16``, byte ``n mod 16``, as a signed 8-bit value.
+Row ``54 * C`` (216 in this build) holds the requantizer settings: for column ``j``, bytes ``4j`` and ``4j + 1`` hold the unsigned 16-bit scale (low byte first), byte ``4j + 2`` holds the shift in bits 5 to 0, and byte ``4j + 3`` is zero.
+Column ``j`` of group ``g`` computes output channel ``C * g + j``.
+Where that channel does not exist (the last group when ``C`` does not divide 32), the host sends zero weights, and the output byte is zero.
+
+Offset ``k`` moves a site by ``dx = k mod 3 - 1``, ``dy = (k / 3) mod 3 - 1`` and ``dz = k / 9 - 1``, so ``x`` changes fastest and offset 13 is the site itself.
+
+Load stream
+-----------
+
+``load_tdest`` selects the packet type. It must stay constant within a packet, and ``load_tlast`` marks the last beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``load_tdest``
+     - packet
+     - beats
+   * - 0
+     - features
+     - a header beat, then two beats for each voxel
+   * - 1
+     - hash entries
+     - one beat for each entry
+   * - 2
+     - weights
+     - exactly ``54 * C + 1`` beats (217)
+   * - 3
+     - hash clear
+     - one beat
+
+Features.
+The header beat holds the first voxel index ``V`` in ``tdata[8:0]``, all other bits zero.
+Data beat ``2m`` carries channels 0 to 15 of voxel ``V + m`` (channel ``i`` in byte ``i``) and data beat ``2m + 1`` carries its channels 16 to 31.
+The voxel index counts modulo 512.
+
+Hash entries.
+Each beat writes one slot: ``tdata[9:0]`` is the slot index and ``tdata[49:16]`` the 34-bit entry.
+Other bits are ignored. A packet may hold any number of entries.
+
+Weights.
+Beat ``r`` is row ``r`` of the weight bank that is not in use (see "Weight banks").
+The packet is accepted only if ``load_tlast`` comes with beat ``54 * C``.
+A packet that ends earlier, or runs past that beat, leaves the bank empty and sets the weight length error.
+Beats past row ``54 * C`` are dropped up to ``load_tlast``.
+
+Hash clear.
+Each beat of a type 3 packet writes an invalid entry to all 1,024 slots, which takes 256 cycles.
+``load_tready`` is low during the clear.
+
+Features, hash entries and the hash clear are held at the pin (``load_tready`` low) from the start of a layer until it is done, because the running layer reads those banks.
+A packet of these types that is still arriving when a layer starts is held in the middle, and the part already written stays written.
+Weight packets are accepted while a layer runs.
+The first beat of a weight packet is held until the bank that is not in use is empty.
+
+Weight banks
+------------
+
+The engine has two weight banks and a bank pointer that names the bank in use.
+A core reset empties both banks and sets the pointer to bank 0.
+A weight packet always goes to the other bank, the one that the pointer does not name, and only once that bank is empty.
+A bank becomes full when its packet has been accepted.
+
+The pointer toggles at every pass change, and the start of a layer counts as one.
+So pass 0 of a layer runs on the bank that was loaded last, and while pass ``p`` runs the host may load group ``p + 1`` into the other bank.
+A pass waits until its bank is full.
+The bank of a pass becomes empty again once the last tile of that pass has taken its scales, which is before that tile's results have left.
+The pointer carries over from one layer to the next, so the group 0 weights of the next layer can be loaded during the last pass of a layer or after it.
+
+Example, G = 2, after a core reset: the host sends group 0 (to bank 1) and starts the layer; the pointer moves to bank 1 and pass 0 runs.
+The host sends group 1, which goes to bank 0 because it is empty.
+When pass 0 has seen all its sites, the pointer moves to bank 0 and pass 1 runs.
+Bank 1 is emptied when pass 0's last tile has taken its scales, and the next layer's group 0 may then be loaded into it.
+
+Site stream
+-----------
+
+A site beat holds ``{8'b0, z, y, x}`` (bits 31 to 24 are ignored).
+``site_tlast`` closes a tile of 1 to 16 sites.
+The host sends the chunk's ``N`` output sites once for each pass, in the same order each time, so a layer takes ``G * N`` site beats.
+``site_tready`` is low while no layer runs, and rises within a few cycles after a layer starts, which is when the layer's cycle count begins.
+After a layer has taken its ``G * N`` sites, ``site_tready`` stays low until the next layer starts.
+
+Malformed tiles are closed by the engine, and the flag in ``STATUS`` records the event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - 17th site of a tile without ``site_tlast`` on the 16th
+     - the tile is closed after 16 sites, the 17th site starts a new tile, and the tile size error is set
+   * - site ``N`` of a pass without ``site_tlast``
+     - the tile is closed there, the next beat belongs to the next pass, and the site count error is set
+   * - ``site_tlast`` with fewer than ``N`` sites in the pass so far
+     - normal, the pass goes on with the next tile
+
+Fewer than ``N`` sites in a pass cannot be told apart from a slow host, so the engine waits. A core reset ends the layer.
+
+Output stream
+-------------
+
+Each pass sends one beat for each site, in the order in which the sites arrived, with ``out_tlast`` on the last site of each tile.
+Byte ``j`` of a beat (bits ``8j + 7`` to ``8j``) is output channel ``C * g + j`` of that site in pass ``g``, as a signed 8-bit value, for ``j < C``.
+Bytes from ``C`` up are zero.
+A layer sends ``G * N`` beats, pass by pass.
+The engine holds a beat while ``out_tready`` is low, and back pressure eventually stops the site stream.
+
+Control ring
+------------
+
+The ring carries 6-byte frames, one byte per ``ring_clk`` cycle with ``ring_*_valid`` high.
+Frames are separated by at least one idle cycle (valid low).
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - header: bit 7 write, bit 6 done, bits 5 to 0 hop count
+   * - 1
+     - register address
+   * - 2 to 5
+     - data, least significant byte first
+
+The node forwards every byte one ``ring_clk`` cycle later.
+A frame whose done bit is set is forwarded unchanged.
+A frame with the done bit clear and a non-zero hop count is forwarded with the hop count decremented.
+A frame with the done bit clear and a hop count of zero is executed by this node and forwarded with the done bit set.
+A read returns the register's value in the data bytes of the same frame (the value at the time the address byte arrives), and a write forwards its data unchanged.
+
+A node executes only whole frames: six valid bytes that follow an idle cycle.
+A write takes effect after its sixth byte, and a run of valid bytes that is shorter or longer than six writes nothing.
+After its own reset a node neither executes nor forwards until it has seen an idle cycle, so a frame cut by the reset is never taken for a new one.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - 0
+     - ``ID``
+     - read
+     - [7:0] ``C``, [15:8] ``GMAX``, [31:16] ``16'h5CE0``
+   * - 1
+     - ``LAYER``
+     - read, write
+     - [9:0] site count ``N``, [19:16] group count ``G``, [24] ReLU enable; reset value 0
+   * - 2
+     - ``CONTROL``
+     - write
+     - [0] start, reads as 0
+   * - 3
+     - ``STATUS``
+     - read, write 1 to clear
+     - see below
+
+Other addresses read as zero and ignore writes.
+Writes to ``LAYER`` are ignored while ``STATUS.busy`` is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STATUS`` bit
+     - name
+     - meaning
+   * - 0
+     - ``busy``
+     - a start is pending or a layer runs
+   * - 1
+     - ``done``
+     - a layer has completed since the last start
+   * - 8
+     - ``weight_length_error``
+     - a weight packet had the wrong length
+   * - 9
+     - ``tile_size_error``
+     - a tile had more than 16 sites
+   * - 10
+     - ``site_count_error``
+     - site ``N`` of a pass came without ``site_tlast``
+   * - 16
+     - ``start_refused``
+     - a start was written while busy, or with ``N`` outside 1 to 512 or ``G`` outside 1 to ``GMAX``
+   * - 17
+     - ``core_reset_seen``
+     - the core was reset; a start pending at the time was dropped
+
+Bits 0, 1 and 8 to 10 are kept in the core and read through synchronizers; bits 8 to 10 are cleared when a layer starts, and writes do not change bits 0 to 10.
+Bits 16 and 17 are kept in the ring node and cleared by writing 1.
+After power-up both resets leave ``core_reset_seen`` set.
+
+Start
+-----
+
+Writing 1 to ``CONTROL.start`` with a valid ``LAYER`` while not busy raises a start request, which crosses to the core with a four-phase handshake.
+The core takes the request when it is idle, copies ``N``, ``G`` and the ReLU enable, and the layer runs with those values until its last output beat has been sent.
+``STATUS.busy`` stays set from the write until the layer is done, and ``STATUS.done`` is then set.
+A start that is refused sets ``start_refused`` and changes nothing else.
+
+Resets
+------
+
+Both resets are synchronous and active low, and either can be asserted alone.
+No port accepts a transfer while the logic behind it is in reset.
+``load_tready`` and ``site_tready`` are low during a core reset and in the first cycle after it, and rise from the second cycle on when the engine can take a beat.
+An offered beat is simply held by the source until then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - core reset alone
+     - all core registers return to idle; the three streams stop; the running layer and any packet or tile in flight are dropped; both weight banks are empty and the bank pointer is 0; feature and hash bank contents stay; the ring node sees the reset and sets ``core_reset_seen``
+   * - packet cut by a core reset
+     - the stream sources restart at a packet or tile boundary; the remaining beats of a cut packet, if the source sends them, are taken as a new packet, so a cut weight packet ends with the wrong length and sets the weight length error
+   * - start during a core reset, or a core reset with a start pending
+     - the request is dropped once the core is out of reset, ``core_reset_seen`` is set and ``busy`` clears
+   * - ring reset alone
+     - ring registers return to their reset values and ``ring_out_valid`` stays low; a running layer completes with the shape it copied at its start; the node then waits for an idle cycle
+   * - ring frames during a ring reset
+     - not forwarded and not executed; a frame that is under way when the reset ends is ignored up to the next idle cycle
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - feature, hash or clear packet while a layer runs
+     - held at the pin until the layer is done
+   * - weight packet while its target bank is still in use or full
+     - held at the pin until the bank is empty; the bank in use is never written
+   * - start while busy
+     - refused, ``start_refused`` set
+   * - ``LAYER`` write while busy
+     - ignored
+   * - start without loaded weights
+     - the layer starts and pass 0 waits until its bank is full
+   * - ring read of ``STATUS`` in the same cycle as a core event
+     - either the old or the new value is returned; the order is free
+   * - sites of the next pass while the current pass drains
+     - taken in order; the pass boundary is kept by counting ``N`` sites
