@@ -171,6 +171,8 @@ The voxel index counts modulo 512.
 Hash entries.
 Each beat writes one slot: ``tdata[9:0]`` is the slot index and ``tdata[49:16]`` the 34-bit entry.
 Other bits are ignored. A packet may hold any number of entries.
+The table must follow the builder's rule of the specification: a key stands in at most one slot, and in its second slot only while its home slot holds another valid key.
+The engine relies on it, so it may report a miss from an empty home slot without using the second slot.
 
 Weights.
 Beat ``r`` is row ``r`` of the weight bank that is not in use (see "Weight banks").
@@ -212,7 +214,8 @@ Site stream
 A site beat holds ``{8'b0, z, y, x}`` (bits 31 to 24 are ignored).
 ``site_tlast`` closes a tile of 1 to 16 sites.
 The host sends the chunk's ``N`` output sites once for each pass, in the same order each time, so a layer takes ``G * N`` site beats.
-``site_tready`` is low while no layer runs, and rises within a few cycles after a layer starts, which is when the layer's cycle count begins.
+``site_tready`` is low while no layer runs, and rises within a few cycles after a layer starts.
+The layer's cycle count runs from the first cycle in which ``site_tready`` is high to the cycle in which the last output beat is accepted.
 After a layer has taken its ``G * N`` sites, ``site_tready`` stays low until the next layer starts.
 
 Malformed tiles are closed by the engine, and the flag in ``STATUS`` records the event.

@@ -1,0 +1,881 @@
+Cutter-SCE specification
+========================
+
+Cutter-SCE computes one submanifold 3x3x3 convolution layer at stride 1 over a chunk of up to 512 active voxels with 8-bit local coordinates, 32 INT8 input channels and 32 output channels.
+Features, hash entries and weights arrive on a 128-bit load stream, output sites arrive in tiles of up to 16 on the site stream, and requantized INT8 results leave on the output stream, four channels per beat.
+The engine keeps no precomputed kernel map.
+For every site and each of the 27 offsets it hashes the neighbour's coordinate, reads at most two slots of a 1,024-slot hash table, and feeds every neighbour it finds through a gather crossbar into an 8-row by ``ARRAY_COLUMNS``-column weight-stationary INT8 array.
+
+The block is one flat ASAP7 macro, ``cutter_sce``, on one core clock of 1.125 GHz (888.9 ps) with ten SRAMs, and a byte-wide control ring on its own 100 MHz clock.
+Sixteen of these engines sit in the inference chip beside its dense tensor cores, daisy-chained on the ring.
+Everything seen at the ports and in the ring registers is given in the interface document, "Cutter-SCE interface", which this specification does not repeat.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - unit
+     - module
+     - job
+   * - load
+     - ``cutter_load``
+     - decodes load packets, writes the feature and hash banks while no layer runs, writes the empty weight bank
+   * - site
+     - ``cutter_site``
+     - site skid buffer and two 16-entry tile buffers, one filling while the other is probed
+   * - probe
+     - ``cutter_probe``
+     - neighbour key, hash folds, four-bank issue, slot compare, hit list of the next offset
+   * - gather
+     - ``cutter_gather``
+     - feature reads for each hit, crossbar from four banks to the array's 64-bit row input
+   * - weight
+     - ``cutter_weight``
+     - weight bank pair, bank swap between passes, prefetch of the next offset's weights
+   * - array
+     - ``cutter_array``, ``cutter_pe``
+     - 8 rows by ``ARRAY_COLUMNS`` INT8 multipliers with adder trees
+   * - accumulator
+     - ``cutter_accum``
+     - 26-bit sums per site and column, two tile copies, each with its own scales and shifts
+   * - requantizer
+     - ``cutter_requant``
+     - scale, shift, round half to even, saturate, ReLU, output stream
+   * - sequencer
+     - ``cutter_seq``
+     - pass, tile and offset loops, start and done
+   * - ring
+     - ``cutter_ring``
+     - ring node and registers on ``ring_clk``
+   * - crossing
+     - ``cutter_cdc``
+     - start handshake, layer-shape capture, status synchronizers
+   * - wrappers
+     - ``cutter_sram_hash``, ``cutter_sram_data``, ``cutter_clock_gate``, ``cutter_sync``
+     - the only modules that name kit cells or macros
+
+The memories are the kit's ``fakeram7_256x34`` (four hash banks, 1,024 slots in all) and ``fakeram_256x128`` (four feature banks holding 512 voxels interleaved by voxel, and two weight banks).
+
+Operation
+---------
+
+Passes and tiles
+~~~~~~~~~~~~~~~~
+
+A layer runs in ``G`` passes, one for each column group of ``ARRAY_COLUMNS`` output channels.
+The full 32-to-32 layer at four columns has ``G`` = 8, and ``G`` is at most ceil(32 / ``ARRAY_COLUMNS``).
+The host sends the chunk's ``N`` output sites once in every pass, in the same order, so the engine keeps no site list.
+Each pass uses one weight bank while the host loads the next group into the other; the bank pointer and its rules are in the interface document, section "Weight banks".
+
+Within a tile the engine walks the 27 offsets in a fixed order with ``x`` fastest, each component going -1, 0, +1 (offset 13 is the site itself).
+For each offset the probe unit looks up the neighbour of every site in the tile, and every hit sends that neighbour's 32 features through the array, one quarter (8 channels) per cycle, against the offset's weights for the current column group.
+
+Probe ahead and offset skip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The probe unit runs one offset ahead of the array.
+While the array works through the hits of one offset, the probe unit looks up the tile's keys for the following offsets until it finds one with hits, and the weight unit copies that offset's 32 x ``ARRAY_COLUMNS`` weights into the array's shadow registers.
+An offset without hits takes neither a weight fetch nor an array slot, and the hit list never holds more than one offset.
+The second tile buffer lets the next tile's offset 0 follow this tile's offset 26 without waiting for sites.
+
+Drain
+~~~~~
+
+After offset 26 of a tile, the tile's sums move to the drain copy of the accumulator together with the group's scales and shifts.
+The requantizer works on one channel per cycle, so a tile of 16 sites at four columns drains in 64 cycles while the next tile accumulates, and it sends one output beat per site.
+It takes the scales from its accumulator copy and never from the weight bank, which may already be loading the next group.
+
+Convolution
+-----------
+
+The layer is the submanifold sparse convolution of "A Throughput-Optimized Accelerator for Submanifold Sparse Convolutional Networks" (section 2.4, "Submanifold Sparse Convolutional Networks") at stride 1 with a 3x3x3 kernel.
+That work builds a rule table of input-output pairs before it computes (section 4.2, "Rule Table Generation Unit"), while this engine finds the pairs on the fly from the hash table.
+
+Offset ``k`` (0 to 26) moves a site by ``dx = k mod 3 - 1``, ``dy = (k div 3) mod 3 - 1`` and ``dz = k div 9 - 1``.
+A neighbour coordinate outside 0 to 255 on any axis is a miss.
+Any other neighbour is found only through the loaded hash table (section "Hash folds"), as voxel ``v``.
+For site ``s`` and output channel ``o``, with features ``f[v][i]`` and weights ``w[k][i][o]``, all signed 8-bit:
+
+.. code-block:: text
+
+   acc[s][o] = sum over offsets k with a found neighbour v, and over i = 0..31, of w[k][i][o] * f[v][i]
+   out[s][o] = requantize(acc[s][o], scale[o], shift[o], relu)
+
+The accumulator is 26 bits signed.
+A site has at most 27 neighbours of 32 channels, so at most 864 products, and no product exceeds 128 x 128 = 2^14 in magnitude.
+The sum therefore stays within 864 x 2^14 = 14,155,776, below 2^24, so it fits 25 bits signed and the 26-bit register has one bit to spare.
+Sums cannot overflow, and no saturation is needed before the requantizer.
+
+Hash folds
+----------
+
+A key is the packed coordinate ``c = {z, y, x}``, 8 bits each.
+Two fixed XOR folds of ``c`` give its two slots.
+The home fold gives 10 bits ``h``, and the home slot is ``h`` itself (bank ``h[1:0]``, row ``h[9:2]``).
+The second fold gives 8 bits ``g``, and the second slot is row ``g`` of bank ``h[1:0] ^ 2``, slot index ``{g, h[1:0] ^ 2'b10}``.
+The two slots of a key always lie in different banks.
+Each output bit below is the XOR of the listed input bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - bit
+     - ``x`` bits
+     - ``y`` bits
+     - ``z`` bits
+   * - ``h[0]``
+     - 0
+     - 0
+     - 0
+   * - ``h[1]``
+     - 1
+     - 1
+     - 1
+   * - ``h[2]``
+     - 5
+     - 1
+     - 2, 3, 4, 6
+   * - ``h[3]``
+     - 3, 6
+     - 0, 2, 4, 6
+     - 0, 7
+   * - ``h[4]``
+     - 3
+     - 2, 5
+     - 4, 6
+   * - ``h[5]``
+     - 1, 3, 7
+     - 4
+     -
+   * - ``h[6]``
+     - 0, 6
+     - 1, 2, 4
+     - 5
+   * - ``h[7]``
+     - 0
+     - 1, 3, 6, 7
+     - 1, 3, 7
+   * - ``h[8]``
+     - 2, 5
+     -
+     - 2, 5
+   * - ``h[9]``
+     - 4
+     - 0, 3
+     - 2, 5, 6
+   * - ``g[0]``
+     - 0, 7
+     - 0, 6
+     - 0, 1, 6, 7
+   * - ``g[1]``
+     - 0, 3, 4
+     - 0, 1, 5, 6
+     - 7
+   * - ``g[2]``
+     - 1, 5, 6
+     - 2, 5
+     - 0, 1, 2, 4, 5, 6
+   * - ``g[3]``
+     - 1, 4, 7
+     - 3, 4, 5, 7
+     - 3, 4, 5, 7
+   * - ``g[4]``
+     - 2, 4, 5
+     - 0, 2, 6, 7
+     - 0, 2
+   * - ``g[5]``
+     - 3, 7
+     - 2, 7
+     - 1, 2, 3, 6
+   * - ``g[6]``
+     - 2
+     - 1, 2, 4, 5
+     -
+   * - ``g[7]``
+     - 6
+     - 3, 4
+     - 0, 1, 3
+
+Some worked values follow, for checking an implementation by hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``(x, y, z)``
+     - ``h``
+     - ``g``
+     - second slot
+   * - (1, 0, 0)
+     - 193
+     - 3
+     - 15
+   * - (0, 1, 0)
+     - 521
+     - 19
+     - 79
+   * - (0, 0, 1)
+     - 9
+     - 149
+     - 599
+   * - (3, 5, 6)
+     - 308
+     - 249
+     - 998
+
+Why these folds
+~~~~~~~~~~~~~~~
+
+Lidar chunks are mostly surfaces, poles and small solid clusters, so the folds are chosen for those shapes rather than for random sets.
+The bank bits are ``x[1:0] ^ y[1:0] ^ z[1:0]``, so a run of keys along any axis spreads evenly over the four banks and a tile of 16 keys in a row needs four cycles of home reads.
+The home fold is one-to-one on the low five bits of any two axes, so an aligned 32 x 32 plane patch in any orientation gets 1,024 distinct home slots.
+It is also one-to-one on an aligned 8x8x8 cube and on 16x16x4 boxes in every orientation.
+The second fold is full rank on 8x8x4 boxes and on 16 x 16 planes in every orientation, and together the two folds have rank 18 of the 24 key bits.
+The unit tests check each of these properties on the model.
+
+Table builder
+~~~~~~~~~~~~~
+
+The table is built by the host, and the model and testbench use the same builder (``build_table`` in the reference model).
+Keys are inserted in voxel order.
+A new key goes to its home slot if that is empty, otherwise to its second slot if that is empty.
+Otherwise it takes its home slot, and the key it displaces moves to its own other slot, displacing in turn whatever is there, until a key lands in an empty slot.
+One insertion may displace at most 512 keys, and a chunk in which any insertion runs past that is reported as not placing, so the host splits it or moves it (see below).
+In the placement study below the longest insertion took 53 displacements, and the builder placed every chunk that any assignment could place.
+
+The table must satisfy one rule: a key is left in its second slot only while its home slot holds another key.
+The builder keeps it without extra work.
+A key is put in its second slot only when its home slot is occupied, either because the home slot was full on arrival or because another key displaced it from there.
+Every step of an insertion fills a slot and never empties one, so an occupied home slot stays occupied (perhaps by a different key) for the rest of the build.
+Any valid assignment can be brought to this form, by moving a key whose home slot is empty back home, so the rule costs no placements.
+
+The rule lets the engine treat a key whose home slot is empty as absent, and it is needed because a key stored in its second slot behind an empty home slot would otherwise be lost whenever its second read is skipped (design review finding R2).
+A hash clear (load type 3) invalidates all 1,024 slots before a new table is loaded.
+
+Placement study
+~~~~~~~~~~~~~~~
+
+``python3 model/placement_study.py`` (about 30 seconds, fixed seed) places many chunks with the builder.
+Planes are 16 x 8, 16 x 16 and 32 x 16 patches, sloped surfaces are height fields over the same patches in a random orientation, poles have a 2 x 2 cross-section, and each cell of the table is 150 random positions.
+The last column lets the host move a chunk that does not place by up to three random translations (the local coordinates are the host's choice) before it splits the chunk.
+
+.. list-table:: Share of chunks that place
+   :header-rows: 1
+
+   * - shape
+     - 128
+     - 256
+     - 512
+     - 512, up to 4 tries
+   * - plane, normal ``z``
+     - 100.0%
+     - 96.0%
+     - 69.3%
+     - 98.7%
+   * - plane, normal ``y``
+     - 100.0%
+     - 98.0%
+     - 74.0%
+     - 100.0%
+   * - plane, normal ``x``
+     - 100.0%
+     - 100.0%
+     - 90.0%
+     - 100.0%
+   * - slope 1/4
+     - 100.0%
+     - 100.0%
+     - 72.7%
+     - 98.0%
+   * - slope 1/2 and 1/4
+     - 100.0%
+     - 98.7%
+     - 78.7%
+     - 100.0%
+   * - slope 1 (45 degrees)
+     - 98.7%
+     - 95.3%
+     - 62.0%
+     - 95.3%
+   * - slope 1 and 1/2
+     - 100.0%
+     - 98.7%
+     - 68.0%
+     - 97.3%
+   * - pole along ``x``
+     - 100.0%
+     - 100.0%
+     - 92.0%
+     - 100.0%
+   * - pole along ``y``
+     - 100.0%
+     - 88.0%
+     - 70.7%
+     - 98.7%
+   * - pole along ``z``
+     - 100.0%
+     - 100.0%
+     - 56.7%
+     - 97.3%
+   * - 8x8x8 cube, aligned (partial below 512)
+     - 100.0%
+     - 100.0%
+     - 100.0%
+     - 100.0%
+   * - 8x8x8 cube, any position
+     - 100.0%
+     - 100.0%
+     - 83.3%
+     - 100.0%
+   * - random in a 16^3 box
+     - 100.0%
+     - 100.0%
+     - 79.3%
+     - 99.3%
+   * - random in 256^3
+     - 100.0%
+     - 100.0%
+     - 71.3%
+     - 82.7%
+
+At 128 and 256 voxels nearly every chunk places.
+At 512 voxels the table is half full and two slots per key cannot place every chunk.
+Between one in ten and two in five surface and pole chunks then need a move, and after up to four tries 0 to 5% of them still need a split.
+Random sets at 512 place about three times in four, and moves help them much less (83% after four tries).
+
+The same run measures the bank balance of one offset's keys for tiles of 16 consecutive sites of 512-voxel chunks.
+"Home" counts the cycles of home reads alone at one read per bank and cycle, and "both" the cycles when every key also reads its second slot.
+
+.. list-table:: Probe cycles for one offset of a tile of 16 keys
+   :header-rows: 1
+
+   * - shape, site order
+     - home, mean
+     - home, share at 4
+     - both, mean
+     - both, share at 8
+     - both, worst
+   * - planes and gentle slopes (1/4, and 1/2 with 1/4)
+     - 4.00
+     - 98 to 100%
+     - 8.00
+     - 98 to 100%
+     - 8
+   * - poles, cubes
+     - 4.00
+     - 98 to 100%
+     - 8.00
+     - 98 to 100%
+     - 8
+   * - slopes 1, and 1 with 1/2, steepest axis first
+     - 12.00
+     - 0%
+     - 16.00
+     - 0%
+     - 16
+   * - the same, other in-plane axis first
+     - 4.00
+     - 100%
+     - 8.00
+     - 100%
+     - 8
+   * - random sets
+     - 6.1
+     - 2%
+     - 9.5
+     - 19 to 22%
+     - 15
+
+A run of 16 keys along one axis is always balanced.
+A run along a 45 degree diagonal is not, because the low bits of ``u`` and ``u + c`` XOR to at most two values, so all 16 keys of the run fall into one or two banks.
+The host must therefore order the sites of a steep surface along its other in-plane axis (or in 4 x 4 blocks), which restores four and eight cycles.
+
+Probe and bank conflicts
+------------------------
+
+The probe unit issues up to four slot reads per cycle, one per hash bank.
+It takes the tile's pending keys out of order to fill free banks, home reads first.
+A key's second slot is read in the same cycle as its home slot whenever that bank is free, and both slots are compared at stage 4.
+A second read that has to wait for its bank is a bank conflict, and only then may the path to the array be longer than nine stages.
+Because of the table rule, a second read that has waited is not needed when the home read found the key or found the home slot empty.
+A neighbour whose coordinate leaves 0 to 255 on any axis is a miss and reads nothing.
+If both slots hold the key (which the builder never produces), the home slot's voxel is used.
+
+The feature banks are conflict-free by construction.
+A voxel's channels 0 to 15 sit in row ``{v[8:2], 0}`` and channels 16 to 31 in row ``{v[8:2], 1}`` of bank ``v[1:0]``.
+Its two rows are read two cycles apart, so a bank is busy at most half the time and any order of hits sustains one hit every four cycles.
+
+A RAM's read data is valid for one cycle only (the kit's model drives X whenever ``ce_in`` is low), so every stall is applied before a read is issued and never inside the pipeline.
+
+Probe-to-array pipeline
+-----------------------
+
+From a key entering the probe unit to its first quarter entering the array there are exactly nine register stages when no bank is contended.
+That is the most the design allows, and the path cannot be deepened.
+A key found in its second slot takes the same nine stages, because both slots are read in the same cycle and compared at stage 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - stage
+     - registered
+     - where
+   * - 1
+     - neighbour key and home slot
+     - probe unit
+   * - 2
+     - hash bank address and enable
+     - at the hash bank pins
+   * - 3
+     - hash RAM read
+     - hash bank
+   * - 4
+     - hit and voxel index, after the return crossbar and compare
+     - probe unit
+   * - 5
+     - feature bank address, bank ``v[1:0]``, row ``{v[8:2], half}``
+     - at the feature bank pins
+   * - 6
+     - feature RAM read
+     - feature bank
+   * - 7
+     - 128-bit read data
+     - in the channel beside the bank
+   * - 8
+     - selected 64-bit quarter after the 4:1 crossbar
+     - at the array's south edge
+   * - 9
+     - row input of the array
+     - array
+
+Stage 8 carries the longest wire, from a bank channel to the array, and must stay under about 120 um.
+The RTL carries an assertion in ``cutter_probe`` and ``cutter_gather`` on this uncontended latency.
+
+Data layout
+-----------
+
+The bit-level layouts are in the interface document and are not repeated here: features, hash entries and weight rows in section "Data layout", the load packets in section "Load stream", site beats in section "Site stream" and output beats in section "Output stream".
+In short, a weight bank holds one column group, 2 x ``ARRAY_COLUMNS`` rows per offset (row ``8k + 2q + h`` holds half ``h`` of quarter ``q`` of offset ``k`` at four columns), and row 54 x ``ARRAY_COLUMNS`` holds each column's scale and shift.
+A group uses 217 of the 256 rows at four columns and 163 at three.
+
+Array and accumulators
+----------------------
+
+Each array row's input byte is broadcast to the ``ARRAY_COLUMNS`` PEs of that row.
+A PE holds four active and four shadow weights (one per quarter), multiplies, and registers the product.
+A two-stage adder tree sums each column, and a quarter adder sums the four quarters of a hit.
+The accumulator adds the hit's sum into its site's 26-bit register in a three-stage read-modify-write.
+A site has at most one hit per offset and its hits are at least four cycles apart, so no forwarding is needed.
+
+Requantizer
+-----------
+
+For each output channel the requantizer takes the 26-bit sum ``acc``, the channel's unsigned 16-bit ``scale`` and its ``shift`` (0 to 63):
+
+#. ``P = acc x scale``, a signed product of at most 41 bits (``|acc| < 2^24``, ``scale < 2^16``).
+#. ``q = floor(P / 2^shift)`` and ``r = P - q x 2^shift``, so 0 <= ``r`` < 2^shift.
+   If ``shift`` > 0, ``q`` is incremented when ``r > 2^(shift-1)``, or when ``r = 2^(shift-1)`` and ``q`` is odd.
+   This is division by 2^shift rounded to the nearest integer with ties to even, for both signs.
+   A shift of 0 leaves ``P`` unchanged.
+#. ``q`` is saturated to -128 to 127.
+#. With ReLU enabled, negative results become 0.
+
+.. list-table:: Worked examples
+   :header-rows: 1
+
+   * - ``acc``
+     - ``scale``
+     - ``shift``
+     - ReLU
+     - exact quotient
+     - result
+     - note
+   * - 3
+     - 1
+     - 1
+     - off
+     - 1.5
+     - 2
+     - tie, rounds up to even
+   * - 5
+     - 1
+     - 1
+     - off
+     - 2.5
+     - 2
+     - tie, rounds down to even
+   * - -3
+     - 1
+     - 1
+     - off
+     - -1.5
+     - -2
+     - negative tie, away from zero
+   * - -5
+     - 1
+     - 1
+     - off
+     - -2.5
+     - -2
+     - negative tie, toward zero
+   * - -1
+     - 1
+     - 1
+     - off
+     - -0.5
+     - 0
+     - negative tie to zero
+   * - 7
+     - 3
+     - 2
+     - off
+     - 5.25
+     - 5
+     -
+   * - 13
+     - 3
+     - 3
+     - off
+     - 4.875
+     - 5
+     -
+   * - 123,456
+     - 1,000
+     - 20
+     - off
+     - 117.74
+     - 118
+     -
+   * - 1,000
+     - 1
+     - 2
+     - off
+     - 250
+     - 127
+     - saturates high
+   * - -1,000
+     - 1
+     - 2
+     - off
+     - -250
+     - -128
+     - saturates low
+   * - -1,000
+     - 1
+     - 2
+     - on
+     - -250
+     - 0
+     - ReLU after saturation
+   * - 300
+     - 1
+     - 2
+     - on
+     - 75
+     - 75
+     -
+
+Throughput
+----------
+
+Cycles per hit
+~~~~~~~~~~~~~~
+
+A hit takes four cycles in the array, one quarter voxel per cycle, and produces ``ARRAY_COLUMNS`` output channels.
+A full 32-to-32 layer therefore costs 4 x ceil(32 / ``ARRAY_COLUMNS``) cycles per hit, 32 at four columns and 44 at three.
+The cycle target scales the same way, 42,000 at four columns and 57,750 at three.
+
+Sustained test
+~~~~~~~~~~~~~~
+
+The sustained test is defined as follows.
+
+* Chunk and sites: the 128 voxels of ``sustained_chunk()`` in the reference model, which are also the 128 output sites in the same order.
+  It is a 16 x 8 surface patch in ``x`` and ``y`` at origin (40, 96, 20) that rises by one voxel in ``z`` between columns 7 and 8.
+  In the two edge rows the step is filled (column 8 holds both heights) and column 15 is absent, so every row has 16 sites and forms one tile.
+  The patch has 1,024 hits, 8.0 per site.
+* Layer: the full 32-to-32 layer, ``G`` = 8 at four columns, with random features and weights, because the run's activity also gives the full-load power.
+* Before start: features, hash entries and group 0's weights are loaded.
+  Each later group is loaded during the pass before it, and ``out_tready`` stays high.
+* Count: core clock cycles from the first cycle in which ``site_tready`` is high after the start, up to and including the cycle in which the last output beat is transferred.
+* Target: at most 42,000 cycles, on RTL and on the final netlist.
+
+A surface patch is the common lidar case and the hardest one here, because most of its offsets are empty.
+A tile of this chunk has 11 to 14 empty offsets, 98 per pass.
+Offsets 9 to 17 (``dz`` = 0) hold 14 to 16 hits in every inner tile, and offsets with ``dz`` = -1 or +1 hold 0 to 2 hits each from the step.
+
+.. list-table:: Sustained chunk, per tile (one row of the patch per tile)
+   :header-rows: 1
+
+   * - tile
+     - hits
+     - offsets with hits
+     - empty offsets
+   * - 0
+     - 97
+     - 13
+     - 14
+   * - 1
+     - 139
+     - 16
+     - 11
+   * - 2 to 5
+     - 138 each
+     - 15
+     - 12
+   * - 6
+     - 139
+     - 16
+     - 11
+   * - 7
+     - 97
+     - 13
+     - 14
+
+Expected count
+~~~~~~~~~~~~~~
+
+The array work alone is 1,024 hits x 32 cycles = 32,768 cycles.
+The rest is array idle time while the probe looks for the next offset with hits, mostly at tile changes, plus the start and the final drain.
+
+Probing costs more than the array gaps suggest.
+A key that is absent needs both of its slots read, so a tile of 16 keys needs at least eight cycles per offset if every key reads both slots (16 home reads and 16 second reads over four banks).
+If the probe drops a second read that has waited whenever the home read already settled the key (found it, or found the home slot empty), an offset takes about four to five cycles, because in a chunk of 128 voxels only about one home slot in eight is occupied.
+
+``model/placement_study.py`` also runs a cycle estimate of the probe-ahead scheme.
+It assumes that an offset's array work can begin 12 cycles after its first probe read (first hit known at stage 4, then eight weight rows into the shadow registers), that the probe waits for the array to take a hit list before it looks beyond it, 21 cycles from start to the first full tile, and 75 cycles of final drain.
+These are estimates, not measurements of the RTL.
+
+.. list-table:: Estimated layer cycles, ``G`` = 8, four columns
+   :header-rows: 1
+
+   * - chunk
+     - hits
+     - every key reads both slots
+     - second read only when needed
+   * - sustained chunk
+     - 1,024
+     - 40,912
+     - 38,530
+   * - sustained chunk, one tile buffer
+     - 1,024
+     - 42,046
+     - 39,664
+   * - sustained chunk, no offset skip
+     - 1,024
+     - 45,352
+     - 45,352
+   * - flat 16 x 8 patch
+     - 1,012
+     - 38,972
+     - 34,568
+   * - 16 x 8 patch, slope 1/4 in ``x``
+     - 1,012
+     - 37,908
+     - 35,231
+
+We expect about 38,500 to 41,000 cycles for the sustained test against the target of 42,000, with the lower figure only if the probe drops settled second reads.
+The flat patch lands at 34,600 to 39,000, so the step in the sustained chunk costs about 2,000 to 4,000 cycles by scattering single hits over the ``dz`` = -1 and +1 offsets, each of which must wait for its own probe and weight fetch.
+The estimate moves by about 400 cycles for each cycle of array lead, so the workload run on RTL is the figure that counts.
+
+Without offset skip, every empty offset holds the array for the eight-cycle weight prefetch, and the same chunk needs about 45,400 cycles, over the target under either probe policy.
+With one tile buffer, the next tile's sites arrive only after the last offset has been probed, which costs about 1,100 cycles over the layer (39,700 or 42,000 in all).
+Offset skip is therefore needed in every case, and the second tile buffer is needed whenever every key reads both slots (design review findings R4 and R5).
+
+Array columns
+~~~~~~~~~~~~~
+
+``ARRAY_COLUMNS`` is a package parameter, planned at 4.
+A weight bank holds 54 x ``ARRAY_COLUMNS`` + 1 rows for one group, which is 163 rows at three columns, 217 at four and 271 at five.
+Five columns do not fit the 256-row bank, so the usable range is 3 to 4.
+If the first synthesis calls for five columns, the planned size is corrected instead.
+At three columns ``G`` runs to 11, so the ring's ``G`` field is 4 bits.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - notes
+   * - ``core_clk``
+     - 888.9 ps (1.125 GHz)
+     - 10 ns
+     - all stream ports, banks, array
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - asynchronous to ``core_clk``
+
+Timing is closed at SS (0.63 V, 100 C) with 27 ps of setup and 8 ps of hold uncertainty, and hold is also met at FF (0.77 V).
+In ``shift`` mode both clocks run at 100 MHz with ``scan_en`` at 1, and ``scan_en`` must be 0 in ``func``.
+
+Resets
+------
+
+Both resets are synchronous and active low: ``core_rst_n`` on ``core_clk`` and ``ring_rst_n`` on ``ring_clk``.
+What each reset does alone, to the ports, the banks, the bank pointer and the ring, is specified in the interface document, section "Resets".
+The SRAM contents are kept through a core reset, and both weight banks are marked empty.
+
+Clock-domain crossings
+----------------------
+
+Only a few signals cross between ``ring_clk`` and ``core_clk``.
+
+* Start is a four-phase request and acknowledge.
+  The core captures ``N``, ``G`` and the ReLU enable when the synchronized request arrives and ignores later ring writes until the layer ends.
+  These fields cross as data, held stable because the ring ignores writes to ``LAYER`` while busy.
+* A core reset sets a reset-seen flag in the core that stays set until the ring side acknowledges it through its own four-phase handshake.
+  So even a core reset of a few cycles, shorter than a ``ring_clk`` period, is seen by the ring, which then drops a pending start and sets ``core_reset_seen``.
+* Busy, done and the error flags return through synchronizers, and the ring reads them as levels.
+
+The handshakes and flags go through ``cutter_sync``, and every crossing path is bounded by ``set_max_delay`` of one core period (0.8889 ns).
+
+Clock gating and scan
+---------------------
+
+Clock gates are ASAP7 ICG cells behind ``cutter_clock_gate``, with the test enable on ``scan_en``.
+Root gates sit next to the clock root and stop the array, gather, accumulator, requantizer, probe and load clocks whenever that unit has no work.
+Leaf gates inside each unit follow the register enables.
+Only valid bits, state machines, counters and synchronizers run free, and they must stay under 10% of the flops, so at least 90% of the flops sit behind a clock gate.
+
+Scan is mux-D with the kit's ``SDFH`` flops, swapped in and stitched by the flow's own odb scripts, because ``scan_replace`` does not work on ASAP7.
+There are nine chains: chains 0 to 7 on ``core_clk`` and chain 8 on ``ring_clk``.
+No chain crosses a clock domain, so no lockup latch is needed, and no chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+Outline and cell count
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures in this section are the plan's estimate and stay so until the first synthesis, after which the outline is recomputed and then fixed at RTL freeze.
+The block is sized for about 48,000 cells as placed.
+Hold buffers (the RAM inputs alone may take five each), scan and the clock tree come on top of synthesis, so the first synthesis should land near 41,000 to 44,000 cells.
+Utilization is standard-cell plus macro area over core area, 46% on the synthesized netlist, with width over height about 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area
+     - basis
+   * - standard cells
+     - 7,500 um2
+     - a scan flop is 0.36 um2, a typical gate 0.06 to 0.13 um2
+   * - hash banks
+     - 1,500 um2
+     - 4 x 8.93 x 42.0 um
+   * - feature and weight banks
+     - 8,427 um2
+     - 6 x 16.72 x 84.0 um
+   * - total
+     - 17,430 um2
+     -
+   * - core at 46%
+     - 37,900 um2
+     - 17,430 / 0.46
+   * - outline
+     - 230 x 165 um
+     - width sqrt(1.4 x 37,900), height 37,900 / 230
+
+Macros
+~~~~~~
+
+The kit's RAMs have every pin on M4 along their left edge and keep their layer directions, so only R0 (pins west) and MY (pins east) are used.
+A RAM of 84 um is more than half the core height of 165 um, so no RAM can stand above another.
+All ten stand in one row along the south edge, in pairs that face each other across a channel (about 15 um between data banks and 8 um between the hash stacks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - from the west edge
+     - macros
+   * - about 10 to 36 um
+     - hash banks 0 and 2 stacked (MY), channel, hash banks 1 and 3 stacked (R0)
+   * - about 46 to 95 um
+     - feature banks 0 (MY) and 1 (R0)
+   * - about 105 to 154 um
+     - feature banks 2 (MY) and 3 (R0)
+   * - about 164 to 213 um
+     - weight banks 0 (MY) and 1 (R0)
+
+Units and pins
+~~~~~~~~~~~~~~
+
+The logic fills the band above the RAM row.
+The load, site and probe units sit at the west end beside their pins and the hash banks.
+The gather crossbar and the array sit over the feature pairs in the centre, and the accumulators, requantizer and output registers sit at the east end next to the weight pair and the output pins.
+The bank read registers stand in the channels, and the clock root and root gates sit below the ``core_clk`` pin at the north centre.
+The centre above the feature channels is the congestion point, where 512 bits of feature read data and 128 bits of weights meet the array and cross the hash crossbar's return paths.
+
+The block has 244 pins.
+The load and site streams (179 pins) are on the west edge, the output stream on the east edge, ring in on the north edge and ring out on the south edge toward the next engine.
+Signals route on M1 to M7, and M8 and M9 carry power only.
+
+Power grid
+----------
+
+M1 and M2 carry the standard-cell rails.
+M5 and M6 carry straps that also cross the RAMs to reach their M4 supply pins, and M8 and M9 form the top mesh, with the block's supply pins on M9.
+Static IR drop must stay within 2.5% per rail, analysed with 2.5 mW for each 256x128 RAM and 1.2 mW for each 256x34 RAM at full rate (19.8 mW for the ten RAMs).
+The block is one flat level, so the 2.5% is not shared with a level below it.
+
+Timing budget
+-------------
+
+At SS a core cycle of 888.9 ps leaves about 700 ps of logic, after 27 ps of uncertainty, about 105 ps of scan-flop overhead, and 5% derates on the clock and data paths.
+The RAMs have only a typical timing view, so their arcs carry a 10% derate, about 240 ps from clock to read data.
+The stages expected to be worst are stage 8 (the crossbar wire), the accumulator read-modify-write, and the root gates' enables, which arrive at a gate early in the clock tree.
+
+Every stream port is registered right at the pin, because the port budgets leave about 400 ps inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget outside the block
+     - clock
+   * - ``load_*``
+     - 440 ps input delay
+     - ``core_clk``
+   * - ``site_*``
+     - 400 ps input delay
+     - ``core_clk``
+   * - ``out_*``
+     - 440 ps output delay
+     - ``core_clk``
+   * - ``ring_in_*``, ``ring_out_*``
+     - 3.5 ns input and output delay, to the neighbouring engine
+     - ``ring_clk``
+
+Power and cell mix
+------------------
+
+During dense layers the chip leaves most engines idle, and the package power budget counts them.
+With clocks running and no tile in flight, standard-cell power must be at most 15% of the full-load standard-cell power of the sustained test, both measured from testbench activity.
+The gated-flop share above (at least 90%) is what makes that possible.
+
+LVT is the base cell type, and SLVT cells may make up at most 28% of the cells.
+
+Reference model
+---------------
+
+``model/cutter_model.py`` is the bit-exact reference model (Python 3.11, standard library only).
+It holds the folds, the table builder, the lookup as the engine does it (both slots, valid bit and coordinate compare), the requantizer and the layer, and it produces every load packet, site beat and output beat in the interface document's layouts.
+The testbench imports it for its expected values.
+``python3 -m pytest tests/test_model.py`` runs its unit tests in about a second, and ``python3 model/placement_study.py`` prints the placement, bank-balance and cycle-estimate tables above.
+
+References
+----------
+
+* Y.-H. Lai, "A Throughput-Optimized Accelerator for Submanifold Sparse Convolutional Networks", master's thesis, 2023: section 2.4, "Submanifold Sparse Convolutional Networks", for the convolution, and sections 4.2 to 4.4 ("Rule Table Generation Unit", "Gather Unit and Scatter Unit", "Computation Unit") for the rule-table, gather and systolic-array scheme that this engine replaces with per-offset hash probes.
+* "Cutter-SCE interface", sections "Data layout", "Load stream", "Weight banks", "Site stream", "Output stream" and "Resets".
+* "Cutter-SCE design review", the table of findings R1 to R16.
