@@ -1,0 +1,63 @@
+// Sequencer: layer start, pass and tile counts, and done
+module cutter_seq
+  import cutter_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic core_start,
+  input  logic [3:0] layer_groups,
+  input  logic layer_relu,
+  input  logic tile_begin,
+  input  logic pass_end,
+  input  logic tile_sent,
+  output logic layer_start,
+  output logic layer_busy,
+  output logic core_busy,
+  output logic relu
+);
+
+  // A tile counts from its first table load to its last output beat, and the
+  // layer is done once all passes have begun their last tile and none is left.
+  logic busy;
+  logic [3:0] passes;
+  logic [3:0] tiles;
+  logic done;
+
+  assign done = busy && !layer_start && passes == layer_groups && tiles == '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      layer_start <= 1'b0;
+      passes <= '0;
+      tiles <= '0;
+    end else begin
+      layer_start <= core_start;
+      if (core_start) begin
+        busy <= 1'b1;
+        passes <= '0;
+        tiles <= '0;
+      end else begin
+        if (done) begin
+          busy <= 1'b0;
+        end
+        if (pass_end) begin
+          passes <= passes + 4'd1;
+        end
+        tiles <= tiles + 4'(tile_begin) - 4'(tile_sent);
+      end
+    end
+  end
+
+  assign layer_busy = busy;
+  assign core_busy = busy;
+  assign relu = layer_relu;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(tile_sent && tiles == '0 && !tile_begin))
+        else $error("tile sent that never began");
+    end
+  end
+
+endmodule
