@@ -32,8 +32,20 @@
     "files": ["tb/cutter_sce_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 3,
+    "plusargs": [
+      "+test=workload",
+      "+test=probe_slots",
+      "+test=placement",
+      "+test=layers",
+      "+test=drain_backpressure",
+      "+test=ring_reset",
+      "+test=core_reset",
+      "+test=loads_in_layer",
+      "+test=requant",
+      "+test=errors",
+      "+test=streams"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cutter_model.py",

@@ -198,8 +198,8 @@ A weight packet always goes to the other bank, the one that the pointer does not
 A bank becomes full when its packet has been accepted.
 
 The pointer toggles at every pass change, and the start of a layer counts as one.
+A pass begins only once the other bank is full, and the pointer toggles in that cycle, so a packet that is still arriving keeps its bank.
 So pass 0 of a layer runs on the bank that was loaded last, and while pass ``p`` runs the host may load group ``p + 1`` into the other bank.
-A pass waits until its bank is full.
 The bank of a pass becomes empty again once the last tile of that pass has taken its scales, which is before that tile's results have left.
 The pointer carries over from one layer to the next, so the group 0 weights of the next layer can be loaded during the last pass of a layer or after it.
 

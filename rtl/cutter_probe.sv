@@ -16,6 +16,7 @@ module cutter_probe
   output logic root_enable,
   input  logic layer_start,
   input  logic layer_busy,
+  input  logic [3:0] layer_groups,
   input  logic tile_valid,
   input  logic [4:0] tile_sites,
   input  logic tile_last_of_pass,
@@ -652,7 +653,22 @@ module cutter_probe
 
   assign tile_release = load && last_offset;
   assign tile_begin = load && offset == '0;
-  assign pass_begin = tile_begin && pass_pending;
+  // A pass begins as soon as its bank is full, without waiting for its first
+  // tile, so a host may queue the next weight packet before the sites.
+  logic [3:0] passes_begun;
+
+  assign pass_begin = layer_busy && !layer_start && pass_pending && next_bank_full && passes_begun != layer_groups;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      passes_begun <= '0;
+    end else if (layer_start) begin
+      passes_begun <= '0;
+    end else if (pass_begin) begin
+      passes_begun <= passes_begun + 4'd1;
+    end
+  end
+
   assign pass_end = tile_release && tile_last_of_pass;
 
   always_ff @(posedge clk) begin
@@ -685,7 +701,7 @@ module cutter_probe
           pass_pending <= tile_last_of_pass;
         end else begin
           offset <= offset + 5'd1;
-          pass_pending <= 1'b0;
+          pass_pending <= pass_pending && !pass_begin;
           if (delta_x != 2'd2) begin
             delta_x <= delta_x + 2'd1;
           end else begin
@@ -698,6 +714,8 @@ module cutter_probe
             end
           end
         end
+      end else if (pass_begin) begin
+        pass_pending <= 1'b0;
       end
     end
   end

@@ -260,6 +260,7 @@ module cutter_sce
     .root_enable(probe_root_enable),
     .layer_start(layer_start),
     .layer_busy(layer_busy),
+    .layer_groups(core_layer_groups),
     .tile_valid(tile_valid),
     .tile_sites(tile_sites),
     .tile_last_of_pass(tile_last_of_pass),

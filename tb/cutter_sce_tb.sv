@@ -1,0 +1,1408 @@
+`timescale 1ns / 1ps
+
+// Self-checking top-level testbench of Cutter-SCE
+module cutter_sce_tb;
+
+  // Register map
+  localparam logic [7:0] ADDRESS_ID = 8'd0;
+  localparam logic [7:0] ADDRESS_LAYER = 8'd1;
+  localparam logic [7:0] ADDRESS_CONTROL = 8'd2;
+  localparam logic [7:0] ADDRESS_STATUS = 8'd3;
+
+  localparam int BUSY = 0;
+  localparam int DONE = 1;
+  localparam int WEIGHT_LENGTH_ERROR = 8;
+  localparam int TILE_SIZE_ERROR = 9;
+  localparam int SITE_COUNT_ERROR = 10;
+  localparam int START_REFUSED = 16;
+  localparam int CORE_RESET_SEEN = 17;
+  localparam logic [31:0] STATUS_MASK = 32'h0003_0703;
+  localparam logic [31:0] ERROR_MASK = 32'h0000_0700;
+
+  localparam int COLUMNS = 4;
+  localparam int GROUPS_MAX = 8;
+  localparam logic [31:0] ID_VALUE = {16'h5CE0, 8'(GROUPS_MAX), 8'(COLUMNS)};
+  localparam int WEIGHT_BEATS = 54 * COLUMNS + 1;
+
+  // Packets of a case, in file order
+  localparam int PACKET_CLEAR = 0;
+  localparam int PACKET_FEATURES = 1;
+  localparam int PACKET_HASH = 2;
+  localparam int PACKET_WEIGHTS = 3;
+
+  // Inputs change this long after a clock edge, so that no register behind a clock gate
+  // can take a value that was driven at the same edge.
+  localparam realtime DRIVE_DELAY = 0.1;
+
+  // Clocks
+  real period_ns = 0.8889;
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.8889;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // ring clock at a phase unrelated to the core clock
+  initial begin
+    #3.217;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  // Ports
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  logic load_tvalid = 1'b0;
+  logic load_tlast = 1'b0;
+  logic [1:0] load_tdest = 2'd0;
+  logic [127:0] load_tdata = '0;
+  logic load_tready;
+
+  logic site_tvalid = 1'b0;
+  logic site_tlast = 1'b0;
+  logic [31:0] site_tdata = '0;
+  logic site_tready;
+
+  logic out_tvalid;
+  logic out_tlast;
+  logic [31:0] out_tdata;
+  logic out_tready = 1'b0;
+
+  logic ring_in_valid = 1'b0;
+  logic [7:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [7:0] ring_out_data;
+
+  logic scan_en = 1'b0;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
+
+  cutter_sce dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .load_tvalid(load_tvalid),
+    .load_tlast(load_tlast),
+    .load_tdest(load_tdest),
+    .load_tdata(load_tdata),
+    .load_tready(load_tready),
+    .site_tvalid(site_tvalid),
+    .site_tlast(site_tlast),
+    .site_tdata(site_tdata),
+    .site_tready(site_tready),
+    .out_tvalid(out_tvalid),
+    .out_tlast(out_tlast),
+    .out_tdata(out_tdata),
+    .out_tready(out_tready),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Failures
+  int errors = 0;
+  string test_name = "";
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR at %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  // $finish lets the calling process run on to its next wait, so it is stopped here
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors in test %s", errors, test_name);
+      $display("BENCH FAIL");
+    end
+    $finish;
+    wait (1'b0);
+  endtask
+
+  task automatic fatal(string message);
+    fail(message);
+    finish_run();
+  endtask
+
+  // a run that hangs ends here, at about twice the workload's time and three times any other run's
+  initial begin
+    #1us;
+    if (test_name == "workload")
+      #79us;
+    else
+      #49us;
+    fatal("watchdog: the run did not finish in time");
+  end
+
+  // Case storage
+  localparam int CASES = 8;
+  localparam int LOAD_POOL = 16384;
+  localparam int SITE_POOL = 8192;
+  localparam int OUT_POOL = 8192;
+
+  logic [130:0] load_pool[LOAD_POOL];
+  logic [24:0] site_pool[SITE_POOL];
+  logic [32:0] out_pool[OUT_POOL];
+  logic [31:0] shape[8];
+
+  string case_name[CASES];
+  int case_sites[CASES];
+  int case_groups[CASES];
+  int case_relu[CASES];
+  int case_load_base[CASES];
+  int case_load_beats[CASES];
+  int case_site_base[CASES];
+  int case_site_beats[CASES];
+  int case_out_base[CASES];
+  int case_out_beats[CASES];
+  int case_packet_first[CASES][16];
+  int case_packet_beats[CASES][16];
+  int load_used = 0;
+  int site_used = 0;
+  int out_used = 0;
+
+  task automatic read_case_now(int slot, string name);
+    string stem;
+    int packet;
+    stem = {"tests/cases/", name};
+    for (int i = 0; i < 8; i++)
+      shape[i] = '0;
+    $readmemh({stem, ".shape.hex"}, shape);
+    if (shape[6] != COLUMNS || shape[0] == 0 || shape[1] == 0)
+      fatal($sformatf("case %s: bad or missing shape file", name));
+    case_name[slot] = name;
+    case_sites[slot] = int'(shape[0]);
+    case_groups[slot] = int'(shape[1]);
+    case_relu[slot] = int'(shape[2]);
+    case_load_beats[slot] = int'(shape[3]);
+    case_site_beats[slot] = int'(shape[4]);
+    case_out_beats[slot] = int'(shape[5]);
+    if (load_used + case_load_beats[slot] > LOAD_POOL || site_used + case_site_beats[slot] > SITE_POOL ||
+        out_used + case_out_beats[slot] > OUT_POOL)
+      fatal($sformatf("case %s does not fit the bench's pools", name));
+
+    case_load_base[slot] = load_used;
+    case_site_base[slot] = site_used;
+    case_out_base[slot] = out_used;
+    $readmemh({stem, ".load.hex"}, load_pool, load_used, load_used + case_load_beats[slot] - 1);
+    $readmemh({stem, ".site.hex"}, site_pool, site_used, site_used + case_site_beats[slot] - 1);
+    $readmemh({stem, ".out.hex"}, out_pool, out_used, out_used + case_out_beats[slot] - 1);
+    load_used += case_load_beats[slot];
+    site_used += case_site_beats[slot];
+    out_used += case_out_beats[slot];
+
+    // packet boundaries from tlast
+    packet = 0;
+    case_packet_first[slot][0] = case_load_base[slot];
+    for (int i = 0; i < case_load_beats[slot]; i++) begin
+      if (load_pool[case_load_base[slot] + i][128]) begin
+        case_packet_beats[slot][packet] = case_load_base[slot] + i + 1 - case_packet_first[slot][packet];
+        packet++;
+        if (packet < 16)
+          case_packet_first[slot][packet] = case_load_base[slot] + i + 1;
+      end
+    end
+    if (packet != int'(shape[7]) || packet != PACKET_WEIGHTS + case_groups[slot])
+      fatal($sformatf("case %s: %0d packets in the load file, expected %0d", name, packet, shape[7]));
+  endtask
+
+  function automatic logic [31:0] layer_word(int slot);
+    return {7'd0, 1'(case_relu[slot]), 4'd0, 4'(case_groups[slot]), 6'd0, 10'(case_sites[slot])};
+  endfunction
+
+  // Bench state shared by the stream processes
+  longint core_cycle = 0;
+  logic core_reset_sampled = 1'b0;
+
+  // layer_active spans the first site_tready after a start up to the layer's last output beat
+  logic layer_pending = 1'b0;
+  logic layer_active = 1'b0;
+  longint ready_cycle = -1;
+  real ready_ns = 0.0;
+  longint last_out_cycle = -1;
+  real last_out_ns = 0.0;
+  longint load_taken_at_end = 0;
+
+  always @(posedge core_clk)
+    core_cycle <= core_cycle + 1;
+
+  // Load source
+  logic [130:0] load_queue[$];
+  int load_gap_percent = 0;
+  logic load_flush = 1'b0;
+  longint load_taken = 0;
+  longint load_mark = -1;
+  longint load_mark_cycle = -1;
+  longint clear_taken_cycle = -1000;
+  int held_beats = 0;
+
+  always @(posedge core_clk) begin : load_source
+    if (load_tvalid && load_tready && core_rst_n) begin
+      if (core_cycle - clear_taken_cycle < 256)
+        fail($sformatf("load beat taken %0d cycles after a hash clear, which takes 256", core_cycle - clear_taken_cycle));
+      // the pin register may take the first beat of a held packet, and nothing after it
+      if (layer_active && load_tdest != 2'd2) begin
+        held_beats++;
+        if (held_beats > 1)
+          fail($sformatf("load beat of type %0d taken while a layer runs", load_tdest));
+      end
+      if (load_tdest == 2'd3)
+        clear_taken_cycle = core_cycle;
+      load_taken++;
+      if (load_taken == load_mark)
+        load_mark_cycle = core_cycle;
+      void'(load_queue.pop_front());
+    end else if (load_tvalid && load_tready) begin
+      // a beat offered at the edge that starts a core reset is lost, as any packet in flight
+      void'(load_queue.pop_front());
+    end
+
+    if (load_flush) begin
+      load_queue.delete();
+      load_flush = 1'b0;
+      load_tvalid <= #(DRIVE_DELAY) 1'b0;
+    end else if (!load_tvalid || load_tready) begin
+      if (load_queue.size() != 0 && $urandom_range(99) >= load_gap_percent) begin
+        load_tvalid <= #(DRIVE_DELAY) 1'b1;
+        load_tdest <= #(DRIVE_DELAY) load_queue[0][130:129];
+        load_tlast <= #(DRIVE_DELAY) load_queue[0][128];
+        load_tdata <= #(DRIVE_DELAY) load_queue[0][127:0];
+      end else begin
+        load_tvalid <= #(DRIVE_DELAY) 1'b0;
+      end
+    end
+  end
+
+  function automatic void push_beat(logic [130:0] beat);
+    // hash entry beats carry noise in the bits that the engine ignores
+    if (beat[130:129] == 2'd1) begin
+      beat[127:50] = {$urandom, $urandom, $urandom};
+      beat[15:10] = 6'($urandom);
+    end
+    load_queue.push_back(beat);
+  endfunction
+
+  // packets first to last of a case; a length of 0 or more cuts or stretches one weight packet to that many beats
+  function automatic void send_now(int slot, int first, int last, int length);
+    logic [130:0] beat;
+    for (int packet = first; packet <= last; packet++) begin
+      if (length < 0) begin
+        for (int i = 0; i < case_packet_beats[slot][packet]; i++)
+          push_beat(load_pool[case_packet_first[slot][packet] + i]);
+      end else begin
+        for (int i = 0; i < length; i++) begin
+          beat = load_pool[case_packet_first[slot][packet] + (i % WEIGHT_BEATS)];
+          beat[128] = (i == length - 1);
+          push_beat(beat);
+        end
+      end
+    end
+  endfunction
+
+  task automatic wait_loads_now(int limit);
+    for (int i = 0; i < limit; i++) begin
+      if (load_queue.size() == 0 && !load_tvalid)
+        return;
+      @(posedge core_clk);
+    end
+    fatal($sformatf("load stream stuck with %0d beats left (load_tready %b)", load_queue.size(), load_tready));
+  endtask
+
+  // Site source
+  logic [32:0] site_queue[$];
+  int site_gap_percent = 0;
+  logic site_flush = 1'b0;
+  longint site_taken = 0;
+  longint site_budget = 0;
+  longint first_site_cycle = -1;
+
+  always @(posedge core_clk) begin : site_source
+    if (layer_pending && site_tready && core_rst_n) begin
+      layer_pending = 1'b0;
+      layer_active = 1'b1;
+      held_beats = 0;
+      ready_cycle = core_cycle;
+      ready_ns = $realtime;
+    end
+
+    if (site_tvalid && site_tready && core_rst_n) begin
+      if (site_budget == 0)
+        fail("site beat taken while no layer wants sites");
+      else
+        site_budget--;
+      if (first_site_cycle < 0)
+        first_site_cycle = core_cycle;
+      site_taken++;
+      void'(site_queue.pop_front());
+    end else if (site_tvalid && site_tready) begin
+      void'(site_queue.pop_front());
+    end
+
+    if (site_flush) begin
+      site_queue.delete();
+      site_flush = 1'b0;
+      site_tvalid <= #(DRIVE_DELAY) 1'b0;
+    end else if (!site_tvalid || site_tready) begin
+      if (site_queue.size() != 0 && $urandom_range(99) >= site_gap_percent) begin
+        site_tvalid <= #(DRIVE_DELAY) 1'b1;
+        site_tlast <= #(DRIVE_DELAY) site_queue[0][32];
+        site_tdata <= #(DRIVE_DELAY) site_queue[0][31:0];
+      end else begin
+        site_tvalid <= #(DRIVE_DELAY) 1'b0;
+      end
+    end
+  end
+
+  function automatic void send_sites_now(int slot);
+    logic [24:0] beat;
+    for (int i = 0; i < case_site_beats[slot]; i++) begin
+      beat = site_pool[case_site_base[slot] + i];
+      // bits 31 to 24 are ignored by the engine
+      site_queue.push_back({beat[24], 8'($urandom), beat[23:0]});
+    end
+  endfunction
+
+  // Output sink
+  logic [32:0] expect_queue[$];
+  int expect_label[$];
+  int out_ready_percent = 100;
+  longint out_stall_until = 0;
+  int stall_on_first_valid = 0;
+  longint out_taken = 0;
+  longint out_mark = -1;
+  longint out_mark_cycle = -1;
+  longint first_out_cycle = -1;
+  longint progress_cycle = 0;
+  logic out_ready_enable = 1'b0;
+  logic out_held = 1'b0;
+  logic [32:0] out_held_beat = '0;
+
+  always @(posedge core_clk) begin : output_sink
+    if (out_held && core_rst_n && !core_reset_sampled && (!out_tvalid || {out_tlast, out_tdata} != out_held_beat))
+      fail($sformatf("output beat %09h changed or dropped while out_tready was low", out_held_beat));
+    out_held <= out_tvalid && !out_tready && core_rst_n;
+    out_held_beat <= {out_tlast, out_tdata};
+
+    if (out_tvalid && out_tready && core_rst_n) begin
+      progress_cycle = core_cycle;
+      if (expect_queue.size() == 0) begin
+        fail($sformatf("unexpected output beat tlast %b data %08h", out_tlast, out_tdata));
+      end else begin
+        if ({out_tlast, out_tdata} != expect_queue[0])
+          fail($sformatf("output beat %0d of case %s: got tlast %b data %08h, expected tlast %b data %08h",
+                         expect_label[0] % 65536, case_name[expect_label[0] / 65536],
+                         out_tlast, out_tdata, expect_queue[0][32], expect_queue[0][31:0]));
+        void'(expect_queue.pop_front());
+        void'(expect_label.pop_front());
+        if (first_out_cycle < 0)
+          first_out_cycle = core_cycle;
+        if (expect_queue.size() == 0) begin
+          layer_active = 1'b0;
+          load_taken_at_end = load_taken;
+          last_out_cycle = core_cycle;
+          last_out_ns = $realtime;
+        end
+      end
+      out_taken++;
+      if (out_taken == out_mark)
+        out_mark_cycle = core_cycle;
+    end
+
+    if (stall_on_first_valid != 0 && out_tvalid) begin
+      out_stall_until = core_cycle + stall_on_first_valid;
+      stall_on_first_valid = 0;
+    end
+    out_tready <= #(DRIVE_DELAY) out_ready_enable && core_cycle >= out_stall_until && $urandom_range(99) < out_ready_percent;
+  end
+
+  function automatic void expect_outputs(int slot);
+    for (int i = 0; i < case_out_beats[slot]; i++) begin
+      expect_queue.push_back(out_pool[case_out_base[slot] + i]);
+      expect_label.push_back(slot * 65536 + i);
+    end
+  endfunction
+
+  task automatic wait_outputs_now(int stall_limit);
+    progress_cycle = core_cycle;
+    while (expect_queue.size() != 0) begin
+      if (core_cycle - progress_cycle > stall_limit)
+        fatal($sformatf("no output beat for %0d cycles with %0d beats still expected (out_tvalid %b, site_tready %b, load_tready %b)",
+                        stall_limit, expect_queue.size(), out_tvalid, site_tready, load_tready));
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Reset rules at the stream ports
+
+  always @(posedge core_clk) begin : reset_rules
+    if (core_reset_sampled) begin
+      if (load_tready)
+        fail("load_tready high during a core reset or in the first cycle after it");
+      if (site_tready)
+        fail("site_tready high during a core reset or in the first cycle after it");
+      if (out_tvalid)
+        fail("out_tvalid high during a core reset or in the first cycle after it");
+    end
+    core_reset_sampled <= !core_rst_n;
+  end
+
+  // flush drops the packets, tiles and results in flight, as a host restarting at a boundary
+  task automatic core_reset_assert(logic flush);
+    @(posedge core_clk);
+    core_rst_n <= #(DRIVE_DELAY) 1'b0;
+    if (flush) begin
+      load_flush = 1'b1;
+      site_flush = 1'b1;
+      expect_queue.delete();
+      expect_label.delete();
+    end
+    site_budget = 0;
+    layer_pending = 1'b0;
+    layer_active = 1'b0;
+  endtask
+
+  task automatic core_reset_release(int cycles);
+    repeat (cycles) @(posedge core_clk);
+    core_rst_n <= #(DRIVE_DELAY) 1'b1;
+  endtask
+
+  task automatic core_reset(int cycles, logic flush);
+    core_reset_assert(flush);
+    core_reset_release(cycles);
+  endtask
+
+  // Ring source: {reset_n, valid, data} per ring cycle
+  logic [9:0] ring_queue[$];
+  longint ring_sent = 0;
+
+  always @(posedge ring_clk) begin : ring_source
+    logic [9:0] entry;
+    entry = {1'b1, 1'b0, 8'd0};
+    if (ring_queue.size() != 0)
+      entry = ring_queue.pop_front();
+    ring_rst_n <= #(DRIVE_DELAY) entry[9];
+    ring_in_valid <= #(DRIVE_DELAY) entry[8];
+    ring_in_data <= #(DRIVE_DELAY) entry[7:0];
+    ring_sent++;
+  end
+
+  function automatic void push_frame(logic [7:0] header, logic [7:0] address, logic [31:0] data);
+    ring_queue.push_back({2'b11, header});
+    ring_queue.push_back({2'b11, address});
+    for (int i = 0; i < 4; i++)
+      ring_queue.push_back({2'b11, data[8 * i +: 8]});
+  endfunction
+
+  function automatic void push_idle(int cycles, logic reset_n);
+    for (int i = 0; i < cycles; i++)
+      ring_queue.push_back({reset_n, 1'b0, 8'd0});
+  endfunction
+
+  // Ring node reference: every byte is forwarded one ring cycle later
+  logic ring_check = 1'b0;
+  logic ring_armed = 1'b0;
+  int ring_position = 0;
+  logic ring_execute = 1'b0;
+  logic ring_header_write = 1'b0;
+  logic ring_expect_valid = 1'b0;
+  logic ring_expect_known = 1'b0;
+  logic [7:0] ring_expect_data = '0;
+  int ring_input_run = 0;
+  int ring_last_input_run = 0;
+  int ring_run_mismatches = 0;
+  string ring_run_note = "";
+  logic [7:0] ring_run[$];
+  logic [47:0] ring_return_frame[$];
+  int ring_return_length[$];
+
+  always @(posedge ring_clk) begin : ring_monitor
+    // compare with the prediction made at the previous edge
+    if (ring_check) begin
+      if (ring_out_valid !== ring_expect_valid)
+        fail($sformatf("ring_out_valid %b, expected %b", ring_out_valid, ring_expect_valid));
+      else if (ring_out_valid && ring_expect_known && ring_out_data !== ring_expect_data) begin
+        ring_run_mismatches++;
+        ring_run_note = $sformatf("byte %0d of the frame: got %02h, expected %02h", ring_run.size(),
+                                  ring_out_data, ring_expect_data);
+      end
+    end
+
+    // collect returned runs
+    if (ring_check && ring_out_valid) begin
+      ring_run.push_back(ring_out_data);
+    end else if (ring_run.size() != 0) begin
+      logic [47:0] frame;
+      frame = '0;
+      for (int i = 0; i < ring_run.size() && i < 6; i++)
+        frame[8 * i +: 8] = ring_run[i];
+      if (ring_run.size() == 6 && ring_last_input_run == 6 && ring_run_mismatches != 0)
+        fail({"ring frame forwarded wrongly, ", ring_run_note});
+      ring_return_frame.push_back(frame);
+      ring_return_length.push_back(ring_run.size());
+      ring_run.delete();
+      ring_run_mismatches = 0;
+    end
+
+    // predict the byte after this edge from the inputs sampled at it
+    ring_expect_known = 1'b1;
+    if (!ring_rst_n) begin
+      ring_check = 1'b1;
+      ring_armed = 1'b0;
+      ring_input_run = 0;
+      ring_position = 0;
+      ring_expect_valid = 1'b0;
+    end else if (!ring_in_valid) begin
+      ring_armed = ring_check;
+      if (ring_input_run != 0)
+        ring_last_input_run = ring_input_run;
+      ring_input_run = 0;
+      ring_position = 0;
+      ring_expect_valid = 1'b0;
+    end else begin
+      ring_input_run++;
+      ring_expect_valid = ring_armed;
+      ring_expect_data = ring_in_data;
+      if (ring_position == 0) begin
+        ring_execute = !ring_in_data[6] && ring_in_data[5:0] == 6'd0;
+        if (ring_in_data[6])
+          ring_expect_data = ring_in_data;
+        else if (ring_in_data[5:0] != 6'd0)
+          ring_expect_data = {ring_in_data[7:6], ring_in_data[5:0] - 6'd1};
+        else
+          ring_expect_data = ring_in_data | 8'h40;
+      end else if (ring_position >= 6 || (ring_position >= 2 && ring_execute && !ring_header_write)) begin
+        ring_expect_known = 1'b0;
+      end
+      if (ring_position == 0)
+        ring_header_write = ring_in_data[7];
+      ring_position++;
+    end
+  end
+
+  function automatic logic [7:0] header(logic write, logic done, int hop);
+    return {write, done, 6'(hop)};
+  endfunction
+
+  // Ring accesses run in one server process, which keeps the generated model small
+  logic ring_request = 1'b0;
+  logic ring_request_write = 1'b0;
+  logic [7:0] ring_request_address = '0;
+  logic [31:0] ring_request_data = '0;
+  logic [31:0] ring_request_expected = '0;
+  logic [31:0] ring_request_mask = '0;
+  int ring_request_reads = 1;
+  string ring_request_what = "";
+  logic [31:0] ring_response = '0;
+
+  initial begin : ring_server
+    logic [47:0] frame;
+    logic [31:0] value;
+    logic matched;
+    forever begin
+      wait (ring_request);
+      while (ring_queue.size() != 0 || ring_in_valid || ring_out_valid)
+        @(posedge ring_clk);
+      repeat (2) @(posedge ring_clk);
+      matched = 1'b0;
+      value = '0;
+      for (int attempt = 0; attempt < ring_request_reads && !matched; attempt++) begin
+        ring_return_frame.delete();
+        ring_return_length.delete();
+        push_frame(header(ring_request_write, 1'b0, 0), ring_request_address, ring_request_data);
+        push_idle(1, 1'b1);
+        for (int i = 0; i < 40 && ring_return_frame.size() == 0; i++)
+          @(posedge ring_clk);
+        if (ring_return_frame.size() == 0)
+          fatal($sformatf("ring frame to address %0d did not come back", ring_request_address));
+        frame = ring_return_frame.pop_front();
+        if (ring_return_length.pop_front() != 6 || frame[7:0] != header(ring_request_write, 1'b1, 0) ||
+            frame[15:8] != ring_request_address)
+          fail($sformatf("ring frame to address %0d came back as %012h", ring_request_address, frame));
+        if (ring_request_write && frame[47:16] != ring_request_data)
+          fail($sformatf("ring write to address %0d came back with data %08h", ring_request_address, frame[47:16]));
+        value = frame[47:16];
+        matched = (value & ring_request_mask) == (ring_request_expected & ring_request_mask);
+      end
+      if (!matched) begin
+        if (ring_request_reads == 1)
+          fail($sformatf("%s: register %0d reads %08h, expected %08h under mask %08h", ring_request_what,
+                         ring_request_address, value, ring_request_expected, ring_request_mask));
+        else
+          fatal($sformatf("%s: register %0d stays %08h, waiting for %08h under mask %08h", ring_request_what,
+                          ring_request_address, value, ring_request_expected, ring_request_mask));
+      end
+      ring_response = value;
+      ring_request = 1'b0;
+    end
+  end
+
+  // reads polls up to that many times for (value & mask) == (expected & mask)
+  task automatic ring_access(logic write, logic [7:0] address, logic [31:0] data, logic [31:0] expected,
+                             logic [31:0] mask, int reads, string what, output logic [31:0] value);
+    ring_request_write = write;
+    ring_request_address = address;
+    ring_request_data = data;
+    ring_request_expected = expected;
+    ring_request_mask = mask;
+    ring_request_reads = reads;
+    ring_request_what = what;
+    ring_request = 1'b1;
+    wait (!ring_request);
+    value = ring_response;
+  endtask
+
+  task automatic ring_write(logic [7:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    ring_access(1'b1, address, data, 0, 0, 1, "", ignored);
+  endtask
+
+  task automatic ring_read(logic [7:0] address, output logic [31:0] value);
+    ring_access(1'b0, address, 32'hA5A5_A5A5, 0, 0, 1, "", value);
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] value;
+    ring_access(1'b0, address, 32'hA5A5_A5A5, expected, mask, 1, what, value);
+  endtask
+
+  function automatic logic [31:0] bit_of(int position);
+    return 32'd1 << position;
+  endfunction
+
+  task automatic wait_status(logic [31:0] expected, logic [31:0] mask, int reads, string what, output logic [31:0] value);
+    ring_access(1'b0, ADDRESS_STATUS, 32'hA5A5_A5A5, expected, mask, reads, what, value);
+  endtask
+
+  task automatic clear_reset_seen_now();
+    logic [31:0] value;
+    wait_status(bit_of(CORE_RESET_SEEN), bit_of(CORE_RESET_SEEN), 20, "core reset not seen by the ring", value);
+    ring_write(ADDRESS_STATUS, bit_of(CORE_RESET_SEEN));
+    expect_register(ADDRESS_STATUS, 0, bit_of(CORE_RESET_SEEN), "core_reset_seen after write 1 to clear");
+  endtask
+
+  longint layer_start_cycle = 0;
+  int load_beats_at_start = 0;
+
+  // where the layer's sites are when the start is written
+  localparam int SITES_AFTER = 0;
+  localparam int SITES_BEFORE = 1;
+  localparam int SITES_QUEUED = 2;
+  localparam int SITES_LATER = 3;
+
+  // feature, hash and clear beats still queued would wait for the layer's end, and the weights behind them with them
+  function automatic logic chunk_pending();
+    if (load_tvalid && load_tdest != 2'd2)
+      return 1'b1;
+    foreach (load_queue[i])
+      if (load_queue[i][130:129] != 2'd2)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic start_layer_now(int slot, int sites);
+    logic [31:0] word;
+    for (int i = 0; chunk_pending(); i++) begin
+      if (i == 5000)
+        fatal("chunk packets not taken before a start");
+      @(posedge core_clk);
+    end
+    word = layer_word(slot);
+    ring_write(ADDRESS_LAYER, word);
+    expect_register(ADDRESS_LAYER, word, '1, "LAYER write");
+    expect_outputs(slot);
+    first_site_cycle = -1;
+    first_out_cycle = -1;
+    if (sites == SITES_BEFORE)
+      send_sites_now(slot);
+    site_budget += case_site_beats[slot];
+    layer_pending = 1'b1;
+    layer_start_cycle = core_cycle;
+    load_beats_at_start = load_queue.size();
+    ring_write(ADDRESS_CONTROL, 32'd1);
+    expect_register(ADDRESS_STATUS, bit_of(BUSY), bit_of(BUSY) | bit_of(START_REFUSED), "STATUS after start");
+    if (sites == SITES_AFTER)
+      send_sites_now(slot);
+  endtask
+
+  // wait for the layer's last beat, then for busy to clear
+  task automatic finish_layer_now(int slot, logic [31:0] status);
+    logic [31:0] value;
+    wait_outputs_now(20000);
+    wait_status(0, bit_of(BUSY), 20, {"layer of case ", case_name[slot], " never clears busy"}, value);
+    if ((value & STATUS_MASK) != (status | bit_of(DONE)))
+      fail($sformatf("case %s: STATUS %08h after the layer, expected %08h", case_name[slot], value & STATUS_MASK,
+                     status | bit_of(DONE)));
+    if (site_budget != 0)
+      fail($sformatf("case %s: %0d sites not taken", case_name[slot], site_budget));
+    $display("case %-16s done, %0d cycles from start to last output", case_name[slot], last_out_cycle - layer_start_cycle);
+  endtask
+
+  // Commands run in one server process, which keeps the generated model small
+  typedef enum int {
+    RUN_READ_CASE,
+    RUN_SEND,
+    RUN_SEND_SITES,
+    RUN_WAIT_LOADS,
+    RUN_WAIT_OUTPUTS,
+    RUN_START,
+    RUN_FINISH,
+    RUN_CLEAR_RESET_SEEN
+  } command_t;
+
+  command_t command = RUN_SEND;
+  logic command_request = 1'b0;
+  int command_slot = 0;
+  int command_first = 0;
+  int command_last = 0;
+  int command_length = 0;
+  logic [31:0] command_word = '0;
+  string command_text = "";
+
+  initial begin : command_server
+    forever begin
+      wait (command_request);
+      case (command)
+        RUN_READ_CASE: read_case_now(command_slot, command_text);
+        RUN_SEND: send_now(command_slot, command_first, command_last, command_length);
+        RUN_SEND_SITES: send_sites_now(command_slot);
+        RUN_WAIT_LOADS: wait_loads_now(command_length);
+        RUN_WAIT_OUTPUTS: wait_outputs_now(command_length);
+        RUN_START: start_layer_now(command_slot, command_length);
+        RUN_FINISH: finish_layer_now(command_slot, command_word);
+        RUN_CLEAR_RESET_SEEN: clear_reset_seen_now();
+        default: fatal("unknown bench command");
+      endcase
+      command_request = 1'b0;
+    end
+  end
+
+  task automatic run_command(command_t kind, int slot, int first, int last, int length, logic [31:0] word, string text);
+    command = kind;
+    command_slot = slot;
+    command_first = first;
+    command_last = last;
+    command_length = length;
+    command_word = word;
+    command_text = text;
+    command_request = 1'b1;
+    wait (!command_request);
+  endtask
+
+  task automatic read_case(int slot, string name);
+    run_command(RUN_READ_CASE, slot, 0, 0, 0, 0, name);
+  endtask
+
+  task automatic send_packet(int slot, int packet);
+    run_command(RUN_SEND, slot, packet, packet, -1, 0, "");
+  endtask
+
+  task automatic send_chunk(int slot);
+    run_command(RUN_SEND, slot, PACKET_CLEAR, PACKET_HASH, -1, 0, "");
+  endtask
+
+  task automatic send_weights(int slot, int group);
+    run_command(RUN_SEND, slot, PACKET_WEIGHTS + group, PACKET_WEIGHTS + group, -1, 0, "");
+  endtask
+
+  // weight packet of the wrong length
+  task automatic send_weights_length(int slot, int group, int beats);
+    run_command(RUN_SEND, slot, PACKET_WEIGHTS + group, PACKET_WEIGHTS + group, beats, 0, "");
+  endtask
+
+  task automatic send_sites(int slot);
+    run_command(RUN_SEND_SITES, slot, 0, 0, 0, 0, "");
+  endtask
+
+  task automatic wait_loads(int limit);
+    run_command(RUN_WAIT_LOADS, 0, 0, 0, limit, 0, "");
+  endtask
+
+  task automatic wait_outputs(int stall_limit);
+    run_command(RUN_WAIT_OUTPUTS, 0, 0, 0, stall_limit, 0, "");
+  endtask
+
+  task automatic start_layer(int slot, int sites);
+    run_command(RUN_START, slot, 0, 0, sites, 0, "");
+  endtask
+
+  task automatic finish_layer(int slot, logic [31:0] status);
+    run_command(RUN_FINISH, slot, 0, 0, 0, status, "");
+  endtask
+
+  task automatic clear_reset_seen();
+    run_command(RUN_CLEAR_RESET_SEEN, 0, 0, 0, 0, 0, "");
+  endtask
+
+  // Power-up and layers
+  task automatic power_up();
+    push_idle(8, 1'b0);
+    core_rst_n <= #(DRIVE_DELAY) 1'b0;
+    repeat (12) @(posedge core_clk);
+    core_rst_n <= #(DRIVE_DELAY) 1'b1;
+    wait (ring_queue.size() == 0);
+    repeat (4) @(posedge ring_clk);
+    out_ready_enable = 1'b1;
+
+    expect_register(ADDRESS_ID, ID_VALUE, '1, "ID");
+    expect_register(ADDRESS_LAYER, 0, '1, "LAYER after reset");
+    expect_register(ADDRESS_CONTROL, 0, '1, "CONTROL reads as zero");
+    expect_register(ADDRESS_STATUS, 0, bit_of(BUSY) | bit_of(DONE) | ERROR_MASK | bit_of(START_REFUSED),
+                    "STATUS after reset");
+    clear_reset_seen();
+  endtask
+
+  // group 0 is loaded before the start, and the others go to the idle bank pass by pass
+  task automatic run_case(int slot);
+    send_chunk(slot);
+    send_weights(slot, 0);
+    wait_loads(5000);
+    start_layer(slot, SITES_AFTER);
+    for (int group = 1; group < case_groups[slot]; group++)
+      send_weights(slot, group);
+    finish_layer(slot, 0);
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    longint sustained;
+    real idle_start_ns;
+    // the surface patch of the sustained test: 128 sites with 1,024 hits (8.0 per site), G = 8, ReLU on
+    read_case(0, "workload");
+    power_up();
+
+    // chunk and group 0 first, the other groups as the engine takes them
+    send_chunk(0);
+    send_weights(0, 0);
+    wait_loads(5000);
+    for (int group = 1; group < case_groups[0]; group++)
+      send_weights(0, group);
+
+    start_layer(0, SITES_BEFORE);
+    wait_outputs(20000);
+    sustained = last_out_cycle - ready_cycle;
+    $display("FIGURE sustained_cycles %0d", sustained);
+    $display("FIGURE load_start_ns %0d", longint'(ready_ns));
+    $display("FIGURE load_end_ns %0d", longint'(last_out_ns));
+
+    // idle window, clocks running and nothing in flight
+    cycles(200);
+    idle_start_ns = $realtime;
+    cycles(4000);
+    $display("FIGURE idle_start_ns %0d", longint'(idle_start_ns));
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+
+    finish_layer(0, 0);
+    if (load_queue.size() != 0)
+      fail("weights of later groups not all taken");
+  endtask
+
+  task automatic test_probe_slots();
+    longint home_latency;
+    longint second_latency;
+    read_case(0, "probe_home");
+    read_case(1, "probe_second");
+    read_case(2, "probe_pair");
+    power_up();
+
+    // neighbour in its home slot
+    run_case(0);
+    home_latency = first_out_cycle - first_site_cycle;
+
+    // the same chunk with that neighbour in its second slot
+    send_packet(1, PACKET_CLEAR);
+    send_packet(1, PACKET_HASH);
+    send_weights(1, 0);
+    wait_loads(5000);
+    start_layer(1, SITES_AFTER);
+    send_weights(1, 1);
+    finish_layer(1, 0);
+    second_latency = first_out_cycle - first_site_cycle;
+    $display("site to output: %0d cycles with the home slot, %0d with the second slot", home_latency, second_latency);
+    if (home_latency != second_latency)
+      fail("a hit in the second slot takes longer than one in the home slot");
+
+    run_case(2);
+  endtask
+
+  task automatic test_placement();
+    read_case(0, "placement_plane");
+    read_case(1, "placement_full");
+    power_up();
+    run_case(0);
+    run_case(1);
+  endtask
+
+  task automatic test_layers();
+    longint sent;
+    read_case(0, "layers_a");
+    read_case(1, "layers_b");
+    read_case(2, "layers_c");
+    read_case(3, "layers_d");
+    power_up();
+
+    // G = 1, started while its group 0 is still arriving, with the next layer's sites already offered
+    send_chunk(0);
+    wait_loads(3000);
+    sent = load_taken;
+    load_gap_percent = 90;
+    send_weights(0, 0);
+    wait (load_taken >= sent + 30);
+    start_layer(0, SITES_AFTER);
+    if (load_beats_at_start == 0)
+      fail("group 0 was complete at the start, so the case was not reached");
+    load_gap_percent = 0;
+    send_sites(1);
+    finish_layer(0, 0);
+
+    // G = 2, group 0 loaded after the previous layer is done
+    send_weights(1, 0);
+    wait_loads(2000);
+    start_layer(1, SITES_QUEUED);
+    send_weights(1, 1);
+    finish_layer(1, 0);
+
+    // G = 3, and the next layer's group 0 queued behind it, so it lands in the last pass
+    send_weights(2, 0);
+    wait_loads(2000);
+    start_layer(2, SITES_AFTER);
+    send_weights(2, 1);
+    send_weights(2, 2);
+    load_mark = load_taken + 2 * WEIGHT_BEATS + 1;
+    send_weights(3, 0);
+    finish_layer(2, 0);
+    if (load_mark_cycle < 0 || load_mark_cycle > last_out_cycle)
+      fail("group 0 of the next layer was not taken during the last pass");
+
+    // G = 8
+    start_layer(3, SITES_AFTER);
+    for (int group = 1; group < case_groups[3]; group++)
+      send_weights(3, group);
+    finish_layer(3, 0);
+  endtask
+
+  task automatic test_drain_backpressure();
+    read_case(0, "drain");
+    power_up();
+    send_chunk(0);
+    send_weights(0, 0);
+    wait_loads(3000);
+    send_weights(0, 1);
+    load_mark = load_taken + WEIGHT_BEATS + 1;
+    send_weights(0, 2);
+
+    // stall the output from the first beat on, while group 2 loads into pass 0's bank
+    stall_on_first_valid = 300;
+    out_mark = out_taken + 17;
+    start_layer(0, SITES_AFTER);
+    finish_layer(0, 0);
+    $display("group 2 starts loading at cycle %0d, pass 0's last tile drains from cycle %0d", load_mark_cycle,
+             out_mark_cycle);
+    if (load_mark_cycle < 0 || load_mark_cycle >= out_mark_cycle)
+      fail("pass 0's last tile drained before group 2 started loading, so the case was not reached");
+  endtask
+
+  task automatic test_ring_reset();
+    logic [31:0] value;
+    logic [47:0] frame;
+    int count;
+    power_up();
+
+    // registers that ignore writes
+    ring_write(8'd7, 32'hFFFF_FFFF);
+    expect_register(8'd7, 0, '1, "unused address");
+    ring_write(ADDRESS_CONTROL, 32'h0000_0000);
+    expect_register(ADDRESS_CONTROL, 0, '1, "CONTROL");
+    ring_write(ADDRESS_ID, 32'h1234_5678);
+    expect_register(ADDRESS_ID, ID_VALUE, '1, "ID after a write");
+
+    // runs of five, seven and twelve valid bytes write nothing
+    ring_write(ADDRESS_LAYER, 32'h0001_0010);
+    ring_return_frame.delete();
+    ring_return_length.delete();
+    push_frame(header(1'b1, 1'b0, 0), ADDRESS_LAYER, 32'h0008_0200);
+    void'(ring_queue.pop_back());
+    push_idle(1, 1'b1);
+    push_frame(header(1'b1, 1'b0, 0), ADDRESS_LAYER, 32'h0008_0200);
+    ring_queue.push_back({2'b11, 8'h00});
+    push_idle(1, 1'b1);
+    push_frame(header(1'b1, 1'b0, 0), ADDRESS_LAYER, 32'h0008_0200);
+    push_frame(header(1'b1, 1'b0, 0), ADDRESS_LAYER, 32'h0004_0100);
+    push_idle(2, 1'b1);
+    wait (ring_queue.size() == 0);
+    repeat (3) @(posedge ring_clk);
+    expect_register(ADDRESS_LAYER, 32'h0001_0010, '1, "LAYER after runs of five, seven and twelve bytes");
+
+    for (int position = 0; position < 6; position++) begin
+      logic [31:0] layer_value;
+      layer_value = 32'h0100_0000 | (32'(position + 2) << 16) | 32'(17 * position + 3);
+      ring_write(ADDRESS_LAYER, 32'h0003_0040);
+      ring_return_frame.delete();
+      ring_return_length.delete();
+
+      // back-to-back frames, the reset held for three cycles before byte position of the cut frame
+      push_frame(header(1'b0, 1'b0, 0), ADDRESS_ID, 32'h0);
+      push_idle(1, 1'b1);
+      push_frame(header(1'b1, 1'b0, 0), ADDRESS_LAYER, 32'h0001_0280);
+      push_idle(1, 1'b1);
+      count = ring_queue.size();
+      for (int i = 0; i < 3; i++)
+        ring_queue[count - 2 - 6 + position - i][9] = 1'b0;
+      // its data bytes read as a write of start, if a node takes byte 2 for a header
+      ring_queue[count - 5][7:0] = 8'h80;
+      ring_queue[count - 4][7:0] = ADDRESS_CONTROL;
+      ring_queue[count - 3][7:0] = 8'h01;
+      ring_queue[count - 2][7:0] = 8'h00;
+
+      push_frame(header(1'b0, 1'b0, 0), ADDRESS_LAYER, 32'h0);
+      push_idle(1, 1'b1);
+      push_frame(header(1'b1, 1'b0, 0), ADDRESS_LAYER, layer_value);
+      push_idle(1, 1'b1);
+      push_frame(header(1'b0, 1'b0, 0), ADDRESS_LAYER, 32'h0);
+      push_idle(1, 1'b1);
+      push_frame(header(1'b1, 1'b0, 3), ADDRESS_LAYER, 32'h0000_0000);
+      push_idle(1, 1'b1);
+      push_frame(header(1'b1, 1'b1, 0), ADDRESS_LAYER, 32'h0000_0000);
+      push_idle(1, 1'b1);
+      push_frame(header(1'b0, 1'b0, 0), ADDRESS_ID, 32'h0);
+      push_idle(1, 1'b1);
+      push_frame(header(1'b0, 1'b0, 0), ADDRESS_STATUS, 32'h0);
+      push_idle(1, 1'b1);
+      push_frame(header(1'b0, 1'b0, 0), ADDRESS_LAYER, 32'h0);
+      push_idle(3, 1'b1);
+      wait (ring_queue.size() == 0);
+      repeat (4) @(posedge ring_clk);
+
+      // the last eight runs are the frames after the cut one
+      if (ring_return_frame.size() < 8)
+        fatal($sformatf("reset at byte %0d: only %0d runs came back", position, ring_return_frame.size()));
+      while (ring_return_frame.size() > 8) begin
+        void'(ring_return_frame.pop_front());
+        void'(ring_return_length.pop_front());
+      end
+      for (int i = 0; i < 8; i++)
+        if (ring_return_length[i] != 6)
+          fail($sformatf("reset at byte %0d: frame %0d after it came back with %0d bytes", position, i,
+                         ring_return_length[i]));
+      frame = ring_return_frame[0];
+      if (frame != {32'h0, ADDRESS_LAYER, header(1'b0, 1'b1, 0)})
+        fail($sformatf("reset at byte %0d: LAYER read back as %012h, the cut frame took effect", position, frame));
+      if (ring_return_frame[1] != {layer_value, ADDRESS_LAYER, header(1'b1, 1'b1, 0)})
+        fail($sformatf("reset at byte %0d: write after the cut frame came back as %012h", position,
+                       ring_return_frame[1]));
+      if (ring_return_frame[2] != {layer_value, ADDRESS_LAYER, header(1'b0, 1'b1, 0)})
+        fail($sformatf("reset at byte %0d: frame after the cut one not executed, %012h", position,
+                       ring_return_frame[2]));
+      if (ring_return_frame[3] != {32'h0, ADDRESS_LAYER, header(1'b1, 1'b0, 2)})
+        fail($sformatf("frame for another engine came back as %012h", ring_return_frame[3]));
+      if (ring_return_frame[4] != {32'h0, ADDRESS_LAYER, header(1'b1, 1'b1, 0)})
+        fail($sformatf("done frame came back as %012h", ring_return_frame[4]));
+      if (ring_return_frame[5] != {ID_VALUE, ADDRESS_ID, header(1'b0, 1'b1, 0)})
+        fail($sformatf("ID read came back as %012h", ring_return_frame[5]));
+      value = ring_return_frame[6][47:16];
+      if ((value & (bit_of(BUSY) | bit_of(START_REFUSED) | ERROR_MASK)) != 0)
+        fail($sformatf("reset at byte %0d: STATUS %08h, a start or write was taken from the cut frame", position, value));
+      if (ring_return_frame[7] != {layer_value, ADDRESS_LAYER, header(1'b0, 1'b1, 0)})
+        fail($sformatf("reset at byte %0d: frames for other engines changed LAYER, %012h", position,
+                       ring_return_frame[7]));
+    end
+
+    // the engine still runs a layer after all this
+    ring_write(ADDRESS_STATUS, bit_of(CORE_RESET_SEEN));
+    read_case(0, "errors_base");
+    run_case(0);
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    longint sent;
+    int phases[6] = '{0, 2, 5, 7, 9, 11};
+    read_case(0, "core_a");
+    power_up();
+    send_chunk(0);
+    wait_loads(3000);
+
+    // short resets at several phases of ring_clk, nothing pending
+    foreach (phases[i]) begin
+      @(posedge ring_clk);
+      cycles(phases[i]);
+      core_reset(3 + i % 2, 1'b0);
+      cycles(2);
+      clear_reset_seen();
+      expect_register(ADDRESS_STATUS, 0, STATUS_MASK, "STATUS after a short core reset");
+    end
+
+    // short resets soon after a start, which is dropped or ended
+    foreach (phases[i]) begin
+      ring_write(ADDRESS_LAYER, layer_word(0));
+      push_frame(header(1'b1, 1'b0, 0), ADDRESS_CONTROL, 32'd1);
+      push_idle(1, 1'b1);
+      sent = ring_sent + ring_queue.size() - 1;
+      wait (ring_sent >= sent);
+      @(posedge ring_clk);
+      cycles(2 * phases[i]);
+      core_reset(4, 1'b0);
+      wait_status(bit_of(CORE_RESET_SEEN), bit_of(BUSY) | bit_of(CORE_RESET_SEEN), 20,
+                  "start pending at a core reset", value);
+      if (value[DONE])
+        fail("done set after a start that a core reset dropped");
+      clear_reset_seen();
+    end
+
+    // start written during a long core reset
+    @(posedge core_clk);
+    core_rst_n <= #(DRIVE_DELAY) 1'b0;
+    ring_write(ADDRESS_LAYER, layer_word(0));
+    ring_write(ADDRESS_CONTROL, 32'd1);
+    repeat (20) @(posedge ring_clk);
+    core_rst_n <= #(DRIVE_DELAY) 1'b1;
+    wait_status(bit_of(CORE_RESET_SEEN), bit_of(BUSY) | bit_of(CORE_RESET_SEEN), 20, "start during a core reset", value);
+    clear_reset_seen();
+
+    // reset after 100 beats of a weight packet, the source sending the rest
+    sent = load_taken;
+    send_weights(0, 0);
+    wait (load_taken >= sent + 100);
+    core_reset(4, 1'b0);
+    wait_loads(3000);
+    cycles(10);
+    wait_status(bit_of(WEIGHT_LENGTH_ERROR), bit_of(WEIGHT_LENGTH_ERROR), 10, "cut weight packet", value);
+    clear_reset_seen();
+    expect_register(ADDRESS_STATUS, bit_of(WEIGHT_LENGTH_ERROR), STATUS_MASK & ~bit_of(DONE), "after the cut weight packet");
+
+    // the bank is empty again and takes a whole packet
+    send_weights(0, 0);
+    wait_loads(3000);
+    start_layer(0, SITES_AFTER);
+    send_weights(0, 1);
+    finish_layer(0, 0);
+
+    // reset in the middle of a layer, with a feature packet on the pin when it ends
+    send_weights(0, 0);
+    start_layer(0, SITES_AFTER);
+    send_weights(0, 1);
+    sent = out_taken;
+    wait (out_taken >= sent + 30);
+    cycles(7);
+    core_reset_assert(1'b1);
+    cycles(2);
+    send_packet(0, PACKET_FEATURES);
+    core_reset_release(3);
+    wait_status(bit_of(CORE_RESET_SEEN), bit_of(BUSY) | bit_of(DONE) | bit_of(CORE_RESET_SEEN), 20,
+                "core reset in a layer", value);
+    clear_reset_seen();
+    wait_loads(3000);
+    send_packet(0, PACKET_CLEAR);
+    send_packet(0, PACKET_HASH);
+    send_weights(0, 0);
+    start_layer(0, SITES_AFTER);
+    send_weights(0, 1);
+    finish_layer(0, 0);
+  endtask
+
+  task automatic test_loads_in_layer();
+    longint sent;
+    read_case(0, "loads_a");
+    read_case(1, "loads_b");
+    power_up();
+    send_chunk(0);
+    send_weights(0, 0);
+    wait_loads(5000);
+    sent = load_taken + (case_groups[0] - 1) * WEIGHT_BEATS;
+    start_layer(0, SITES_AFTER);
+    for (int group = 1; group < case_groups[0]; group++)
+      send_weights(0, group);
+
+    // the next chunk's features arrive once pass 2 has drained its first beat, and wait at the pin
+    wait (out_taken >= 2 * case_sites[0] + 1);
+    send_packet(1, PACKET_FEATURES);
+    send_packet(1, PACKET_CLEAR);
+    send_packet(1, PACKET_HASH);
+    send_weights(1, 0);
+    finish_layer(0, 0);
+    if (load_taken_at_end > sent + 1)
+      fail($sformatf("%0d beats of the next chunk taken during the layer", load_taken_at_end - sent));
+
+    wait_loads(5000);
+    start_layer(1, SITES_AFTER);
+    send_weights(1, 1);
+    finish_layer(1, 0);
+  endtask
+
+  task automatic test_requant();
+    read_case(0, "requant_plain");
+    read_case(1, "requant_relu");
+    read_case(2, "requant_sweep");
+    power_up();
+    run_case(0);
+    for (int group = 0; group < case_groups[1]; group++)
+      send_weights(1, group);
+    start_layer(1, SITES_AFTER);
+    finish_layer(1, 0);
+
+    // saturation at every quotient bit from 7 to 30
+    run_case(2);
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] value;
+    longint sent;
+    logic [31:0] refused[5] = '{32'h0001_0000, 32'h0001_0201, 32'h0000_0001, 32'h0009_0001, 32'h010F_03FF};
+    read_case(0, "errors_base");
+    read_case(1, "errors_other");
+    read_case(2, "errors_tile");
+    read_case(3, "errors_count");
+    power_up();
+
+    // starts with N or G out of range
+    foreach (refused[i]) begin
+      ring_write(ADDRESS_LAYER, refused[i]);
+      expect_register(ADDRESS_LAYER, refused[i], 32'h010F_03FF, "LAYER fields");
+      ring_write(ADDRESS_CONTROL, 32'd1);
+      expect_register(ADDRESS_STATUS, bit_of(START_REFUSED), STATUS_MASK, "start with a bad shape");
+      ring_write(ADDRESS_STATUS, 32'h0000_07FF);
+      ring_write(ADDRESS_STATUS, 32'h0002_0000);
+      expect_register(ADDRESS_STATUS, bit_of(START_REFUSED), STATUS_MASK, "writes that must not clear start_refused");
+      ring_write(ADDRESS_STATUS, bit_of(START_REFUSED));
+      expect_register(ADDRESS_STATUS, 0, STATUS_MASK, "start_refused after write 1 to clear");
+    end
+
+    // a short weight packet leaves its bank empty
+    send_chunk(0);
+    send_weights_length(1, 0, 100);
+    wait_loads(3000);
+    wait_status(bit_of(WEIGHT_LENGTH_ERROR), STATUS_MASK, 10, "short weight packet", value);
+    send_weights(0, 0);
+    wait_loads(3000);
+
+    // busy: a second start is refused and LAYER writes are ignored; a long packet goes to the idle bank
+    start_layer(0, SITES_LATER);
+    ring_write(ADDRESS_CONTROL, 32'd1);
+    ring_write(ADDRESS_LAYER, 32'h0002_0005);
+    expect_register(ADDRESS_LAYER, layer_word(0), '1, "LAYER written while busy");
+    send_weights_length(1, 0, 2 * WEIGHT_BEATS + 100);
+    for (int i = 0; i < 1000 && (load_queue.size() != 0 || load_tvalid); i++)
+      cycles(1);
+    if (load_queue.size() != 0 || load_tvalid)
+      fail($sformatf("weight packet for the idle bank held after the start, %0d beats left before any site", load_queue.size()));
+    send_sites(0);
+    wait_loads(3000);
+    finish_layer(0, bit_of(WEIGHT_LENGTH_ERROR) | bit_of(START_REFUSED));
+    expect_register(ADDRESS_LAYER, layer_word(0), '1, "LAYER after the layer");
+    ring_write(ADDRESS_STATUS, bit_of(START_REFUSED));
+
+    // start before the weights: pass 0 waits for its bank
+    start_layer(0, SITES_AFTER);
+    sent = out_taken;
+    cycles(800);
+    if (out_taken != sent)
+      fail("output before the weights of pass 0 were loaded");
+    expect_register(ADDRESS_STATUS, bit_of(BUSY), bit_of(BUSY) | ERROR_MASK, "waiting for weights after a start");
+    send_weights(0, 0);
+    finish_layer(0, 0);
+
+    // 17 sites in a tile
+    send_weights(2, 0);
+    start_layer(2, SITES_AFTER);
+    finish_layer(2, bit_of(TILE_SIZE_ERROR));
+
+    // site N of pass 0 without tlast
+    send_weights(3, 0);
+    send_weights(3, 1);
+    start_layer(3, SITES_AFTER);
+    finish_layer(3, bit_of(SITE_COUNT_ERROR));
+  endtask
+
+  task automatic test_streams();
+    logic [31:0] value;
+    longint sent;
+    read_case(0, "streams_a");
+    read_case(1, "streams_b");
+    read_case(2, "core_a");
+    power_up();
+    load_gap_percent = 30;
+    site_gap_percent = 40;
+    out_ready_percent = 50;
+
+    // ring reset alone in the middle of a layer and of a ring frame
+    send_chunk(0);
+    send_weights(0, 0);
+    start_layer(0, SITES_AFTER);
+    send_weights(0, 1);
+    wait (out_taken >= 12);
+    ring_return_frame.delete();
+    ring_return_length.delete();
+    push_frame(header(1'b0, 1'b0, 0), ADDRESS_STATUS, 32'h0);
+    for (int i = 1; i <= 3; i++)
+      ring_queue[ring_queue.size() - i][9] = 1'b0;
+    push_idle(3, 1'b0);
+    push_idle(2, 1'b1);
+    wait (ring_queue.size() == 0);
+    repeat (2) @(posedge ring_clk);
+    expect_register(ADDRESS_LAYER, 0, '1, "LAYER after a ring reset");
+    ring_write(ADDRESS_STATUS, bit_of(CORE_RESET_SEEN));
+    finish_layer(0, 0);
+
+    // tiles of one site, G = 1
+    run_case(1);
+
+    // core reset alone in mid-traffic, then the same layer again
+    send_chunk(2);
+    send_weights(2, 0);
+    start_layer(2, SITES_AFTER);
+    send_weights(2, 1);
+    sent = out_taken;
+    wait (out_taken >= sent + 9);
+    core_reset(6, 1'b1);
+    expect_register(ADDRESS_ID, ID_VALUE, '1, "ID read right after a core reset");
+    wait_status(bit_of(CORE_RESET_SEEN), bit_of(BUSY) | bit_of(DONE) | bit_of(CORE_RESET_SEEN), 20,
+                "core reset in mid-traffic", value);
+    clear_reset_seen();
+    send_weights(2, 0);
+    start_layer(2, SITES_AFTER);
+    send_weights(2, 1);
+    finish_layer(2, 0);
+  endtask
+
+  // Run selection
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("test %s, core clock period %0.4f ns", test_name, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "probe_slots": test_probe_slots();
+      "placement": test_placement();
+      "layers": test_layers();
+      "drain_backpressure": test_drain_backpressure();
+      "ring_reset": test_ring_reset();
+      "core_reset": test_core_reset();
+      "loads_in_layer": test_loads_in_layer();
+      "requant": test_requant();
+      "errors": test_errors();
+      "streams": test_streams();
+      default: fatal({"unknown test ", test_name});
+    endcase
+
+    if (expect_queue.size() != 0)
+      fail($sformatf("%0d output beats never came", expect_queue.size()));
+    if (site_queue.size() != 0 || load_queue.size() != 0)
+      fail("stimulus left over at the end of the test");
+    cycles(20);
+    finish_run();
+  end
+
+endmodule
