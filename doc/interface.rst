@@ -361,7 +361,7 @@ An offered beat is simply held by the source until then.
    * - start during a core reset, or a core reset with a start pending
      - the request is dropped once the core is out of reset, ``core_reset_seen`` is set and ``busy`` clears
    * - ring reset alone
-     - ring registers return to their reset values and ``ring_out_valid`` stays low; a running layer completes with the shape it copied at its start; the node then waits for an idle cycle
+     - ring registers return to their reset values and ``ring_out_valid`` stays low; a running layer completes with the shape it copied at its start; the node then waits for an idle cycle; ``STATUS`` reads ``core_reset_seen`` as 0 afterwards, since the core was not reset
    * - ring frames during a ring reset
      - not forwarded and not executed; a frame that is under way when the reset ends is ignored up to the next idle cycle
 
