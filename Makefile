@@ -21,6 +21,7 @@ mutants:
 	signoff run $(CONFIG) --only mutants -j $(JOBS) --out build/signoff/mutants
 
 -include flow/flow.mk
+-include scripts/targets.mk
 
 clean:
 	rm -rf build/*
