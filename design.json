@@ -32,10 +32,11 @@
     "files": ["tb/cutter_sce_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 3,
+    "seconds": 4,
     "plusargs": [
       "+test=workload",
       "+test=probe_slots",
+      "+test=probe_banks",
       "+test=placement",
       "+test=layers",
       "+test=drain_backpressure",

@@ -916,6 +916,7 @@ module cutter_sce_tb;
     read_case(0, "probe_home");
     read_case(1, "probe_second");
     read_case(2, "probe_pair");
+    read_case(3, "probe_second_all");
     power_up();
 
     // neighbour in its home slot
@@ -936,6 +937,21 @@ module cutter_sce_tb;
       fail("a hit in the second slot takes longer than one in the home slot");
 
     run_case(2);
+
+    // neighbours in their second slot at every site position, each second fold bit seen at 0 and 1
+    run_case(3);
+  endtask
+
+  task automatic test_probe_banks();
+    read_case(0, "bank_poles");
+    read_case(1, "probe_dense");
+    power_up();
+
+    // all keys of an offset in one bank, some tiles against the faces of the range
+    run_case(0);
+
+    // every offset hits, in tiles of one to three sites
+    run_case(1);
   endtask
 
   task automatic test_placement();
@@ -1013,6 +1029,10 @@ module cutter_sce_tb;
              out_mark_cycle);
     if (load_mark_cycle < 0 || load_mark_cycle >= out_mark_cycle)
       fail("pass 0's last tile drained before group 2 started loading, so the case was not reached");
+
+    // tiles of 1 to 16 sites whose last site holds the tile's last hit
+    read_case(1, "tile_ends");
+    run_case(1);
   endtask
 
   task automatic test_ring_reset();
@@ -1028,6 +1048,16 @@ module cutter_sce_tb;
     expect_register(ADDRESS_CONTROL, 0, '1, "CONTROL");
     ring_write(ADDRESS_ID, 32'h1234_5678);
     expect_register(ADDRESS_ID, ID_VALUE, '1, "ID after a write");
+
+    // ring resets alone of one to four cycles leave core_reset_seen clear, since the core was not reset
+    for (int length = 1; length <= 4; length++) begin
+      ring_write(ADDRESS_LAYER, 32'h0002_0030);
+      push_idle(length, 1'b0);
+      push_idle(3 * length, 1'b1);
+      wait (ring_queue.size() == 0);
+      expect_register(ADDRESS_STATUS, 0, STATUS_MASK, "STATUS after a ring reset alone");
+      expect_register(ADDRESS_LAYER, 0, '1, "LAYER after a ring reset alone");
+    end
 
     // runs of five, seven and twelve valid bytes write nothing
     ring_write(ADDRESS_LAYER, 32'h0001_0010);
@@ -1115,6 +1145,8 @@ module cutter_sce_tb;
       value = ring_return_frame[6][47:16];
       if ((value & (bit_of(BUSY) | bit_of(START_REFUSED) | ERROR_MASK)) != 0)
         fail($sformatf("reset at byte %0d: STATUS %08h, a start or write was taken from the cut frame", position, value));
+      if (value[CORE_RESET_SEEN])
+        fail($sformatf("reset at byte %0d: STATUS %08h, core_reset_seen set by a ring reset alone", position, value));
       if (ring_return_frame[7] != {layer_value, ADDRESS_LAYER, header(1'b0, 1'b1, 0)})
         fail($sformatf("reset at byte %0d: frames for other engines changed LAYER, %012h", position,
                        ring_return_frame[7]));
@@ -1353,6 +1385,7 @@ module cutter_sce_tb;
     wait (ring_queue.size() == 0);
     repeat (2) @(posedge ring_clk);
     expect_register(ADDRESS_LAYER, 0, '1, "LAYER after a ring reset");
+    expect_register(ADDRESS_STATUS, 0, bit_of(CORE_RESET_SEEN), "core_reset_seen after a ring reset alone in a layer");
     ring_write(ADDRESS_STATUS, bit_of(CORE_RESET_SEEN));
     finish_layer(0, 0);
 
@@ -1385,6 +1418,7 @@ module cutter_sce_tb;
     case (test_name)
       "workload": test_workload();
       "probe_slots": test_probe_slots();
+      "probe_banks": test_probe_banks();
       "placement": test_placement();
       "layers": test_layers();
       "drain_backpressure": test_drain_backpressure();

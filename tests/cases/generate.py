@@ -200,6 +200,157 @@ def probe_slots():
     plain_case("probe_pair", 3, pair, list(pair), 2, 1).write()
 
 
+def follows_rule(table):
+    """True when no key stands twice and every key in its second slot has another key in its home slot."""
+    keys = [model.entry_fields(value)[1] for value in table if model.entry_fields(value)[0]]
+    if len(keys) != len(set(keys)):
+        return False
+    for slot, value in enumerate(table):
+        valid, key, _ = model.entry_fields(value)
+        if valid and slot != model.home_slot(key):
+            home_valid, home_key, _ = model.entry_fields(table[model.home_slot(key)])
+            if slot != model.second_slot(key) or not home_valid or home_key == key:
+                return False
+    return True
+
+
+def second_slots():
+    """Keys found in their second slot at every site position of a tile.
+
+    The table is built as usual, then chosen neighbours move to their second slot, and a far
+    key that shares the home slot takes their place. Each site position gets such neighbours
+    until every bit of the second fold has been seen at 0 and at 1 there.
+    """
+    rng = random.Random(19)
+    coords = cluster(rng, (140, 30, 60), (8, 8, 5), 160)
+    sites = rng.sample(coords, 64)
+    table = model.build_table(coords)
+    index = {c: voxel for voxel, c in enumerate(coords)}
+    near = {model.neighbour(site, k) for site in sites for k in range(model.OFFSETS)}
+
+    def blocker(slot):
+        while True:
+            c = rng.randrange(1 << 24)
+            if model.home_slot(c) == slot and c not in index and c not in near:
+                return c
+
+    moved = set()
+    for position in range(model.TILE):
+        seen = set()
+        for tile in rng.sample(range(4), 4):
+            site = sites[model.TILE * tile + position]
+            for k in rng.sample(range(model.OFFSETS), model.OFFSETS):
+                key = model.neighbour(site, k)
+                if key not in index:
+                    continue
+                fold = model.second_fold(key)
+                bits = {(bit, (fold >> bit) & 1) for bit in range(8)}
+                if key in moved:
+                    seen |= bits
+                    continue
+                home, second = model.home_slot(key), model.second_slot(key)
+                if bits <= seen or table[home] != model.entry(1, key, index[key]) or table[second]:
+                    continue
+                far = blocker(home)
+                index[far] = len(coords)
+                coords.append(far)
+                table[home] = model.entry(1, far, index[far])
+                table[second] = model.entry(1, key, index[key])
+                moved.add(key)
+                seen |= bits
+        assert len(seen) == 16, f"site position {position}: second fold bits seen {sorted(seen)}"
+    assert follows_rule(table) and len(coords) <= model.VOXELS
+
+    case = plain_case("probe_second_all", 20, coords, sites, 2, 0, table=table)
+    assert case.second_slot_hits() >= 3 * model.TILE
+    case.write()
+
+
+def dense_single():
+    """Sites inside a full 8 x 8 x 8 cube, so that every offset hits, in tiles of one to three sites."""
+    rng = random.Random(21)
+    cube = [model.pack(200 + x, 20 + y, 120 + z) for z in range(8) for y in range(8) for x in range(8)]
+    inner = [c for c in cube
+             if all(1 <= value - origin <= 6 for value, origin in zip(model.unpack(c), (200, 20, 120)))]
+    sites = rng.sample(inner, 40)
+    tiles = [1] * 20 + [2] * 7 + [3] * 2
+    rng.shuffle(tiles)
+    plain_case("probe_dense", 22, cube, sites, 2, 0, tiles=tiles).write()
+
+
+def tile_ends():
+    """One tile of each size from 1 to 16 whose last site holds the tile's last hit.
+
+    Sites stand 3 apart, so each one finds only itself, and the last site of each tile also
+    finds a neighbour at an offset after 13.
+    """
+    coords, sites = [], []
+    tiles = list(range(1, model.TILE + 1))
+    for size in tiles:
+        for _ in range(size):
+            count = len(sites)
+            site = model.pack(4 + 3 * (count % 80), 10 + 3 * (count // 80), 90)
+            sites.append(site)
+            coords.append(site)
+        coords.append(model.neighbour(site, 14 + (size - 1) % 13))
+    case = plain_case("tile_ends", 23, coords, sites, 2, 1, tiles=tiles)
+    lasts = [tlast for tlast, _ in model.site_beats(sites, tiles)]
+    for row, tlast in zip(model.hits(case.table, sites), lasts):
+        offsets = [k for k in range(model.OFFSETS) if row[k]]
+        assert offsets[0] == 13 and len(offsets) == 1 + tlast
+    case.write()
+
+
+def bank_poles():
+    """Tiles whose keys all fall into one hash bank at every offset.
+
+    The sites of a group stand 4 apart, so the low two bits of every neighbour coordinate, and
+    with them its bank, are the same across the group. Groups of 8 sites sit inside the range
+    and against its faces, edges and corners, where some offsets read nothing, and each group
+    is sent as several tiles in different orders. Two more tiles repeat one site.
+    """
+    rng = random.Random(24)
+    groups = [
+        ((100, 60, 30), (4, 0, 0), (0, 4, 0)),
+        ((0, 140, 200), (0, 4, 0), (0, 0, 4)),
+        ((180, 20, 255), (4, 0, 0), (0, 4, 0)),
+        ((40, 255, 60), (4, 0, 0), (0, 0, 4)),
+        ((0, 0, 90), (0, 0, 4), (0, 0, 16)),
+        ((255, 120, 0), (0, 4, 0), (0, 16, 0)),
+        ((0, 255, 255), (4, 0, 0), (16, 0, 0)),
+    ]
+    coords, members = [], []
+    for origin, step_a, step_b in groups:
+        density = rng.uniform(0.2, 0.45)
+        sites = [model.pack(*(origin[axis] + (i % 4) * step_a[axis] + (i // 4) * step_b[axis] for axis in range(3)))
+                 for i in range(8)]
+        members.append(sites)
+        for site in sites:
+            coords.append(site)
+            for k in range(model.OFFSETS):
+                key = model.neighbour(site, k)
+                if k != 13 and key is not None and key not in coords and rng.random() < density:
+                    coords.append(key)
+    assert len(set(coords)) == len(coords) <= model.VOXELS
+    for group in members:
+        for k in range(model.OFFSETS):
+            keys = [model.neighbour(site, k) for site in group]
+            assert len({model.home_slot(key) & 3 for key in keys if key is not None}) <= 1
+
+    sites, tiles = [], []
+    for _ in range(3):
+        for group in members:
+            sites += rng.sample(group, len(group))
+            tiles.append(len(group))
+    # one tile of two groups
+    sites += members[0] + members[2]
+    tiles.append(16)
+    for size in (16, 8):
+        sites += [rng.choice(members[1])] * size
+        tiles.append(size)
+    plain_case("bank_poles", 25, coords, sites, 1, 0, tiles=tiles).write()
+
+
 # Placement
 
 def placement():
@@ -451,6 +602,10 @@ def main():
         old.unlink()
     workload()
     probe_slots()
+    second_slots()
+    dense_single()
+    tile_ends()
+    bank_poles()
     placement()
     layers()
     drain()

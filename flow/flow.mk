@@ -1,0 +1,80 @@
+# Physical flow of cutter_sce: ORFS synthesis, then the own stages in flow/*.tcl
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
+FLOW_HOME ?= /opt/orfs/flow
+DESIGN_JSON ?= $(FLOW_ROOT)/design.json
+NUM_CORES ?= 4
+
+# The platform sets DONT_USE_CELLS itself, so it is given on make's command line.
+# DFFHQx4 has no scan twin, and yosys maps every flop to it unless it is barred.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD)/orfs \
+  DESIGN_JSON=$(DESIGN_JSON) FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+FLOW_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/cutter_sce/base
+flow_time = /usr/bin/time -f '$(1): %e s, %M kB' -a -o $(FLOW_BUILD)/logs/times.txt
+
+# Content keys
+# A stage runs again only when the content of its inputs changes, never on file dates, because build/ is restored
+# beside a fresh checkout. Each key folds in the key of the stage before it.
+flow_key = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-16)
+FLOW_RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+FLOW_SETTINGS := $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/constraints/func.sdc
+# Synthesis reads only the clock period from the SDC.
+FLOW_PERIOD := $(shell grep -h '^create_clock' $(FLOW_ROOT)/constraints/func.sdc)
+FLOW_KEY_synth := $(call flow_key,$(FLOW_DONT_USE) $(FLOW_PERIOD),$(DESIGN_JSON) $(addprefix $(FLOW_ROOT)/,$(FLOW_RTL)) $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/synth_keep.tcl)
+
+# A stage whose database is gone runs again whatever its key says.
+define flow_forget
+$(if $(wildcard $(FLOW_BUILD)/$(1).odb),,$(shell rm -f $(FLOW_BUILD)/keys/$(1).*))
+endef
+
+$(call flow_forget,synth)
+$(FLOW_BUILD)/keys/synth.$(FLOW_KEY_synth):
+	@mkdir -p $(FLOW_BUILD)/keys $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	$(FLOW_ORFS) clean_synth
+	$(call flow_time,synth) $(FLOW_ORFS) synth
+	cp $(FLOW_RESULTS)/1_synth.odb $(FLOW_BUILD)/synth.odb
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/synth.v
+	cp $(FLOW_BUILD)/orfs/reports/asap7/cutter_sce/base/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt
+	rm -f $(FLOW_BUILD)/keys/synth.*
+	touch $@
+
+# An own stage reads build/flow/PREVIOUS.odb and writes build/flow/STAGE.odb.
+define flow_stage
+FLOW_KEY_$(1) := $$(call flow_key,$$(FLOW_KEY_$(2)),$(FLOW_ROOT)/flow/$(1).tcl $(FLOW_ROOT)/flow/common.tcl $$(FLOW_SETTINGS))
+$$(call flow_forget,$(1))
+$(FLOW_BUILD)/keys/$(1).$$(FLOW_KEY_$(1)): | $(FLOW_BUILD)/keys/$(2).$$(FLOW_KEY_$(2))
+	$$(call flow_time,$(1)) $$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1) FLOW_PREVIOUS=$(2)
+	cp $(FLOW_BUILD)/orfs/logs/asap7/cutter_sce/base/$(1).log $(FLOW_BUILD)/logs/$(1).log
+	rm -f $(FLOW_BUILD)/keys/$(1).*
+	touch $$@
+.PHONY: $(1)
+$(1): $(FLOW_BUILD)/keys/$(1).$$(FLOW_KEY_$(1))
+endef
+
+# Stages in order; scan stitching goes in after global_place as a stage of its own.
+$(eval $(call flow_stage,floorplan,synth))
+$(eval $(call flow_stage,pdn,floorplan))
+$(eval $(call flow_stage,scan,pdn))
+$(eval $(call flow_stage,global_place,scan))
+$(eval $(call flow_stage,resize,global_place))
+$(eval $(call flow_stage,detail_place,resize))
+
+.PHONY: synth place ci-flow flow-report check-floorplan
+synth: $(FLOW_BUILD)/keys/synth.$(FLOW_KEY_synth)
+place: detail_place
+ci-flow: global_place
+
+# Timing, figures and a picture of the placed design
+flow-report: place
+	$(call flow_time,report) $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report.tcl RUN_LOG_NAME_STEM=report FLOW_PREVIOUS=detail_place
+	klayout -zz -r $(FLOW_ROOT)/flow/image.py -rd dump_file=$(FLOW_BUILD)/reports/detail_place_outline.txt \
+	  -rd png_file=$(FLOW_BUILD)/reports/detail_place.png
+
+CHECK_ODB ?= $(FLOW_BUILD)/detail_place.odb
+check-floorplan:
+	CHECK_ODB=$(CHECK_ODB) openroad -exit -no_init -threads 1 -no_splash $(FLOW_ROOT)/scripts/check_floorplan.tcl

@@ -1,0 +1,319 @@
+# Holds a placed database and the flow's settings to the floorplan and scan targets.
+# Run from the project root: CHECK_ODB=build/flow/detail_place.odb openroad -exit -no_init scripts/check_floorplan.tcl
+
+# Flow settings
+set root [file normalize [file join [file dirname [info script]] ..]]
+set settings {}
+set config [open $root/flow/config.mk]
+foreach line [split [read $config] \n] {
+  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $config
+
+set odb $::env(CHECK_ODB)
+read_db $odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set unit [$block getDbUnitsPerMicron]
+set failures {}
+
+proc pass {item detail} {
+  puts "PASS $item: $detail"
+}
+
+proc fail {item detail} {
+  global failures
+  puts "FAIL $item: $detail"
+  lappend failures $item
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / $::unit}]
+}
+
+# Utilization
+# The outline is sized at the target from the synthesized netlist, and taps, port buffers and repair add up to
+# ten points by the end of placement, so the placed figure must lie between two points under and ten over.
+set target [dict get $settings TARGET_UTILIZATION]
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $used / $core_area}]
+set detail [format "%.1f%% of the core, window %d%% to %d%%" $utilization [expr {$target - 2}] [expr {$target + 10}]]
+if {$utilization >= $target - 2 && $utilization <= $target + 10} {
+  pass utilization $detail
+} else {
+  fail utilization $detail
+}
+
+# Aspect ratio
+set aspect [dict get $settings CORE_WIDTH_OVER_HEIGHT]
+set ratio [expr {double([$core dx]) / [$core dy]}]
+set detail [format "core width over height %.3f, target %s within 0.05" $ratio $aspect]
+if {abs($ratio - $aspect) <= 0.05} {
+  pass aspect_ratio $detail
+} else {
+  fail aspect_ratio $detail
+}
+
+# RAMs
+set rams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend rams $inst }
+}
+proc bank {word index} {
+  foreach ram $::rams {
+    set name [$ram getName]
+    if {[string first ${word}_bank $name] >= 0 && [regexp -all -inline {\d+} $name] eq $index} {
+      return $ram
+    }
+  }
+  return ""
+}
+
+# Orientation and row
+# From west to east: hash banks 0 and 2 stacked, then 1 and 3, then the feature pairs and the weight pair.
+# Within each pair the west bank is mirrored (pins east) and the east bank is not (pins west).
+set order {{hash 0 MY} {hash 1 R0} {feature 0 MY} {feature 1 R0} {feature 2 MY} {feature 3 R0} {weight 0 MY} {weight 1 R0}}
+set stacked {{hash 2 MY hash 0} {hash 3 R0 hash 1}}
+set row_problems {}
+set previous_east ""
+foreach entry $order {
+  lassign $entry word index orient
+  set ram [bank $word $index]
+  if {$ram eq ""} {
+    lappend row_problems "no $word bank $index"
+    continue
+  }
+  set box [$ram getBBox]
+  if {[$ram getOrient] ne $orient} {
+    lappend row_problems "[$ram getName] is [$ram getOrient], not $orient"
+  }
+  if {[$box yMin] != [$core yMin]} {
+    lappend row_problems [format "[$ram getName] stands %.3f um above the core's south edge" [um [expr {[$box yMin] - [$core yMin]}]]]
+  }
+  if {$previous_east ne "" && [$box xMin] < $previous_east} {
+    lappend row_problems "[$ram getName] is out of order"
+  }
+  set previous_east [$box xMax]
+}
+foreach entry $stacked {
+  lassign $entry word index orient below_word below_index
+  set ram [bank $word $index]
+  set below [bank $below_word $below_index]
+  if {$ram eq "" || $below eq ""} {
+    lappend row_problems "no $word bank $index or $below_word bank $below_index"
+    continue
+  }
+  if {[$ram getOrient] ne $orient} {
+    lappend row_problems "[$ram getName] is [$ram getOrient], not $orient"
+  }
+  set box [$ram getBBox]
+  set below_box [$below getBBox]
+  if {[$box xMin] != [$below_box xMin] || [$box yMin] < [$below_box yMax] || [$box yMin] - [$below_box yMax] > [$block getDbUnitsPerMicron]} {
+    lappend row_problems "[$ram getName] is not stacked on [$below getName]"
+  }
+}
+if {[llength $rams] != 10} {
+  lappend row_problems "[llength $rams] macros, not 10"
+}
+if {[llength $row_problems]} {
+  fail macros [join $row_problems "; "]
+} else {
+  pass macros "10 RAMs in one south row, hash banks stacked, R0 and MY as planned"
+}
+
+# Keep-outs
+# No standard cell may reach into the halo around a RAM.
+set halo_x [expr {round([dict get $settings MACRO_ROWS_HALO_X] * $unit)}]
+set halo_y [expr {round([dict get $settings MACRO_ROWS_HALO_Y] * $unit)}]
+set keep_outs [lmap ram $rams {
+  set box [$ram getBBox]
+  list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]
+}]
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  foreach keep_out $keep_outs {
+    lassign $keep_out x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      lappend intruders [$inst getName]
+      break
+    }
+  }
+}
+set detail [format "halo %s x %s um around each RAM" [dict get $settings MACRO_ROWS_HALO_X] [dict get $settings MACRO_ROWS_HALO_Y]]
+if {[llength $intruders]} {
+  fail keep_outs "[llength $intruders] cells inside the $detail, first: [lrange $intruders 0 4]"
+} else {
+  pass keep_outs "no cell inside the $detail"
+}
+
+# Pin sides
+set sides {
+  left   {load_* site_* core_rst_n scan_en scan_in*}
+  right  {out_* scan_out*}
+  top    {core_clk ring_clk ring_rst_n ring_in_*}
+  bottom {ring_out_*}
+}
+set die [$block getDieArea]
+set misplaced {}
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  incr signal_pins
+  set name [$bterm getName]
+  set wanted ""
+  dict for {side patterns} $sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set wanted $side }
+    }
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distances [list \
+    left [expr {$x - [$die xMin]}] right [expr {[$die xMax] - $x}] \
+    bottom [expr {$y - [$die yMin]}] top [expr {[$die yMax] - $y}]]
+  set found [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+  if {$wanted eq "" || $found ne $wanted} {
+    lappend misplaced "$name on $found"
+  }
+}
+# core_clk stands within a twentieth of the die width from the north centre.
+set clock_box [[$block findBTerm core_clk] getBBox]
+set clock_offset [expr {abs(([$clock_box xMin] + [$clock_box xMax]) / 2.0 - ([$die xMin] + [$die xMax]) / 2.0)}]
+if {$clock_offset > [$die dx] / 20.0} {
+  lappend misplaced [format "core_clk %.1f um from the north centre" [um $clock_offset]]
+}
+if {[llength $misplaced]} {
+  fail pin_sides "[llength $misplaced] pins off their side: [lrange $misplaced 0 9]"
+} else {
+  pass pin_sides "$signal_pins pins on their interface's edge, core_clk at the north centre"
+}
+
+# Scan chains
+# A chain runs from scan_in[i] to scan_out[i] through SI and QN, with only buffers and inverters between flops.
+proc next_hops {net} {
+  set hops {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} { lappend hops [list port [$bterm getName]] }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI"} {
+      lappend hops [list flop $inst]
+    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend hops {*}[next_hops [$output getNet]]
+        }
+      }
+    }
+  }
+  return $hops
+}
+set scan_flops 0
+set open_inputs 0
+foreach inst [$block getInsts] {
+  set scan_input [$inst findITerm SI]
+  if {$scan_input eq "NULL"} continue
+  incr scan_flops
+  if {[$scan_input getNet] eq "NULL"} { incr open_inputs }
+}
+set chain_count 9
+if {$scan_flops == 0} {
+  fail chains "no scan flops"
+} elseif {$open_inputs > 0} {
+  fail chains "not stitched yet ($open_inputs of $scan_flops scan inputs open)"
+} else {
+  set chains 0
+  set visited 0
+  set broken {}
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set bterm [$block findBTerm "scan_in\[$index\]"]
+    set hops [expr {$bterm eq "NULL" || [$bterm getNet] eq "NULL" ? {} : [next_hops [$bterm getNet]]}]
+    set length 0
+    while {[llength $hops] == 1 && [lindex $hops 0 0] eq "flop" && $length <= $scan_flops} {
+      incr length
+      set flop [lindex $hops 0 1]
+      set hops [next_hops [[$flop findITerm QN] getNet]]
+    }
+    if {[llength $hops] == 1 && [lindex $hops 0 1] eq "scan_out\[$index\]"} {
+      incr chains
+      incr visited $length
+    } else {
+      lappend broken "chain $index after $length flops"
+    }
+  }
+  if {$chains == $chain_count && $visited == $scan_flops} {
+    pass chains "$chains chains hold all $scan_flops scan flops"
+  } else {
+    fail chains "$chains of $chain_count chains whole, $visited of $scan_flops flops on them; [join $broken {, }]"
+  }
+}
+
+# Routing layers
+set signal_top [$tech findLayer [dict get $settings MAX_ROUTING_LAYER]]
+set supply_layers [list [dict get $settings MIN_SUPPLY_LAYER] [dict get $settings MAX_SUPPLY_LAYER]]
+set layer_problems {}
+if {[$block getMaxRoutingLayer] > [$signal_top getRoutingLevel]} {
+  lappend layer_problems "signal routing reaches level [$block getMaxRoutingLayer]"
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    set layer [$shape getTechLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > [$signal_top getRoutingLevel]} {
+      lappend layer_problems "[$net getName] on [$layer getName]"
+      break
+    }
+  }
+}
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    lappend layer_problems "no $name net"
+    continue
+  }
+  set pin_layers {}
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] { lappend pin_layers [[$box getTechLayer] getName] }
+    }
+  }
+  if {[lsort -unique $pin_layers] ne [dict get $settings MAX_SUPPLY_LAYER]} {
+    lappend layer_problems "$name pins on [lsort -unique $pin_layers]"
+  }
+  set strap_layers {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} { lappend strap_layers [[$box getTechLayer] getName] }
+    }
+  }
+  foreach layer $supply_layers {
+    if {$layer ni $strap_layers} { lappend layer_problems "$name has no straps on $layer" }
+  }
+}
+if {[llength $layer_problems]} {
+  fail routing_layers [join [lrange $layer_problems 0 9] "; "]
+} else {
+  pass routing_layers "signals up to [$signal_top getName], supply mesh on [join $supply_layers { and }] with its pins on [dict get $settings MAX_SUPPLY_LAYER]"
+}
+
+if {[llength $failures]} {
+  puts "check_floorplan: [llength $failures] failed ([join $failures {, }]) on $odb"
+  exit 1
+}
+puts "check_floorplan: all passed on $odb"
