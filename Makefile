@@ -4,11 +4,13 @@ JOBS ?= 4
 CONFIG := signoff/cutter_sce.toml
 
 .PHONY: help model-test bench mutants ci signoff clean
+CI_CORES ?= 8
 
 help:
 	@echo "make model-test   reference model unit tests"
 	@echo "make bench        testbench on RTL through signoff"
-	@echo "make ci           what CI runs"
+	@echo "make ci           what CI runs (about 30 minutes)"
+	@echo "make targets      the own target scripts"
 	@echo "make synth floorplan pdn scan place   flow stages (flow/flow.mk)"
 
 model-test:
@@ -22,6 +24,19 @@ mutants:
 
 -include flow/flow.mk
 -include scripts/targets.mk
+
+# What CI runs: the model's tests, the function checks on RTL, and the flow through global placement
+# (in the background meanwhile), then the early sign-off and the floorplan check on the placed database.
+ci:
+	python3 -m pytest -q tests/test_model.py
+	@mkdir -p build
+	@$(MAKE) --no-print-directory ci-flow NUM_CORES=$(CI_CORES) > build/ci_flow.log 2>&1 & flow=$$!; \
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci; function=$$?; \
+	wait $$flow; placed=$$?; \
+	tail -n 20 build/ci_flow.log; \
+	if [ $$function -ne 0 ] || [ $$placed -ne 0 ]; then echo "CI: function checks exit $$function, flow exit $$placed"; exit 1; fi
+	signoff run $(CONFIG) --early build/flow/global_place.odb -j $(CI_CORES) --out build/signoff/ci_early
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=build/flow/global_place.odb
 
 clean:
 	rm -rf build/*

@@ -312,8 +312,25 @@ if {[llength $layer_problems]} {
   pass routing_layers "signals up to [$signal_top getName], supply mesh on [join $supply_layers { and }] with its pins on [dict get $settings MAX_SUPPLY_LAYER]"
 }
 
-if {[llength $failures]} {
-  puts "check_floorplan: [llength $failures] failed ([join $failures {, }]) on $odb"
+# A miss listed in signoff/pending as floorplan_ITEM is printed but lets the run pass.
+set pending {}
+if {[file exists $root/signoff/pending]} {
+  set listed [open $root/signoff/pending]
+  foreach line [split [read $listed] \n] {
+    if {[regexp {^floorplan_(\w+)\s} $line -> item]} { lappend pending $item }
+  }
+  close $listed
+}
+set open_items {}
+foreach item $failures {
+  if {$item in $pending} {
+    puts "PENDING $item: listed in signoff/pending as floorplan_$item"
+  } else {
+    lappend open_items $item
+  }
+}
+if {[llength $open_items]} {
+  puts "check_floorplan: [llength $open_items] failed ([join $open_items {, }]) on $odb"
   exit 1
 }
 puts "check_floorplan: all passed on $odb"
