@@ -682,6 +682,11 @@ We expect about 38,500 to 41,000 cycles for the sustained test against the targe
 The flat patch lands at 34,600 to 39,000, so the step in the sustained chunk costs about 2,000 to 4,000 cycles by scattering single hits over the ``dz`` = -1 and +1 offsets, each of which must wait for its own probe and weight fetch.
 The estimate moves by about 400 cycles for each cycle of array lead, so the workload run on RTL is the figure that counts.
 
+Measured count
+~~~~~~~~~~~~~~
+
+The testbench's ``workload`` run measures the sustained test on RTL at 35,402 cycles, 84% of the target and below the estimate, because the probe issues a key's second read in the same cycle as its home read whenever that bank is free and drops a second read that has waited once the home slot has settled the key.
+
 Without offset skip, every empty offset holds the array for the eight-cycle weight prefetch, and the same chunk needs about 45,400 cycles, over the target under either probe policy.
 With one tile buffer, the next tile's sites arrive only after the last offset has been probed, which costs about 1,100 cycles over the layer (39,700 or 42,000 in all).
 Offset skip is therefore needed in every case, and the second tile buffer is needed whenever every key reads both slots (design review findings R4 and R5).
@@ -756,8 +761,9 @@ Floorplan
 Outline and cell count
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The figures in this section are the plan's estimate and stay so until the first synthesis, after which the outline is recomputed and then fixed at RTL freeze.
-The block is sized for about 48,000 cells as placed.
+The table below is the plan's estimate.
+The first synthesis replaced it (see "First synthesis" below), and the outline is fixed at RTL freeze.
+The block was sized for about 48,000 cells as placed.
 Hold buffers (the RAM inputs alone may take five each), scan and the clock tree come on top of synthesis, so the first synthesis should land near 41,000 to 44,000 cells.
 Utilization is standard-cell plus macro area over core area, 46% on the synthesized netlist, with width over height about 1.4.
 
@@ -785,6 +791,48 @@ Utilization is standard-cell plus macro area over core area, 46% on the synthesi
    * - outline
      - 230 x 165 um
      - width sqrt(1.4 x 37,900), height 37,900 / 230
+
+First synthesis
+~~~~~~~~~~~~~~~
+
+ORFS synthesis at the SS corner, with the settings of ``flow/config.mk`` (no Yosys ABC pass, an empty adder map, LVT first), gives 62,068 standard cells and 8,420 um2 of cells for the RTL of four columns (run P2 in ``runs/``).
+That is 1.4 times the planned 41,000 to 44,000, and placement then holds 67,350 cells, against the estimate of 48,000.
+The count depends strongly on the synthesis settings: the same RTL mapped by ABC for delay gives about 48,000 cells, which is why the review finding R14 kept the ``cells`` setting as a ceiling.
+
+The outline follows from the synthesized areas.
+Cells and RAMs take 8,420 + 9,927 = 18,347 um2, so 46% utilization asks for a core of 39,880 um2.
+At 1.4:1 and snapped to rows and sites that is 236.358 x 168.750 um, and the die adds four rows on each side for the pins, 238.518 x 170.910 um.
+A RAM of 84 um is half the core height, so the RAM row and the logic band above it are each about 84 um tall.
+
+Array columns and size
+~~~~~~~~~~~~~~~~~~~~~~
+
+``ARRAY_COLUMNS`` moves the size most, so it was weighed at the first synthesis.
+The units that scale with it were synthesized alone at three and at four columns with Yosys and ABC (SS libraries, RVT), from the same RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells at 4 columns
+     - cells at 3 columns
+   * - ``cutter_array``
+     - 17,736
+     - 13,352
+   * - ``cutter_accum``
+     - 6,915
+     - 5,241
+   * - ``cutter_requant``
+     - 5,761
+     - 4,963
+   * - total
+     - 30,412
+     - 23,556
+
+Three columns would save about 6,900 cells in that count, about 14% of the block, or roughly 8,700 of the 67,350 placed cells, which leaves about 59,000 as placed.
+Neither size reaches the estimate of 48,000.
+Three columns would also cost 44 instead of 32 cycles per hit, and the sustained test took 48,259 cycles at three columns on RTL, over the specification's figure of 42,000 for the sustained test at four columns.
+We keep four columns: it meets the throughput target with 35,402 cycles, and the size above the estimate is reported as it is.
 
 Macros
 ~~~~~~

@@ -1,0 +1,42 @@
+Runs
+====
+
+Every flow run that decided something has a record in this folder.
+The table gives each run's last stage and its figures at that stage, setup at SS (0.63 V, 100 C) and hold at FF, both with the specification's uncertainty and 5% derates, placement parasitics estimated from the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - P1
+     - working tree before a9d9899
+     - global placement
+     - -261.5
+     - -147.8
+     - -11.8
+     - not routed
+     - not routed
+     - 9,756
+     - :doc:`p1_p2_first_placement`
+   * - P2
+     - 19a626e
+     - detailed placement
+     - -352.8
+     - -90.8
+     - -13.3
+     - not routed
+     - not routed
+     - 9,746
+     - :doc:`p1_p2_first_placement`
+
+Hold is read with ideal clocks before the clock tree, so it says little yet.
+runs/signoff.csv is written by ``signoff run --record`` once a whole sign-off run has been made.
