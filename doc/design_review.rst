@@ -6,8 +6,7 @@ Each finding below has a failing case that shows it, and the plan was changed fo
 Six findings are serious (R1, R3, R4, R6, R7 and R8).
 
 The covering runs named here are runs of the top-level testbench and of the flow.
-The testbench and the RTL are being written now, so no bench run has been made yet, and the status column says so.
-Only the reference model's own tests and placement study have run.
+The status column gives the last result, from the bench through ``signoff run --only bench`` on commit 4ba5ee3 and from run P2 of the flow (``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -24,94 +23,94 @@ Only the reference model's own tests and placement study have run.
      - A key held in its second slot was read only after its home read had missed: key, address, read, compare, second address, read, compare, then five gather stages. That is 12 stages with no bank contended, against the 9 allowed.
      - The two slots lie in different banks and are read in the same cycle whenever the second bank is free, and both are compared at stage 4. A second read that waits for its bank counts as a bank conflict.
      - ``probe_slots``: one neighbour placed first in its home slot, then in its second slot, with the same output timing. RTL assertion in ``cutter_probe`` and ``cutter_gather`` on the uncontended probe-to-array latency (at most 9 cycles).
-     - not yet run
+     - ``probe_slots`` passes and no assertion fails in any bench run; each assertion was seen to fire on a deliberately broken copy; the probe's assertion was reached by a scratch directed case (16 sites on a diagonal, all keys in one bank), and whether the bench reaches its condition was not measured
    * - R2
      - moderate
      - B at (4, 0, 0) with home slot 4 and A at (5, 0, 0) with home slot 5. A builder free to use either slot could put B in 5 and A in 6. B's centre probe then reads the empty slot 4, misses, and B loses a tap without any error.
      - The builder leaves a key in its second slot only while its home slot holds another key, and the probe compares both slots.
      - ``probe_slots``: a two-voxel chunk checked bit-exact. Model tests in ``tests/test_model.py`` (two-voxel chunk, table invariants).
-     - model tests run and pass; ``probe_slots`` not yet run
+     - model tests and ``probe_slots`` pass
    * - R3
      - serious
      - With the first fold and the second slot at ``h + 1``, a flat 32 x 16 patch had only 128 distinct home slots (132 of 512 voxels placed), the sustained test's 16 x 8 plane placed 68 of 128 voxels, random 512-voxel chunks never placed, and a pole put all 16 keys of an offset in one bank.
      - Second slot from an independent fold, in bank ``h[1:0] ^ 2``. Folds that mix the low bits of all three axes into the bank bits. Cuckoo insertion in the builder, a hash clear command, and the share of chunks that place stated in the specification.
      - Model placement study (``model/placement_study.py``) on planes, slopes, poles, cubes and random sets at 128, 256 and 512 voxels. ``placement``: a 16 x 8 plane chunk and a 512-voxel chunk that places.
-     - study run, results in the specification (512-voxel surfaces and poles place 57 to 92% of the time, 95 to 100% with up to four tries); ``placement`` not yet run
+     - study run, results in the specification (512-voxel surfaces and poles place 57 to 92% of the time, 95 to 100% with up to four tries); ``placement`` passes
    * - R4
      - serious
      - Flat 16 x 8 patch, ``G`` = 8: 1,012 hits and 150 empty offsets per pass, each empty offset held to the 8-cycle weight prefetch, give 5,248 cycles per pass and 41,984 in all. The final drain takes the layer over 42,000.
      - An offset without hits takes no weight fetch and no array slot, the probe runs ahead until it finds hits, and the site unit has two tile buffers.
      - ``workload``: the sustained test on a surface patch, printing ``FIGURE sustained_cycles``. The sign-off goal holds it to 42,000 on RTL and on the final netlist.
-     - not yet run; the model estimates 38,500 to 40,900 cycles for the sustained chunk (specification, "Expected count")
+     - ``workload`` passes at 35,402 cycles on RTL; the final netlist is not built yet
    * - R5
      - moderate
      - With one tile buffer the next tile's 16 sites arrive only after the offset-26 probe, about 12 cycles per tile and pass, 770 cycles in all.
      - Two 16-entry tile buffers.
      - ``workload``
-     - not yet run
+     - passes (35,402 cycles)
    * - R6
      - serious
      - Layer A with ``G`` = 1 runs on bank 0, so the next layer's group 0 loads into bank 1. The next layer's pass 0 then uses bank 0 and runs on A's weights, or waits for ever.
      - One bank pointer that toggles at every pass change and carries over from one layer to the next. Weights load only into the other bank, once it is empty. A core reset points to bank 0.
      - ``layers``: back-to-back layers ``G`` = 1 then ``G`` = 2, and ``G`` = 3 then ``G`` = 8, with the next group loaded during the last pass and after done, bit-exact.
-     - not yet run
+     - passes
    * - R7
      - serious
      - ``G`` = 3, ``N`` = 32, ``out_tready`` low for 300 cycles. Pass 0's last tile drains after bank 0 has started loading group 2, so it is requantized with group 2's scales or fights the load for the RAM port.
      - Each accumulator copy carries its own scales and shifts, copied from the bank before the bank is released.
      - ``drain_backpressure``: that case, bit-exact.
-     - not yet run
+     - passes
    * - R8
      - serious
      - Back-to-back ring frames. A node that leaves reset at byte 3 of a frame takes a data byte for a header, every later frame is shifted, and data bytes execute as writes, possibly a start with a garbage ``N`` and ``G``.
      - At least one idle cycle between frames. A node executes only six valid bytes that follow an idle cycle, and after its reset it waits for an idle cycle.
      - ``ring_reset``: ring reset released at each of the six byte positions during back-to-back frames. No register changes and the next frame executes.
-     - not yet run
+     - passes
    * - R9
      - moderate
      - A core reset of 4 cycles falls between two ``ring_clk`` edges, so a level synchronizer never sees it. The weight banks are emptied and the next start waits for ever, or a pending request deadlocks.
      - A reset-seen flag in the core, cleared only by a four-phase handshake from the ring side, which then drops a pending start and sets ``core_reset_seen``.
      - ``core_reset``: short core resets at several phases of ``ring_clk``, with and without a pending start. The status shows the reset and nothing hangs.
-     - not yet run
+     - passes
    * - R10
      - moderate
      - A core reset at beat 100 of a weight packet. The source resumes, the load unit takes beat 100 as row 0, sees ``load_tlast`` and marks a half-written bank full.
      - A core reset drops packets in flight and the stream partners restart at a boundary. A weight bank is full only after exactly 54 x ``ARRAY_COLUMNS`` + 1 rows ending with ``load_tlast``, otherwise the weight length error is set. A tile of more than 16 sites is an error.
      - ``core_reset``: reset in the middle of a weight packet with the source continuing. Error flag set, bank empty, and bit-exact after a reload.
-     - not yet run
+     - passes
    * - R11
      - moderate
      - The host preloads the next chunk's features during pass 7, so the load write and the gather read meet on the feature bank's single port.
      - Feature, hash and clear beats are held at the pin (``load_tready`` low) from start to done, as the interface states.
      - ``loads_in_layer``: a feature packet sent during pass 3. ``load_tready`` stays low until done and the output is bit-exact.
-     - not yet run
+     - passes
    * - R12
      - moderate
      - ``ARRAY_COLUMNS`` = 3 needs ``G`` = 11, but ``G`` was 1 to 8. Five columns need 271 weight rows against the bank's 256.
      - ``G`` is 4 bits, up to ceil(32 / ``ARRAY_COLUMNS``), with 2 x ``ARRAY_COLUMNS`` rows per offset. The usable range is 3 to 4, and if five columns were called for the planned size is corrected instead.
      - ``columns``: elaboration and a full layer at three columns (``G`` = 11). Model test of the 163-beat weight packet at three columns.
-     - elaboration at ``ARRAY_COLUMNS`` = 3, not yet run; model test runs and passes
+     - a full layer at three columns (``G`` = 11) passed bit-exact on RTL in a scratch bench run (48,259 cycles); the testbench itself runs at four columns only; model test passes
    * - R13
      - moderate
      - The throughput goal was a formula over a bench figure for cycles per hit, so a bench that printed a measured cycles-per-hit would pass at any total cycle count.
      - The goal binds ``bench_sustained_cycles`` to 42,000 directly, at four columns.
      - ``workload``, checked by the sign-off goal.
-     - not yet run
+     - the goal is checked in the full sign-off run, not yet made; the bench prints 35,402
    * - R14
      - moderate
      - The cell ceiling of 96,000 would pass a synthesis far above the 48,000 placed cells that the requirements count (144,000 in the review's case), and hold buffers at the RAM inputs and scan add several thousand cells after synthesis.
      - The ceiling is not changed, because it bounds synthesis, whose settings alone move the count by half. The plan now sizes against placed cells (synthesis near 41,000 to 44,000), and placed cells are reported against 48,000.
      - Synthesis and placement runs: cell count at the first synthesis and as placed, reported with the sizing decision.
-     - pending
+     - 62,068 cells at synthesis and 67,350 placed (run P2), reported against 48,000 in the specification with the ``ARRAY_COLUMNS`` decision
    * - R15
      - minor
      - The plan's 780 ps of logic per cycle ignored the scan-flop overhead and the derate on the clock path. About 700 ps remain.
      - Restated as about 700 ps in the timing budget.
      - Synthesis and placement runs: placed timing at SS with scan flops, clock gates, OCV and uncertainty.
-     - pending
+     - open: -352.8 ps after placement in run P2, RTL changes under way
    * - R16
      - minor
      - Nothing cleared stale hash entries between chunks, so an entry of the previous chunk could still match a key.
      - Load type 3 clears every slot.
      - ``loads_in_layer``: two chunks loaded back to back, bit-exact.
-     - not yet run
+     - passes
