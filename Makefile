@@ -25,7 +25,7 @@ mutants:
 -include flow/flow.mk
 -include scripts/targets.mk
 
-# What CI runs: the model's tests, the function checks on RTL, and the flow through global placement
+# What CI runs: the model's tests, the function checks on RTL, and the flow through detailed placement
 # (in the background meanwhile), then the early sign-off and the floorplan check on the placed database.
 ci:
 	python3 -m pytest -q tests/test_model.py
@@ -35,8 +35,8 @@ ci:
 	wait $$flow; placed=$$?; \
 	tail -n 20 build/ci_flow.log; \
 	if [ $$function -ne 0 ] || [ $$placed -ne 0 ]; then echo "CI: function checks exit $$function, flow exit $$placed"; exit 1; fi
-	signoff run $(CONFIG) --early build/flow/global_place.odb -j $(CI_CORES) --out build/signoff/ci_early
-	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=build/flow/global_place.odb
+	signoff run $(CONFIG) --early build/flow/detail_place.odb -j $(CI_CORES) --out build/signoff/ci_early
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=build/flow/detail_place.odb
 
 clean:
 	rm -rf build/*

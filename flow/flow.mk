@@ -67,7 +67,7 @@ $(eval $(call flow_stage,detail_place,resize))
 .PHONY: synth place ci-flow flow-report check-floorplan
 synth: $(FLOW_BUILD)/keys/synth.$(FLOW_KEY_synth)
 place: detail_place
-ci-flow: global_place
+ci-flow: detail_place
 
 # Timing, figures and a picture of the placed design
 flow-report: place
