@@ -1,9 +1,10 @@
 // Accumulator.
-// A hit's column sums are added into its site's row in three stages: read
-// the row, add, write back. The tile end marker follows the tile's last hit
-// through the same stages and moves the sums and the tile's scales into the
-// drain copy, clearing the accumulate copy in the same cycle. The drain copy
-// is held for the requantizer until it releases it.
+// A hit's column sums are added into its site's row in four stages: read the
+// row, add the low half, add the high half with the carry, write back. The
+// tile end marker follows the tile's last hit through the same stages and
+// moves the sums and the tile's scales into the drain copy, clearing the
+// accumulate copy in the same cycle. The drain copy is held for the
+// requantizer until it releases it.
 module cutter_accum
   import cutter_pkg::*;
 (
@@ -33,6 +34,8 @@ module cutter_accum
   localparam int COLUMNS = ARRAY_COLUMNS;
   localparam int HIT_WIDTH = 21;
   localparam int ROW_WIDTH = COLUMNS * ACC_WIDTH;
+  localparam int LOW_WIDTH = 13;
+  localparam int HIGH_WIDTH = ACC_WIDTH - LOW_WIDTH;
 
   typedef logic [ROW_WIDTH-1:0] row_t;
 
@@ -64,7 +67,48 @@ module cutter_accum
     read_row <= rows[sum_site];
   end
 
-  // add stage
+  // low half stage
+  // A site's hits are at least four cycles apart, so its next read still
+  // comes after the write of the one before.
+  logic low_valid;
+  logic low_marker;
+  logic [3:0] low_site;
+  logic [4:0] low_sites;
+  logic [LOW_WIDTH-1:0] low_sum [COLUMNS];
+  logic [COLUMNS-1:0] low_carry;
+  logic [HIGH_WIDTH-1:0] high_row [COLUMNS];
+  logic [HIGH_WIDTH-1:0] high_hit [COLUMNS];
+  logic low_clk;
+
+  cutter_clock_gate u_low_gate (
+    .clk(root_clk),
+    .enable(read_valid || read_marker),
+    .test_enable(scan_en),
+    .gated_clk(low_clk)
+  );
+
+  logic [ACC_WIDTH-1:0] read_hit [COLUMNS];
+  logic [LOW_WIDTH:0] read_low [COLUMNS];
+
+  always_comb begin
+    for (int j = 0; j < COLUMNS; j++) begin
+      read_hit[j] = ACC_WIDTH'($signed(read_sum[j*HIT_WIDTH +: HIT_WIDTH]));
+      read_low[j] = (LOW_WIDTH+1)'(read_row[j*ACC_WIDTH +: LOW_WIDTH]) + (LOW_WIDTH+1)'(read_hit[j][LOW_WIDTH-1:0]);
+    end
+  end
+
+  always_ff @(posedge low_clk) begin
+    low_site <= read_site;
+    low_sites <= read_sites;
+    for (int j = 0; j < COLUMNS; j++) begin
+      low_sum[j] <= read_low[j][LOW_WIDTH-1:0];
+      low_carry[j] <= read_low[j][LOW_WIDTH];
+      high_row[j] <= read_row[j*ACC_WIDTH + LOW_WIDTH +: HIGH_WIDTH];
+      high_hit[j] <= read_hit[j][ACC_WIDTH-1:LOW_WIDTH];
+    end
+  end
+
+  // high half stage
   logic add_valid;
   logic add_marker;
   logic [3:0] add_site;
@@ -74,17 +118,16 @@ module cutter_accum
 
   cutter_clock_gate u_add_gate (
     .clk(root_clk),
-    .enable(read_valid || read_marker),
+    .enable(low_valid || low_marker),
     .test_enable(scan_en),
     .gated_clk(add_clk)
   );
 
   always_ff @(posedge add_clk) begin
-    add_site <= read_site;
-    add_sites <= read_sites;
+    add_site <= low_site;
+    add_sites <= low_sites;
     for (int j = 0; j < COLUMNS; j++) begin
-      add_row[j*ACC_WIDTH +: ACC_WIDTH] <= read_row[j*ACC_WIDTH +: ACC_WIDTH]
-        + ACC_WIDTH'($signed(read_sum[j*HIT_WIDTH +: HIT_WIDTH]));
+      add_row[j*ACC_WIDTH +: ACC_WIDTH] <= {high_row[j] + high_hit[j] + HIGH_WIDTH'(low_carry[j]), low_sum[j]};
     end
   end
 
@@ -92,13 +135,17 @@ module cutter_accum
     if (!rst_n) begin
       read_valid <= 1'b0;
       read_marker <= 1'b0;
+      low_valid <= 1'b0;
+      low_marker <= 1'b0;
       add_valid <= 1'b0;
       add_marker <= 1'b0;
     end else begin
       read_valid <= sum_valid;
       read_marker <= marker_valid;
-      add_valid <= read_valid;
-      add_marker <= read_marker;
+      low_valid <= read_valid;
+      low_marker <= read_marker;
+      add_valid <= low_valid;
+      add_marker <= low_marker;
     end
   end
 
@@ -197,7 +244,8 @@ module cutter_accum
   logic want;
 
   assign want = sum_lookahead || sum_valid || marker_valid || read_valid || read_marker
-             || add_valid || add_marker || clear_pending || scale_lookahead || scale_valid;
+             || low_valid || low_marker || add_valid || add_marker || clear_pending
+             || scale_lookahead || scale_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

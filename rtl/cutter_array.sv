@@ -1,9 +1,10 @@
 // Weight-stationary array.
-// Row r of the 8 x ARRAY_COLUMNS PEs takes byte r of the quarter at stage 9
-// and multiplies it by the active weight of that quarter. Each column sums
-// its eight products in two adder stages, and a quarter adder builds the
-// hit's sum over its four quarters. Shadow weights are written row by row
-// from the weight bank and become active with the first quarter of an offset.
+// Row r of the 8 x ARRAY_COLUMNS PEs takes byte r of the quarter at stage 9,
+// together with the active weight of that quarter, and forms the product as
+// two 8 x 4 partial products. Each column sums its partial products in three
+// adder stages, and a quarter adder builds the hit's sum over its four
+// quarters. Shadow weights are written row by row from the weight bank and
+// become active with the first quarter of an offset.
 module cutter_array
   import cutter_pkg::*;
 (
@@ -35,9 +36,12 @@ module cutter_array
   localparam int ROWS = 8;
   localparam int COLUMNS = ARRAY_COLUMNS;
   localparam int SHADOW_ROWS = WEIGHT_ROWS_PER_OFFSET;
-  localparam int HALF_WIDTH = 18;
+  localparam int PART_WIDTH = 12;
+  localparam int QUAD_WIDTH = 14;
+  localparam int PAIR_WIDTH = 15;
   localparam int COLUMN_WIDTH = 19;
   localparam int HIT_WIDTH = 21;
+  localparam int STAGES = 5;
 
   typedef struct packed {
     logic marker;
@@ -52,6 +56,9 @@ module cutter_array
   logic [63:0] input_data;
   logic input_clk;
   logic active_clk;
+  logic swap;
+  logic [3:0] select_active;
+  logic [3:0] select_shadow;
 
   cutter_clock_gate u_input_gate (
     .clk(root_clk),
@@ -69,12 +76,21 @@ module cutter_array
   end
 
   // The first quarter of an offset's first hit makes the shadow weights active.
+  assign swap = row_swap && !row_marker;
+
   cutter_clock_gate u_active_gate (
     .clk(root_clk),
-    .enable(row_valid && row_swap && !row_marker),
+    .enable(row_valid && swap),
     .test_enable(scan_en),
     .gated_clk(active_clk)
   );
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      select_active[q] = !swap && row_quarter == 2'(q);
+      select_shadow[q] = swap && row_quarter == 2'(q);
+    end
+  end
 
   // shadow rows
   logic [SHADOW_ROWS-1:0] shadow_clk;
@@ -92,7 +108,8 @@ module cutter_array
   // Weight byte n = COLUMNS * channel + column of an offset sits in shadow row
   // n / 16, byte n % 16, and channel 8q + r feeds PE row r in quarter q.
   logic product_clk;
-  logic signed [15:0] product [ROWS][COLUMNS];
+  logic signed [PART_WIDTH-1:0] product_low [ROWS][COLUMNS];
+  logic signed [PART_WIDTH-1:0] product_high [ROWS][COLUMNS];
 
   cutter_clock_gate u_product_gate (
     .clk(root_clk),
@@ -115,23 +132,32 @@ module cutter_array
       cutter_pe u_pe (
         .shadow_clk(weight_clk),
         .active_clk(active_clk),
+        .select_clk(input_clk),
         .product_clk(product_clk),
         .shadow_weights(weights),
-        .quarter(input_tag.quarter),
+        .select_active(select_active),
+        .select_shadow(select_shadow),
         .feature(input_data[8*r +: 8]),
-        .product(product[r][j])
+        .product_low(product_low[r][j]),
+        .product_high(product_high[r][j])
       );
     end
   end
 
-  // adder tree, stages 11 and 12, then the quarter adder at stage 13
-  logic [3:0] stage_valid;
+  // adder tree, stages 11 to 13, then the quarter adder at stage 14
+  // The low and high partial products are summed apart and meet at stage 13,
+  // so no stage adds more than four terms.
+  logic [STAGES-1:0] stage_valid;
+  logic [STAGES-1:0] stage_clk;
   tag_t product_tag;
-  tag_t half_tag;
+  tag_t quad_tag;
+  tag_t pair_tag;
   tag_t column_tag;
   tag_t hit_tag;
-  logic [3:0] stage_clk;
-  logic signed [HALF_WIDTH-1:0] half_sum [COLUMNS][2];
+  logic signed [QUAD_WIDTH-1:0] quad_low [COLUMNS][2];
+  logic signed [QUAD_WIDTH-1:0] quad_high [COLUMNS][2];
+  logic signed [PAIR_WIDTH-1:0] pair_low [COLUMNS];
+  logic signed [PAIR_WIDTH-1:0] pair_high [COLUMNS];
   logic signed [COLUMN_WIDTH-1:0] column_sum [COLUMNS];
   logic signed [HIT_WIDTH-1:0] hit_sum [COLUMNS];
 
@@ -141,11 +167,11 @@ module cutter_array
       stage_valid <= '0;
     end else begin
       input_valid <= row_valid;
-      stage_valid <= {stage_valid[2:0], input_valid};
+      stage_valid <= {stage_valid[STAGES-2:0], input_valid};
     end
   end
 
-  for (genvar k = 0; k < 4; k++) begin : g_stage
+  for (genvar k = 0; k < STAGES; k++) begin : g_stage
     logic load;
     if (k == 0) begin : g_first
       assign load = input_valid;
@@ -165,23 +191,33 @@ module cutter_array
   end
 
   always_ff @(posedge stage_clk[1]) begin
-    half_tag <= product_tag;
+    quad_tag <= product_tag;
     for (int j = 0; j < COLUMNS; j++) begin
-      half_sum[j][0] <= HALF_WIDTH'(product[0][j]) + HALF_WIDTH'(product[1][j])
-                      + HALF_WIDTH'(product[2][j]) + HALF_WIDTH'(product[3][j]);
-      half_sum[j][1] <= HALF_WIDTH'(product[4][j]) + HALF_WIDTH'(product[5][j])
-                      + HALF_WIDTH'(product[6][j]) + HALF_WIDTH'(product[7][j]);
+      for (int h = 0; h < 2; h++) begin
+        quad_low[j][h] <= QUAD_WIDTH'(product_low[4*h][j]) + QUAD_WIDTH'(product_low[4*h+1][j])
+                        + QUAD_WIDTH'(product_low[4*h+2][j]) + QUAD_WIDTH'(product_low[4*h+3][j]);
+        quad_high[j][h] <= QUAD_WIDTH'(product_high[4*h][j]) + QUAD_WIDTH'(product_high[4*h+1][j])
+                         + QUAD_WIDTH'(product_high[4*h+2][j]) + QUAD_WIDTH'(product_high[4*h+3][j]);
+      end
     end
   end
 
   always_ff @(posedge stage_clk[2]) begin
-    column_tag <= half_tag;
+    pair_tag <= quad_tag;
     for (int j = 0; j < COLUMNS; j++) begin
-      column_sum[j] <= COLUMN_WIDTH'(half_sum[j][0]) + COLUMN_WIDTH'(half_sum[j][1]);
+      pair_low[j] <= PAIR_WIDTH'(quad_low[j][0]) + PAIR_WIDTH'(quad_low[j][1]);
+      pair_high[j] <= PAIR_WIDTH'(quad_high[j][0]) + PAIR_WIDTH'(quad_high[j][1]);
     end
   end
 
   always_ff @(posedge stage_clk[3]) begin
+    column_tag <= pair_tag;
+    for (int j = 0; j < COLUMNS; j++) begin
+      column_sum[j] <= COLUMN_WIDTH'(pair_low[j]) + (COLUMN_WIDTH'(pair_high[j]) <<< 4);
+    end
+  end
+
+  always_ff @(posedge stage_clk[4]) begin
     hit_tag <= column_tag;
     for (int j = 0; j < COLUMNS; j++) begin
       if (column_tag.quarter == 2'd0) begin
@@ -192,9 +228,9 @@ module cutter_array
     end
   end
 
-  assign sum_valid = stage_valid[3] && !hit_tag.marker && hit_tag.quarter == 2'd3;
+  assign sum_valid = stage_valid[STAGES-1] && !hit_tag.marker && hit_tag.quarter == 2'd3;
   assign sum_site = hit_tag.site;
-  assign marker_valid = stage_valid[3] && hit_tag.marker;
+  assign marker_valid = stage_valid[STAGES-1] && hit_tag.marker;
   assign marker_sites = hit_tag.tile_sites;
 
   always_comb begin
@@ -203,12 +239,12 @@ module cutter_array
     end
   end
 
-  assign sum_lookahead = stage_valid[2];
+  assign sum_lookahead = stage_valid[STAGES-2];
 
   // root clock request
   logic want;
 
-  assign want = row_lookahead || row_valid || input_valid || stage_valid[2:0] != '0
+  assign want = row_lookahead || row_valid || input_valid || stage_valid[STAGES-2:0] != '0
              || shadow_lookahead || shadow_write;
 
   always_ff @(posedge clk) begin

@@ -9,6 +9,7 @@ module cutter_gather
   input  logic clk,
   input  logic root_clk,
   input  logic rst_n,
+  input  logic pin_rst_n,
   input  logic scan_en,
   output logic root_enable,
   input  logic feature_write,
@@ -38,7 +39,6 @@ module cutter_gather
     logic marker;
     logic swap;
     logic [1:0] quarter;
-    logic [1:0] bank;
     logic [3:0] site;
     logic [4:0] tile_sites;
   } token_t;
@@ -100,7 +100,7 @@ module cutter_gather
   logic [7:0] read_row;
   logic [127:0] pin_data;
   logic [BANKS-1:0] read_valid;
-  logic [127:0] bank_data [BANKS];
+  logic [63:0] bank_quarter [BANKS];
   logic data_clk;
 
   assign read_first = issue_hit;
@@ -128,14 +128,15 @@ module cutter_gather
     logic write;
     logic valid;
     logic [127:0] read_data;
-    logic [127:0] channel_data;
 
     assign bank_write = feature_write && feature_write_bank == 2'(b);
     assign bank_read = (read_first && issue_voxel[1:0] == 2'(b)) || (read_second && slot_bank == 2'(b));
 
+    // Every bank's address register takes the read row, so the gate's enable
+    // does not wait for the bank bits of the issued voxel.
     cutter_clock_gate u_pin_gate (
       .clk(clk),
-      .enable(bank_write || bank_read),
+      .enable(feature_write || read_first || read_second),
       .test_enable(scan_en),
       .gated_clk(pin_clk)
     );
@@ -145,7 +146,7 @@ module cutter_gather
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!pin_rst_n) begin
         enable <= 1'b0;
         write <= 1'b0;
         valid <= 1'b0;
@@ -168,6 +169,16 @@ module cutter_gather
     );
 
     // stage 7, the read register in the channel beside the bank
+    // Its low half holds the quarter that leaves next, or zero. A cycle after a
+    // read the high half moves down, and a cycle later the low half clears, so
+    // stage 8 is a plain OR of the four banks. The long wire to the array is
+    // then driven by this register, with no gate or select on the way.
+    logic low_clk;
+    logic [63:0] channel_low;
+    logic [63:0] channel_high;
+    logic first_half;
+    logic second_half;
+
     cutter_clock_gate u_channel_gate (
       .clk(root_clk),
       .enable(read_valid[b]),
@@ -176,10 +187,41 @@ module cutter_gather
     );
 
     always_ff @(posedge channel_clk) begin
-      channel_data <= read_data;
+      channel_high <= read_data[127:64];
     end
 
-    assign bank_data[b] = channel_data;
+    // The gate runs from the ungated clock, so a reset clears the low half
+    // while the root clock is off.
+    cutter_clock_gate u_low_gate (
+      .clk(clk),
+      .enable(read_valid[b] || first_half || second_half || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(low_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      if (!rst_n) begin
+        channel_low <= '0;
+      end else if (read_valid[b]) begin
+        channel_low <= read_data[63:0];
+      end else if (first_half) begin
+        channel_low <= channel_high;
+      end else begin
+        channel_low <= '0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        first_half <= 1'b0;
+        second_half <= 1'b0;
+      end else begin
+        first_half <= read_valid[b];
+        second_half <= first_half;
+      end
+    end
+
+    assign bank_quarter[b] = channel_low;
 
     always_ff @(posedge clk) begin
       if (rst_n) begin
@@ -203,7 +245,6 @@ module cutter_gather
   assign token.marker = slot_marker;
   assign token.swap = slot_swap && phase == 2'd0;
   assign token.quarter = phase;
-  assign token.bank = slot_bank;
   assign token.site = slot_site;
   assign token.tile_sites = slot_tile_sites;
 
@@ -242,12 +283,15 @@ module cutter_gather
   end
 
   // stage 8, quarter select toward the array
-  logic [127:0] selected_row;
   logic [63:0] selected_quarter;
   logic stage8_clk;
 
-  assign selected_row = bank_data[stage7.bank];
-  assign selected_quarter = stage7.quarter[0] ? selected_row[127:64] : selected_row[63:0];
+  always_comb begin
+    selected_quarter = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      selected_quarter = selected_quarter | bank_quarter[b];
+    end
+  end
 
   cutter_clock_gate u_stage8_gate (
     .clk(root_clk),

@@ -10,6 +10,7 @@ module cutter_load
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic pin_rst_n,
   input  logic scan_en,
   input  logic load_tvalid,
   input  logic load_tlast,
@@ -270,38 +271,45 @@ module cutter_load
   logic [1:0] next_dest;
   logic pin_first;
   logic [1:0] pin_dest;
-  logic type_allowed;
   logic clear_accept;
   logic clear_waiting;
-  logic clear_next;
+  logic clear_held;
+  logic ready_held;
+  logic weights_waiting;
+  logic weights_next;
+  logic ready_taken;
+  logic ready_idle;
   logic ready_next;
 
   assign held_count = 2'(pin_valid) + 2'(skid_valid) - 2'(take) + 2'(load_tready);
   assign next_first = accept ? load_tlast : pin_first;
   assign next_dest = (accept && pin_first) ? load_tdest : pin_dest;
   assign clear_accept = accept && load_tdest == DEST_CLEAR;
-  assign clear_next = clear_accept || (clear_waiting && !clear_start) || clear_start || (clearing && !clear_end);
+  assign clear_held = (clear_waiting && !clear_start) || clear_start || (clearing && !clear_end);
 
-  always_comb begin
-    if (!layer_busy) begin
-      type_allowed = 1'b1;
-    end else if (next_first) begin
-      type_allowed = !accept && load_tvalid && load_tdest == DEST_WEIGHTS;
+  // The pin inputs arrive late, so ready is worked out for both outcomes of
+  // this cycle's handshake and the handshake picks one at the end.
+  assign ready_held = held_count <= 2'd1 && !clear_held;
+  assign weights_waiting = load_tvalid && load_tdest == DEST_WEIGHTS;
+  assign weights_next = pin_first ? load_tdest == DEST_WEIGHTS : pin_dest == DEST_WEIGHTS;
+  assign ready_taken = ready_held && load_tdest != DEST_CLEAR && (!layer_busy || (!load_tlast && weights_next));
+  assign ready_idle = ready_held && (!layer_busy || (pin_first ? weights_waiting : pin_dest == DEST_WEIGHTS));
+  assign ready_next = accept ? ready_taken : ready_idle;
+
+  always_ff @(posedge clk) begin
+    if (!pin_rst_n) begin
+      load_tready <= 1'b0;
     end else begin
-      type_allowed = next_dest == DEST_WEIGHTS;
+      load_tready <= ready_next;
     end
   end
 
-  assign ready_next = held_count <= 2'd1 && type_allowed && !clear_next;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      load_tready <= 1'b0;
       pin_first <= 1'b1;
       pin_dest <= '0;
       clear_waiting <= 1'b0;
     end else begin
-      load_tready <= ready_next;
       clear_waiting <= clear_accept || (clear_waiting && !clear_start);
       pin_first <= next_first;
       pin_dest <= next_dest;

@@ -2,11 +2,14 @@
 module cutter_pe (
   input  logic [3:0] shadow_clk,
   input  logic active_clk,
+  input  logic select_clk,
   input  logic product_clk,
   input  logic [31:0] shadow_weights,
-  input  logic [1:0] quarter,
+  input  logic [3:0] select_active,
+  input  logic [3:0] select_shadow,
   input  logic [7:0] feature,
-  output logic signed [15:0] product
+  output logic signed [11:0] product_low,
+  output logic signed [11:0] product_high
 );
 
   logic [7:0] shadow [4];
@@ -26,8 +29,27 @@ module cutter_pe (
     active <= shadow;
   end
 
+  // weight of the arriving quarter, stage 9
+  // At an offset's first quarter the shadow weights are taken directly, in the
+  // same edge that makes them active.
+  logic [7:0] selected;
+  logic [7:0] weight;
+
+  always_comb begin
+    selected = '0;
+    for (int q = 0; q < 4; q++) begin
+      selected = selected | ({8{select_active[q]}} & active[q]) | ({8{select_shadow[q]}} & shadow[q]);
+    end
+  end
+
+  always_ff @(posedge select_clk) begin
+    weight <= selected;
+  end
+
+  // two 8 x 4 partial products, stage 10
   always_ff @(posedge product_clk) begin
-    product <= $signed(feature) * $signed(active[quarter]);
+    product_low <= $signed(feature) * $signed({1'b0, weight[3:0]});
+    product_high <= $signed(feature) * $signed(weight[7:4]);
   end
 
 endmodule

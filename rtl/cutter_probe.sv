@@ -12,6 +12,7 @@ module cutter_probe
   input  logic clk,
   input  logic root_clk,
   input  logic rst_n,
+  input  logic pin_rst_n,
   input  logic scan_en,
   output logic root_enable,
   input  logic layer_start,
@@ -105,6 +106,23 @@ module cutter_probe
     end
   endfunction
 
+  // no more than one bit set, as a tree
+  function automatic logic at_most_one(input site_mask_t mask);
+    logic [SITES-1:0] any [5];
+    logic [SITES-1:0] two [5];
+    any[0] = mask;
+    two[0] = '0;
+    for (int k = 1; k < 5; k++) begin
+      any[k] = '0;
+      two[k] = '0;
+      for (int j = 0; j < (SITES >> k); j++) begin
+        any[k][j] = any[k-1][2*j] || any[k-1][2*j+1];
+        two[k][j] = two[k-1][2*j] || two[k-1][2*j+1] || (any[k-1][2*j] && any[k-1][2*j+1]);
+      end
+    end
+    at_most_one = !two[4][0];
+  endfunction
+
   function automatic logic [3:0] lowest(input site_mask_t mask);
     lowest = '0;
     for (int i = SITES - 1; i >= 0; i--) begin
@@ -188,12 +206,20 @@ module cutter_probe
 
   assign issue_allowed = root_enable && !hash_write;
 
+  // The next table may load only when every pending key leaves in this
+  // cycle, which is checked per bank without waiting for the picks.
+  logic all_issue;
+
   always_comb begin
     home_taken = '0;
+    all_issue = 1'b1;
     for (int b = 0; b < BANKS; b++) begin
       site_mask_t candidates;
       for (int i = 0; i < SITES; i++) begin
         candidates[i] = key_pending[i] && key_home[i][1:0] == 2'(b);
+      end
+      if (candidates != '0 && !(issue_allowed && !deferred_valid[b] && at_most_one(candidates))) begin
+        all_issue = 1'b0;
       end
       home_found[b] = issue_allowed && !deferred_valid[b] && |candidates;
       home_index[b] = lowest(candidates);
@@ -295,7 +321,7 @@ module cutter_probe
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!pin_rst_n) begin
         enable <= 1'b0;
         write <= 1'b0;
       end else begin
@@ -388,6 +414,51 @@ module cutter_probe
     end
   end
 
+  // stage 4 results, one register per bank
+  // Each bank's result is registered beside the bank and reaches the offset
+  // tables in the next cycle. A hit for the head table that finds no other
+  // hit there is issued straight from this register, so the table update
+  // adds no stage.
+  logic [BANKS-1:0] stage4_valid;
+  logic [BANKS-1:0] stage4_hit;
+  logic [VOXEL_BITS-1:0] stage4_voxel [BANKS];
+  table_t stage4_table [BANKS];
+  logic [3:0] stage4_site [BANKS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage4_valid <= '0;
+      stage4_hit <= '0;
+    end else begin
+      stage4_valid <= result_valid;
+      stage4_hit <= result_hit;
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_result
+    logic result_clk;
+    logic [VOXEL_BITS-1:0] voxel;
+    table_t table_index;
+    logic [3:0] site;
+
+    cutter_clock_gate u_gate (
+      .clk(root_clk),
+      .enable(s3_valid[b]),
+      .test_enable(scan_en),
+      .gated_clk(result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      voxel <= result_voxel[b];
+      table_index <= s3[b].table_index;
+      site <= s3[b].site;
+    end
+
+    assign stage4_voxel[b] = voxel;
+    assign stage4_table[b] = table_index;
+    assign stage4_site[b] = site;
+  end
+
   // deferred second reads, one register per bank, fed from the partner bank
   // The deferred read has first claim on its bank, so it always leaves in the
   // cycle after it arrives and one register is enough.
@@ -428,7 +499,7 @@ module cutter_probe
     assign deferred_index[b] = held_site;
   end
 
-  // offset tables, stage 4
+  // offset tables, filled from the stage 4 results
   logic [TABLES-1:0] table_busy;
   logic [4:0] table_offset [TABLES];
   logic [TABLES-1:0] table_bank;
@@ -455,9 +526,9 @@ module cutter_probe
       for (int i = 0; i < SITES; i++) begin
         resolve_bank[t][i] = '0;
         for (int b = 0; b < BANKS; b++) begin
-          if (result_valid[b] && s3[b].table_index == table_t'(t) && s3[b].site == 4'(i)) begin
+          if (stage4_valid[b] && stage4_table[b] == table_t'(t) && stage4_site[b] == 4'(i)) begin
             resolve_any[t][i] = 1'b1;
-            resolve_hit[t][i] = result_hit[b];
+            resolve_hit[t][i] = stage4_hit[b];
             resolve_bank[t][i] = 2'(b);
           end
         end
@@ -479,7 +550,7 @@ module cutter_probe
     always_ff @(posedge voxel_clk) begin
       for (int i = 0; i < SITES; i++) begin
         if (resolve_hit[t][i]) begin
-          voxel[i] <= result_voxel[resolve_bank[t][i]];
+          voxel[i] <= stage4_voxel[resolve_bank[t][i]];
         end
       end
     end
@@ -531,30 +602,68 @@ module cutter_probe
   end
 
   assign head_exists = |table_busy;
+
+  // Each table's next stored hit is found before the head is known, and the
+  // head only selects among them at the end.
+  logic [3:0] next_site [TABLES];
+  logic [VOXEL_BITS-1:0] next_voxel [TABLES];
+
+  always_comb begin
+    for (int t = 0; t < TABLES; t++) begin
+      next_site[t] = lowest(table_hit[t]);
+      next_voxel[t] = table_voxel[t][next_site[t]];
+    end
+  end
+
   assign head_hits = table_hit[head_table];
   assign head_complete = table_waiting[head_table] == '0;
-  assign head_site = lowest(head_hits);
+  assign head_site = next_site[head_table];
   assign head_ready = table_started[head_table]
                    || (shadow_busy && shadow_table == head_table && fetch_ready);
   assign head_done = head_exists && head_complete && head_hits == '0;
   assign drain_free = !drain_valid && !marker_pending;
 
+  // hits of the head table still in the stage 4 register
+  logic [BANKS-1:0] fresh;
+  logic [1:0] fresh_bank;
+  logic fresh_any;
+  logic stored;
+
+  always_comb begin
+    fresh_bank = '0;
+    for (int b = BANKS - 1; b >= 0; b--) begin
+      fresh[b] = stage4_hit[b] && stage4_table[b] == head_table;
+      if (fresh[b]) begin
+        fresh_bank = 2'(b);
+      end
+    end
+  end
+
+  assign fresh_any = fresh != '0;
+  assign stored = head_hits != '0;
+
   // gather issue, one hit or tile end marker per slot
-  assign issue_hit = gather_ready && head_exists && head_hits != '0 && head_ready;
+  // Stored hits go first, and a fresh hit is issued only when none is stored.
+  assign issue_hit = gather_ready && head_exists && (stored || fresh_any) && head_ready;
   assign issue_marker = gather_ready && head_done && table_tile_end[head_table] && drain_free;
   assign issue_swap = !table_started[head_table];
-  assign issue_site = head_site;
-  assign issue_voxel = table_voxel[head_table][head_site];
+  assign issue_site = stored ? head_site : stage4_site[fresh_bank];
+  assign issue_voxel = stored ? next_voxel[head_table] : stage4_voxel[fresh_bank];
   assign issue_tile_sites = table_sites[head_table];
   assign issue_last_of_pass = table_last_of_pass[head_table];
   assign issue_bank = table_bank[head_table];
 
   // Tables without hits leave at once, except a tile's last offset, which
   // hands its end marker to the next older table of the same tile.
+  // For a table without the end marker, leaving[t] equals freeing[t], but it
+  // does not wait for the head's hit list and the gather.
+  logic [TABLES-1:0] leaving;
+
   always_comb begin
     for (int t = 0; t < TABLES; t++) begin
       freeing[t] = (empty[t] && !table_tile_end[t])
                 || (head[t] && head_done && (!table_tile_end[t] || issue_marker));
+      leaving[t] = complete[t] && (!table_any_hit[t] || (head[t] && table_hit[t] == '0));
     end
     attach = '0;
     attach_target = '0;
@@ -573,7 +682,7 @@ module cutter_probe
       end
       if (!head[t] && empty[t] && table_tile_end[t] && found
           && table_parity[next_older] == table_parity[t]
-          && !table_tile_end[next_older] && !freeing[next_older]) begin
+          && !table_tile_end[next_older] && !leaving[next_older]) begin
         attach[t] = 1'b1;
         attach_target[next_older] = 1'b1;
       end
@@ -607,7 +716,20 @@ module cutter_probe
     end
   end
 
-  assign fetch_start = !shadow_busy && |(candidate & table_any_hit);
+  // A hit still in the stage 4 register already counts, so the fetch starts
+  // as early as if the table held it.
+  logic [TABLES-1:0] arriving_hit;
+
+  always_comb begin
+    for (int t = 0; t < TABLES; t++) begin
+      arriving_hit[t] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        arriving_hit[t] = arriving_hit[t] || (stage4_hit[b] && stage4_table[b] == table_t'(t));
+      end
+    end
+  end
+
+  assign fetch_start = !shadow_busy && |(candidate & (table_any_hit | arriving_hit));
   assign fetch_offset = table_offset[candidate_table];
   assign fetch_bank = table_bank[candidate_table];
 
@@ -639,7 +761,7 @@ module cutter_probe
   assign free_tables = ~table_busy;
   assign last_offset = offset == 5'(OFFSETS - 1);
   assign load = root_enable && layer_busy && tile_valid && !hash_write
-             && (key_pending & ~home_taken) == '0 && free_tables != '0
+             && all_issue && free_tables != '0
              && (!pass_pending || next_bank_full);
 
   always_comb begin
@@ -765,7 +887,7 @@ module cutter_probe
           end
           table_waiting[t] <= table_waiting[t] & ~resolve_any[t];
           table_hit[t] <= (table_hit[t] | resolve_hit[t])
-                        & ~((issue_hit && head_table == table_t'(t)) ? site_mask_t'(1) << head_site : '0);
+                        & ~((issue_hit && head_table == table_t'(t)) ? site_mask_t'(1) << issue_site : '0);
         end
       end
     end
@@ -797,22 +919,14 @@ module cutter_probe
   end
 
   // uncontended latency check
-  // A hit that arrives at stage 4 in the head table, with no other hit
+  // A hit that arrives at stage 4 for the head table, with no other hit
   // waiting there, the gather free and the offset's weights in place, must go
   // to stage 5 at the next edge.
   logic fresh_valid;
   logic [3:0] fresh_site;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fresh_valid <= 1'b0;
-      fresh_site <= '0;
-    end else begin
-      fresh_valid <= head_exists && head_hits == '0 && resolve_hit[head_table] != '0
-                  && (resolve_hit[head_table] & (resolve_hit[head_table] - site_mask_t'(1))) == '0;
-      fresh_site <= lowest(resolve_hit[head_table]);
-    end
-  end
+  assign fresh_valid = head_exists && !stored && fresh != '0 && (fresh & (fresh - 4'd1)) == '0;
+  assign fresh_site = stage4_site[fresh_bank];
 
   uncontended_issue: assert property (@(posedge clk) disable iff (!rst_n)
     !(fresh_valid && gather_ready && head_ready) || (issue_hit && issue_site == fresh_site))

@@ -28,6 +28,17 @@ module cutter_sce
   output logic [8:0] scan_out
 );
 
+  // core reset
+  // The pin's input delay leaves too little of the cycle to reach every
+  // register, so the units take the reset one cycle late from this register.
+  // The stream ready and valid registers and the RAM enables still take the
+  // pin, so the ports and the memories stop and start at the same edges.
+  logic core_reset_n;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_n <= core_rst_n;
+  end
+
   // scan chains are stitched after placement
   logic unused_scan;
 
@@ -76,7 +87,7 @@ module cutter_sce
 
   cutter_cdc u_cdc (
     .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(core_reset_n),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
     .scan_en(scan_en),
@@ -110,7 +121,7 @@ module cutter_sce
 
   cutter_seq u_seq (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_reset_n),
     .core_start(core_start),
     .layer_groups(core_layer_groups),
     .layer_relu(core_layer_relu),
@@ -141,7 +152,8 @@ module cutter_sce
 
   cutter_load u_load (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_reset_n),
+    .pin_rst_n(core_rst_n),
     .scan_en(scan_en),
     .load_tvalid(load_tvalid),
     .load_tlast(load_tlast),
@@ -175,7 +187,8 @@ module cutter_sce
 
   cutter_site u_site (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_reset_n),
+    .pin_rst_n(core_rst_n),
     .scan_en(scan_en),
     .site_tvalid(site_tvalid),
     .site_tlast(site_tlast),
@@ -255,7 +268,8 @@ module cutter_sce
   cutter_probe u_probe (
     .clk(core_clk),
     .root_clk(probe_clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_reset_n),
+    .pin_rst_n(core_rst_n),
     .scan_en(scan_en),
     .root_enable(probe_root_enable),
     .layer_start(layer_start),
@@ -306,7 +320,8 @@ module cutter_sce
   cutter_gather u_gather (
     .clk(core_clk),
     .root_clk(gather_clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_reset_n),
+    .pin_rst_n(core_rst_n),
     .scan_en(scan_en),
     .root_enable(gather_root_enable),
     .feature_write(feature_write),
@@ -340,7 +355,8 @@ module cutter_sce
 
   cutter_weight u_weight (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_reset_n),
+    .pin_rst_n(core_rst_n),
     .scan_en(scan_en),
     .weight_write(weight_write),
     .weight_write_row(weight_write_row),
@@ -376,7 +392,7 @@ module cutter_sce
   cutter_array u_array (
     .clk(core_clk),
     .root_clk(array_clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_reset_n),
     .scan_en(scan_en),
     .root_enable(array_root_enable),
     .row_valid(row_valid),
@@ -409,7 +425,7 @@ module cutter_sce
   cutter_accum u_accum (
     .clk(core_clk),
     .root_clk(accum_clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_reset_n),
     .scan_en(scan_en),
     .root_enable(accum_root_enable),
     .sum_valid(sum_valid),
@@ -433,7 +449,8 @@ module cutter_sce
   // requantizer and output stream
   cutter_requant u_requant (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_reset_n),
+    .pin_rst_n(core_rst_n),
     .scan_en(scan_en),
     .relu(relu),
     .drain_valid(drain_valid),

@@ -22,6 +22,20 @@ module cutter_seq
   logic [3:0] passes;
   logic [3:0] tiles;
   logic done;
+  logic tile_begun;
+  logic pass_ended;
+
+  // Both counts follow the probe one cycle late, which no tile's begin, end
+  // or last beat can overtake.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_begun <= 1'b0;
+      pass_ended <= 1'b0;
+    end else begin
+      tile_begun <= tile_begin;
+      pass_ended <= pass_end;
+    end
+  end
 
   assign done = busy && !layer_start && passes == layer_groups && tiles == '0;
 
@@ -41,10 +55,10 @@ module cutter_seq
         if (done) begin
           busy <= 1'b0;
         end
-        if (pass_end) begin
+        if (pass_ended) begin
           passes <= passes + 4'd1;
         end
-        tiles <= tiles + 4'(tile_begin) - 4'(tile_sent);
+        tiles <= tiles + 4'(tile_begun) - 4'(tile_sent);
       end
     end
   end
@@ -55,7 +69,7 @@ module cutter_seq
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(tile_sent && tiles == '0 && !tile_begin))
+      assert (!(tile_sent && tiles == '0 && !tile_begun))
         else $error("tile sent that never began");
     end
   end

@@ -9,6 +9,7 @@ module cutter_site
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic pin_rst_n,
   input  logic scan_en,
   input  logic site_tvalid,
   input  logic site_tlast,
@@ -87,25 +88,38 @@ module cutter_site
   end
 
   // sites taken at the pin in this layer
+  // The counts sit behind a gate on the accept and keep their last-site flag
+  // beside them, so site_tvalid reaches no logic but the gate. They are set
+  // at layer_start, and ready stays low until then.
   logic [9:0] pin_site;
   logic [3:0] pin_pass;
+  logic pin_site_last;
   logic one_left;
+  logic count_clk;
 
-  assign one_left = pin_pass == layer_groups - 4'd1 && pin_site == layer_sites - 10'd1;
+  cutter_clock_gate u_count_gate (
+    .clk(clk),
+    .enable(accept || layer_start),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || layer_start) begin
+  always_ff @(posedge count_clk) begin
+    if (layer_start) begin
       pin_site <= '0;
       pin_pass <= '0;
-    end else if (accept) begin
-      if (pin_site == layer_sites - 10'd1) begin
-        pin_site <= '0;
-        pin_pass <= pin_pass + 4'd1;
-      end else begin
-        pin_site <= pin_site + 10'd1;
-      end
+      pin_site_last <= layer_sites == 10'd1;
+    end else if (pin_site_last) begin
+      pin_site <= '0;
+      pin_pass <= pin_pass + 4'd1;
+      pin_site_last <= layer_sites == 10'd1;
+    end else begin
+      pin_site <= pin_site + 10'd1;
+      pin_site_last <= pin_site + 10'd2 == layer_sites;
     end
   end
+
+  assign one_left = pin_pass == layer_groups - 4'd1 && pin_site_last;
 
   // fill buffer
   logic [4:0] fill_count;
@@ -121,7 +135,9 @@ module cutter_site
   assign write_index = copy ? 5'd0 : fill_count;
 
   assign pass_end = pass_site == layer_sites - 10'd1;
-  assign copy = fill_closed && (!tile_valid || tile_release);
+  // The copy waits for the cycle after a release, which keeps the probe's
+  // table load off the fill buffer's enables.
+  assign copy = fill_closed && !tile_valid;
   assign take = head_valid && (!fill_closed || copy);
   assign close = take && (head.last || pass_end || write_index == 5'(TILE_SITES - 1));
 
@@ -223,7 +239,7 @@ module cutter_site
                    && !(site_tready && one_left);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pin_rst_n) begin
       site_tready <= 1'b0;
     end else begin
       site_tready <= ready_next;

@@ -10,6 +10,7 @@ module cutter_weight
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic pin_rst_n,
   input  logic scan_en,
   input  logic weight_write,
   input  logic [7:0] weight_write_row,
@@ -192,7 +193,7 @@ module cutter_weight
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!pin_rst_n) begin
         enable <= 1'b0;
         write <= 1'b0;
       end else begin
