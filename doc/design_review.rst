@@ -6,7 +6,7 @@ Each finding below has a failing case that shows it, and the plan was changed fo
 Six findings are serious (R1, R3, R4, R6, R7 and R8).
 
 The covering runs named here are runs of the top-level testbench and of the flow.
-The status column gives the last result, from the bench through ``signoff run --only bench`` on commit 4ba5ee3 and from run P2 of the flow (``runs/``).
+The status column gives the last result, from the bench through ``signoff run --only bench`` on commit 96971c3 and from runs P2 and P3 of the flow (``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -41,13 +41,13 @@ The status column gives the last result, from the bench through ``signoff run --
      - Flat 16 x 8 patch, ``G`` = 8: 1,012 hits and 150 empty offsets per pass, each empty offset held to the 8-cycle weight prefetch, give 5,248 cycles per pass and 41,984 in all. The final drain takes the layer over 42,000.
      - An offset without hits takes no weight fetch and no array slot, the probe runs ahead until it finds hits, and the site unit has two tile buffers.
      - ``workload``: the sustained test on a surface patch, printing ``FIGURE sustained_cycles``. The sign-off goal holds it to 42,000 on RTL and on the final netlist.
-     - ``workload`` passes at 35,402 cycles on RTL; the final netlist is not built yet
+     - ``workload`` passes at 35,614 cycles on RTL; the final netlist is not built yet
    * - R5
      - moderate
      - With one tile buffer the next tile's 16 sites arrive only after the offset-26 probe, about 12 cycles per tile and pass, 770 cycles in all.
      - Two 16-entry tile buffers.
      - ``workload``
-     - passes (35,402 cycles)
+     - passes (35,614 cycles)
    * - R6
      - serious
      - Layer A with ``G`` = 1 runs on bank 0, so the next layer's group 0 loads into bank 1. The next layer's pass 0 then uses bank 0 and runs on A's weights, or waits for ever.
@@ -95,19 +95,19 @@ The status column gives the last result, from the bench through ``signoff run --
      - The throughput goal was a formula over a bench figure for cycles per hit, so a bench that printed a measured cycles-per-hit would pass at any total cycle count.
      - The goal binds ``bench_sustained_cycles`` to 42,000 directly, at four columns.
      - ``workload``, checked by the sign-off goal.
-     - the goal is checked in the full sign-off run, not yet made; the bench prints 35,402
+     - the goal is checked in the full sign-off run, not yet made; the bench prints 35,614
    * - R14
      - moderate
      - The cell ceiling of 96,000 would pass a synthesis far above the 48,000 placed cells that the requirements count (144,000 in the review's case), and hold buffers at the RAM inputs and scan add several thousand cells after synthesis.
      - The ceiling is not changed, because it bounds synthesis, whose settings alone move the count by half. The plan now sizes against placed cells (synthesis near 41,000 to 44,000), and placed cells are reported against 48,000.
      - Synthesis and placement runs: cell count at the first synthesis and as placed, reported with the sizing decision.
-     - 62,068 cells at synthesis and 67,350 placed (run P2), reported against 48,000 in the specification with the ``ARRAY_COLUMNS`` decision
+     - 61,680 cells at synthesis and 60,761 placed (run P3), reported against 48,000 in the specification with the ``ARRAY_COLUMNS`` decision
    * - R15
      - minor
      - The plan's 780 ps of logic per cycle ignored the scan-flop overhead and the derate on the clock path. About 700 ps remain.
      - Restated as about 700 ps in the timing budget.
      - Synthesis and placement runs: placed timing at SS with scan flops, clock gates, OCV and uncertainty.
-     - open: -352.8 ps after placement in run P2, RTL changes under way
+     - -352.8 ps after placement in run P2; after pipelining the RTL, -9.1 ps after detailed placement in run P3, within 5% of the period; not yet timed after the clock tree
    * - R16
      - minor
      - Nothing cleared stale hash entries between chunks, so an entry of the previous chunk could still match a key.

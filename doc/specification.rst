@@ -685,7 +685,7 @@ The estimate moves by about 400 cycles for each cycle of array lead, so the work
 Measured count
 ~~~~~~~~~~~~~~
 
-The testbench's ``workload`` run measures the sustained test on RTL at 35,402 cycles, 84% of the target and below the estimate, because the probe issues a key's second read in the same cycle as its home read whenever that bank is free and drops a second read that has waited once the home slot has settled the key.
+The testbench's ``workload`` run measures the sustained test on RTL at 35,614 cycles, 85% of the target and below the estimate, because the probe issues a key's second read in the same cycle as its home read whenever that bank is free and drops a second read that has waited once the home slot has settled the key.
 
 Without offset skip, every empty offset holds the array for the eight-cycle weight prefetch, and the same chunk needs about 45,400 cycles, over the target under either probe policy.
 With one tile buffer, the next tile's sites arrive only after the last offset has been probed, which costs about 1,100 cycles over the layer (39,700 or 42,000 in all).
@@ -795,13 +795,14 @@ Utilization is standard-cell plus macro area over core area, 46% on the synthesi
 First synthesis
 ~~~~~~~~~~~~~~~
 
-ORFS synthesis at the SS corner, with the settings of ``flow/config.mk`` (no Yosys ABC pass, an empty adder map, LVT first), gives 62,068 standard cells and 8,420 um2 of cells for the RTL of four columns (run P2 in ``runs/``).
-That is 1.4 times the planned 41,000 to 44,000, and placement then holds 67,350 cells, against the estimate of 48,000.
+ORFS synthesis at the SS corner, with the settings of ``flow/config.mk`` (no Yosys ABC pass, an empty adder map, LVT first), gave 62,068 standard cells and 8,420 um2 of cells for the first RTL of four columns (run P2 in ``runs/``).
+After the RTL was pipelined for the clock (run P3) it gives 61,680 cells and 8,642 um2, 1.4 times the planned 41,000 to 44,000, and placement holds 60,761 cells against the estimate of 48,000.
 The count depends strongly on the synthesis settings: the same RTL mapped by ABC for delay gives about 48,000 cells, which is why the review finding R14 kept the ``cells`` setting as a ceiling.
 
 The outline follows from the synthesized areas.
-Cells and RAMs take 8,420 + 9,927 = 18,347 um2, so 46% utilization asks for a core of 39,880 um2.
-At 1.4:1 and snapped to rows and sites that is 236.358 x 168.750 um, and the die adds four rows on each side for the pins, 238.518 x 170.910 um.
+In run P3 cells and RAMs take 8,642 + 9,927 = 18,569 um2, so 46% utilization asks for a core of 40,370 um2.
+At 1.4:1 and snapped to rows and sites that is 237.708 x 169.830 um, and the die adds four rows on each side for the pins, 239.868 x 171.990 um.
+The outline moves with the RTL until RTL freeze.
 A RAM of 84 um is half the core height, so the RAM row and the logic band above it are each about 84 um tall.
 
 Array columns and size
@@ -829,10 +830,10 @@ The units that scale with it were synthesized alone at three and at four columns
      - 30,412
      - 23,556
 
-Three columns would save about 6,900 cells in that count, about 14% of the block, or roughly 8,700 of the 67,350 placed cells, which leaves about 59,000 as placed.
+Three columns would save about 6,900 cells in that count, about 14% of the block, which would leave roughly 52,000 of the 60,761 placed cells of run P3.
 Neither size reaches the estimate of 48,000.
 Three columns would also cost 44 instead of 32 cycles per hit, and the sustained test took 48,259 cycles at three columns on RTL, over the specification's figure of 42,000 for the sustained test at four columns.
-We keep four columns: it meets the throughput target with 35,402 cycles, and the size above the estimate is reported as it is.
+We keep four columns: it meets the throughput target with 35,614 cycles, and the size above the estimate is reported as it is.
 
 Macros
 ~~~~~~

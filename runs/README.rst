@@ -37,6 +37,16 @@ The table gives each run's last stage and its figures at that stage, setup at SS
      - not routed
      - 9,746
      - :doc:`p1_p2_first_placement`
+   * - P3
+     - 96971c3
+     - detailed placement
+     - -9.1
+     - -0.009
+     - -13.1
+     - not routed
+     - not routed
+     - 9,572
+     - :doc:`p3_pipelined_rtl`
 
 Hold is read with ideal clocks before the clock tree, so it says little yet.
 runs/signoff.csv is written by ``signoff run --record`` once a whole sign-off run has been made.

@@ -25,10 +25,7 @@ Figures of P2
    * - stage times on 8 threads
      - synthesis 284 s, floorplan 29 s, grid 140 s, scan swap 40 s, global placement 740 s, repair 88 s, detailed placement 172 s
 
-.. image:: images/p2_detail_place.png
-   :width: 600
-
-The picture shows the RAM row along the south edge (two hash stacks, then the feature and weight pairs) with the logic in the band above it.
+The placement looked like that of P3 (picture in :doc:`p3_pipelined_rtl`), with the RAM row along the south edge and the logic in the band above it.
 
 Worst paths
 -----------
