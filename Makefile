@@ -9,7 +9,7 @@ CI_CORES ?= 8
 help:
 	@echo "make model-test   reference model unit tests"
 	@echo "make bench        testbench on RTL through signoff"
-	@echo "make ci           what CI runs (about 30 minutes)"
+	@echo "make ci           what CI runs (about 35 minutes)"
 	@echo "make targets      the own target scripts"
 	@echo "make synth floorplan pdn scan place   flow stages (flow/flow.mk)"
 

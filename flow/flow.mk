@@ -63,10 +63,18 @@ $(eval $(call flow_stage,scan,pdn))
 $(eval $(call flow_stage,global_place,scan))
 $(eval $(call flow_stage,resize,global_place))
 $(eval $(call flow_stage,detail_place,resize))
+$(eval $(call flow_stage,cts,detail_place))
+$(eval $(call flow_stage,stitch,cts))
+$(eval $(call flow_stage,post_cts,stitch))
+$(eval $(call flow_stage,global_route,post_cts))
+$(eval $(call flow_stage,detail_route,global_route))
+$(eval $(call flow_stage,eco,detail_route))
+$(eval $(call flow_stage,final,eco))
 
-.PHONY: synth place ci-flow flow-report check-floorplan
+.PHONY: synth place ci-flow flow-report check-floorplan route gds clock-report scan-shift
 synth: $(FLOW_BUILD)/keys/synth.$(FLOW_KEY_synth)
 place: detail_place
+route: final
 ci-flow: detail_place
 
 # Timing, figures and a picture of the placed design
@@ -78,3 +86,35 @@ flow-report: place
 CHECK_ODB ?= $(FLOW_BUILD)/detail_place.odb
 check-floorplan:
 	CHECK_ODB=$(CHECK_ODB) openroad -exit -no_init -threads 1 -no_splash $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+# GDS: the final DEF merged with the kit's cell layouts
+# The kit ships no layout for the fakeram macros, so they stay empty cells (GDS_ALLOW_EMPTY). The .lyt names its
+# LEF files relative to the DEF's folder, so it is written for $(FLOW_BUILD), where final.def lies; one written
+# for another folder loses every via of the DEF with a warning only.
+FLOW_KEY_gds := $(call flow_key,$(FLOW_KEY_final),$(FLOW_ROOT)/flow/flow.mk)
+$(if $(wildcard $(FLOW_BUILD)/final.gds),,$(shell rm -f $(FLOW_BUILD)/keys/gds.*))
+$(FLOW_BUILD)/keys/gds.$(FLOW_KEY_gds): | $(FLOW_BUILD)/keys/final.$(FLOW_KEY_final)
+	@eval "$$($(FLOW_ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS print-GDS_FILES print-KLAYOUT_TECH_FILE \
+	    print-GDS_ALLOW_EMPTY | sed -E 's/^([A-Z_]+): (.*)$$/\1="\2"/')"; \
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $$KLAYOUT_TECH_FILE --output $(FLOW_BUILD)/klayout.lyt \
+	  --lef-files $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS --reference-dir $(FLOW_BUILD) && \
+	GDS_ALLOW_EMPTY="$$GDS_ALLOW_EMPTY" $(call flow_time,gds) klayout -zz -rd design_name=cutter_sce \
+	  -rd in_def=$(FLOW_BUILD)/final.def -rd in_files="$$GDS_FILES" -rd seal_file= -rd layer_map= \
+	  -rd out_file=$(FLOW_BUILD)/final.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/gds.log 2>&1
+	! grep -i 'warn' $(FLOW_BUILD)/logs/gds.log | grep -v "Matches GDS_ALLOW_EMPTY"
+	rm -f $(FLOW_BUILD)/keys/gds.*
+	touch $@
+gds: $(FLOW_BUILD)/keys/gds.$(FLOW_KEY_gds)
+
+# Clock latency and skew of a stage, one session for each corner
+CLOCK_STAGE ?= final
+clock-report:
+	for corner in slow fast; do \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_$$corner \
+	    FLOW_PREVIOUS=$(CLOCK_STAGE) CLOCK_CORNER=$$corner || exit 1; \
+	done
+
+# Shift through every scan chain of the final netlist
+scan-shift: route
+	python3 $(FLOW_ROOT)/scripts/scan_shift.py $(FLOW_BUILD)/final.v

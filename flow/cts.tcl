@@ -1,0 +1,246 @@
+# Clock trees of core_clk and ring_clk, rooted below the north centre
+source [file join [file dirname [info script]] common.tcl]
+load_stage $build/$::env(FLOW_PREVIOUS).odb
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Root gates
+# The top's root gates stand in one row just below the core_clk pin, so their branches start where the
+# free-running tree starts. The legalizer moves them by a few sites at most.
+set gates [lmap inst [$block getInsts] {
+  if {[regexp {^u_\w+_root_gate/} [$inst getName]]} { set inst } else continue
+}]
+if {[llength $gates] == 0} {
+  error "no root clock gates found"
+}
+set pin_box [[$block findBTerm core_clk] getBBox]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set gate_width [[[lindex $gates 0] getMaster] getWidth]
+set gap [expr {2 * $row_height}]
+set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [llength $gates] * ($gate_width + $gap) / 2}]
+set y [expr {[$core yMax] - 3 * $row_height}]
+foreach gate [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $gates] {
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  set x [expr {$x + $gate_width + $gap}]
+}
+detailed_placement
+foreach gate $gates {
+  lassign [$gate getLocation] x y
+  utl::info FLW 50 [format "%s at (%.2f, %.2f) um" [$gate getName] [micron $x] [micron $y]]
+}
+
+# RAM clock pins
+# The tree builder would give the RAMs a macro tree of their own, clocked well apart from their registers.
+# Their pins are taken off core_clk here and put on the nearest leaf of the register tree afterwards.
+set ram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [[$pin getNet] getName] ne "core_clk"} {
+    error "[$inst getName] has no clk pin on core_clk"
+  }
+  $pin disconnect
+  lappend ram_pins $pin
+}
+
+# Tree
+# Clock wires are estimated on M5, which has 19 ohm/um, instead of the platform's 51.
+set_wire_rc -clock -layer M5
+set tree_buffer BUFx12_ASAP7_75t_L
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $tree_buffer -root_buf $tree_buffer
+
+# Long leaves
+# The channel registers of the feature banks lie along 85 um of RAM edge, and the tree builder gives them
+# leaves with up to 150 ps of slew at the slow corner, against the kit's 60 ps at typical. Such a leaf is cut
+# into pieces no longer than 30 um, each driven by a copy of its buffer at its centre. Repeaters would
+# have fixed the slew too, but made those registers 100 ps late.
+set piece [dbu 30]
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set sinks [lmap pin [$net getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]
+  set flops [lmap pin $sinks { if {[[$pin getInst] findITerm SI] ne "NULL"} { set pin } else continue }]
+  if {[llength $flops] != [llength $sinks] || [llength $sinks] < 2} continue
+  set points [lmap pin $sinks { lrange [$pin getAvgXY] 1 2 }]
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set pieces [expr {min([llength $sinks], int(ceil(max($width, $height) / double($piece))))}]
+  if {$pieces < 2} continue
+  set axis [expr {$width > $height ? 0 : 1}]
+  set keyed [lmap pin $sinks point $points { list [lindex $point $axis] $pin $point }]
+  set sorted [lsort -integer -index 0 $keyed]
+  set input [[$inst findITerm A] getNet]
+  for {set index 0} {$index < $pieces} {incr index} {
+    set group [lrange $sorted [expr {$index * [llength $sorted] / $pieces}] [expr {($index + 1) * [llength $sorted] / $pieces - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 0 }]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 1 }]] / [llength $group]}]
+    if {$index == 0} {
+      $inst setLocation $x $y
+      continue
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_$index]
+    set copy_net [odb::dbNet_create $block [$net getName]_$index]
+    $copy_net setSigType CLOCK
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $copy_net
+    foreach item $group {
+      set pin [lindex $item 1]
+      $pin disconnect
+      $pin connect $copy_net
+    }
+  }
+  incr split
+}
+global_connect
+utl::info FLW 53 "$split leaves cut into pieces of 30 um at most"
+
+# Delay chains
+# The tree builder pads every branch to the latest clock-gate subtree with chains of delay buffers, and
+# overshoots: the free-running registers came out about 40 ps later than the mean. A buffer whose subtree
+# sits later than the mean by more than half its own delay is taken out, one at a time, latest first.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc subtree {net} {
+  global latencies subtree_of
+  set sum 0.0
+  set count 0
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    if {[$inst findITerm SI] ne "NULL"} {
+      set sum [expr {$sum + [dict get $latencies [$inst getName]]}]
+      incr count
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      lassign [subtree [$output getNet]] more_sum more_count
+      set sum [expr {$sum + $more_sum}]
+      incr count $more_count
+      if {[string match delaybuf* [$inst getName]]} {
+        dict set subtree_of [$inst getName] [list $more_sum $more_count]
+      }
+    }
+  }
+  return [list $sum $count]
+}
+
+set removed 0
+while 1 {
+  set latencies {}
+  set subtree_of {}
+  set worst ""
+  foreach clock {core_clk ring_clk} {
+    set values {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[$inst findITerm SI] eq "NULL"} continue
+      set value [get_property $pin arrival_max_rise]
+      dict set latencies [$inst getName] $value
+      lappend values $value
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    subtree [[$block findBTerm $clock] getNet]
+    dict for {name result} $subtree_of {
+      lassign $result sum count
+      set inst [$block findInst $name]
+      if {$count == 0 || ![string match *_$clock $name] || [llength [[[$inst findITerm Y] getNet] getITerms]] != 2} continue
+      set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+      set late [expr {$sum / $count - $mean - $delay / 2}]
+      if {$late > 0 && ($worst eq "" || $late > $worst_late)} {
+        set worst $inst
+        set worst_late $late
+      }
+    }
+  }
+  if {$worst eq ""} break
+  set input [[$worst findITerm A] getNet]
+  set output [[$worst findITerm Y] getNet]
+  foreach pin [$output getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin disconnect
+      $pin connect $input
+    }
+  }
+  odb::dbInst_destroy $worst
+  odb::dbNet_destroy $output
+  incr removed
+}
+utl::info FLW 52 "$removed delay buffers taken out of the tree"
+
+# RAM clock pins back on the tree
+# A leaf is a tree buffer that drives scan flops and traces back to core_clk through buffers alone. Each RAM
+# gets a buffer of its own beside its pin, fed from the same net as the nearest leaf, so that it is clocked
+# at the level of the flops without loading that leaf with a long wire.
+proc ungated_leaf {inst} {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} { return 0 }
+  set drives_flops 0
+  foreach pin [[$output getNet] getITerms] {
+    if {[[$pin getInst] findITerm SI] ne "NULL" && [[$pin getMTerm] getName] eq "CLK"} { set drives_flops 1 }
+  }
+  if {!$drives_flops} { return 0 }
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL"} {
+    if {[$net getName] eq "core_clk"} { return 1 }
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver $pin }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+set leaves [lmap inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]] && [ungated_leaf $inst]} { set inst } else continue
+}]
+set halo [dbu $::env(MACRO_ROWS_HALO_X)]
+set index 0
+foreach pin $ram_pins {
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of the core_clk tree for [[$pin getInst] getName]"
+  }
+  set ram [$pin getInst]
+  set box [$ram getBBox]
+  set width [[$best getMaster] getWidth]
+  set x [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? [$box xMin] - $halo - $width : [$box xMax] + $halo}]
+  set buffer [odb::dbInst_create $block [$best getMaster] ram_clock_buffer_$index]
+  set net [odb::dbNet_create $block ram_clock_$index]
+  $net setSigType CLOCK
+  $buffer setLocation $x [expr {min($pin_y, [$box yMax])}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  utl::info FLW 51 [format "%s clk on ram_clock_%d, beside %s" [$ram getName] $index [$best getName]]
+  incr index
+}
+global_connect
+
+detailed_placement
+check_placement -verbose
+report_design_area
+
+check_supplies
+check_constraints
+write_stage cts

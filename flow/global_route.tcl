@@ -1,0 +1,45 @@
+# Global route of the signals on M2 to M7, and repair on its parasitics
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] common.tcl]
+load_stage $build/$::env(FLOW_PREVIOUS).odb
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+set reports $build/reports
+file mkdir $reports
+
+proc report_slack {when} {
+  utl::info FLW 70 [format "%s: setup WNS %.1f ps, TNS %.1f ps at the slow corner; hold WNS %.1f ps, TNS %.1f ps at the fast corner" \
+    $when [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
+    [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
+}
+
+# Route
+# global_route stops on any overflow that it cannot resolve, so detailed routing never starts on a congested map.
+pin_access
+global_route -congestion_report_file $reports/global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_slack "routed"
+
+# Repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin 5 -verbose
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_slack "repaired"
+
+# Antennas
+# The ASAP7 technology LEF has no antenna rules, so this check can find nothing and no diode is inserted.
+check_antennas -report_file $reports/global_route_antennas.rpt
+
+# Congestion map
+save_image -resolution 0.25 -display_option {"Heat Maps/Routing Congestion" true} \
+  -display_option {"Nets/Power" false} -display_option {"Nets/Ground" false} $reports/global_route_congestion.png
+
+report_design_area
+check_supplies
+check_constraints
+write_stage global_route

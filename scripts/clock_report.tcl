@@ -1,0 +1,138 @@
+# Clock insertion delay and skew of a stage at one corner: all registers, port registers and RAMs
+# Run through flow.mk (make -f flow/flow.mk clock-report CLOCK_STAGE=post_cts), which runs it once for each corner.
+
+set corner $::env(CLOCK_CORNER)
+set stage $::env(FLOW_PREVIOUS)
+
+# One corner in the session, so every arrival below is that corner's
+source $::env(PLATFORM_TCL)
+define_corners $corner
+foreach file $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty -corner $corner $file
+}
+read_db $::env(FLOW_BUILD)/$stage.odb
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# Parasitics from the wires once the design is routed, else from placement
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
+
+# Port registers
+# Flops reached from an input port, or reaching an output port, through logic alone. Clock ports and
+# scan_en, which is held by case analysis in both modes, are left out.
+proc sequential {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [$inst findITerm CLK] ne "NULL"}]
+}
+
+set port_flops {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] in {core_clk ring_clk scan_en}} continue
+  set nets [list $net]
+  set seen [dict create [$net getName] 1]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$bterm getIoType] eq "INPUT"} {
+        if {![$iterm isInputSignal]} continue
+        set next [lmap pin [$inst getITerms] { if {[$pin isOutputSignal]} { set pin } else continue }]
+      } else {
+        if {![$iterm isOutputSignal]} continue
+        set next [lmap pin [$inst getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]
+      }
+      if {[sequential $inst]} {
+        if {[$inst findITerm SI] ne "NULL"} { dict set port_flops [string map {\\ ""} [$inst getName]] 1 }
+        continue
+      }
+      foreach pin $next {
+        set other [$pin getNet]
+        if {$other ne "NULL" && ![dict exists $seen [$other getName]]} {
+          dict set seen [$other getName] 1
+          lappend nets $other
+        }
+      }
+    }
+  }
+}
+
+# Latency of each clock pin
+# The midpoint of the early and the late arrival of the rising edge, as the port budgets count it.
+proc latency {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc summary {values} {
+  set sorted [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list [lindex $sorted 0] $mean [lindex $sorted end]]
+}
+
+set lines {}
+lappend lines "Clock latency and skew of $stage at the $corner corner, in ps ([expr {$routed ? "extracted" : "placement"}] parasitics)"
+lappend lines ""
+lappend lines [format "%-10s %-16s %6s %8s %8s %8s %8s %10s" clock group count min mean max skew "off mean"]
+foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+  set period [get_property [get_clocks $clock] period]
+  set all {}
+  set ports {}
+  set rams {}
+  set slew 0.0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [$pin instance]
+    set name [get_full_name $inst]
+    set cell [get_name [$inst cell]]
+    if {[string match ICG* $cell]} continue
+    set value [latency $pin]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+    if {[string match fakeram* $cell]} {
+      lappend rams [list $name $value]
+      continue
+    }
+    lappend all $value
+    if {[dict exists $port_flops $name]} { lappend ports $value }
+  }
+  if {![llength $all]} continue
+  lassign [summary $all] low mean high
+  lappend lines [format "%-10s %-16s %6d %8.1f %8.1f %8.1f %8.1f %10s" $clock registers [llength $all] $low $mean $high [expr {$high - $low}] ""]
+  if {[llength $ports]} {
+    lassign [summary $ports] port_low port_mean port_high
+    set off [expr {max($port_high - $mean, $mean - $port_low)}]
+    lappend lines [format "%-10s %-16s %6d %8.1f %8.1f %8.1f %8.1f %10.1f" $clock "port registers" [llength $ports] \
+      $port_low $port_mean $port_high [expr {$port_high - $port_low}] $off]
+  }
+  foreach ram $rams {
+    lassign $ram name value
+    lappend lines [format "%-10s %-16s %6d %8s %8.1f %8s %8s %10.1f" $clock "RAM" 1 "" $value "" "" [expr {abs($value - $mean)}]]
+    lappend lines "           $name"
+  }
+  lappend lines [format "%-10s period %.1f ps, port registers within %.1f ps of the mean (%.1f%%), clock pins slew %.1f ps at most" \
+    $clock $period [expr {[llength $ports] ? $off : 0}] [expr {[llength $ports] ? 100.0 * $off / $period : 0}] $slew]
+}
+
+set reports $::env(FLOW_BUILD)/reports
+file mkdir $reports
+set file [open $reports/${stage}_clock_$corner.txt w]
+puts $file [join $lines \n]
+close $file
+puts [join $lines \n]
+report_clock_skew
