@@ -126,7 +126,6 @@ module cutter_gather
     logic [7:0] address;
     logic enable;
     logic write;
-    logic valid;
     logic [127:0] read_data;
 
     assign bank_write = feature_write && feature_write_bank == 2'(b);
@@ -149,15 +148,11 @@ module cutter_gather
       if (!pin_rst_n) begin
         enable <= 1'b0;
         write <= 1'b0;
-        valid <= 1'b0;
       end else begin
         enable <= bank_write || bank_read;
         write <= bank_write;
-        valid <= enable && !write;
       end
     end
-
-    assign read_valid[b] = valid;
 
     cutter_sram_data u_feature_bank (
       .clk(clk),
@@ -169,19 +164,35 @@ module cutter_gather
     );
 
     // stage 7, the read register in the channel beside the bank
-    // Its low half holds the quarter that leaves next, or zero. A cycle after a
-    // read the high half moves down, and a cycle later the low half clears, so
-    // stage 8 is a plain OR of the four banks. The long wire to the array is
-    // then driven by this register, with no gate or select on the way.
+    // The low half holds the quarter that leaves next, or zero. The high half
+    // moves down a cycle after a read and the low half clears a cycle later, so
+    // stage 8 is a plain OR and the long wire to the array starts at this
+    // register. The step flags repeat the RAM pin timing here to keep their
+    // selects short, and a reset sets the clear step.
     logic low_clk;
     logic [63:0] channel_low;
     logic [63:0] channel_high;
-    logic first_half;
-    logic second_half;
+    logic load_step;
+    logic move_step;
+    logic clear_step;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        load_step <= 1'b0;
+        move_step <= 1'b0;
+        clear_step <= 1'b1;
+      end else begin
+        load_step <= enable && !write;
+        move_step <= load_step;
+        clear_step <= move_step;
+      end
+    end
+
+    assign read_valid[b] = load_step;
 
     cutter_clock_gate u_channel_gate (
       .clk(root_clk),
-      .enable(read_valid[b]),
+      .enable(load_step),
       .test_enable(scan_en),
       .gated_clk(channel_clk)
     );
@@ -190,34 +201,22 @@ module cutter_gather
       channel_high <= read_data[127:64];
     end
 
-    // The gate runs from the ungated clock, so a reset clears the low half
-    // while the root clock is off.
+    // The gate runs from the ungated clock, so the clear after a reset does
+    // not wait for the root clock.
     cutter_clock_gate u_low_gate (
       .clk(clk),
-      .enable(read_valid[b] || first_half || second_half || !rst_n),
+      .enable(load_step || move_step || clear_step),
       .test_enable(scan_en),
       .gated_clk(low_clk)
     );
 
     always_ff @(posedge low_clk) begin
-      if (!rst_n) begin
-        channel_low <= '0;
-      end else if (read_valid[b]) begin
+      if (load_step) begin
         channel_low <= read_data[63:0];
-      end else if (first_half) begin
+      end else if (move_step) begin
         channel_low <= channel_high;
       end else begin
         channel_low <= '0;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        first_half <= 1'b0;
-        second_half <= 1'b0;
-      end else begin
-        first_half <= read_valid[b];
-        second_half <= first_half;
       end
     end
 
