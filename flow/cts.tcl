@@ -51,29 +51,47 @@ set_wire_rc -clock -layer M5
 set tree_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $tree_buffer -root_buf $tree_buffer
 
-# Long leaves
-# The channel registers of the feature banks lie along 85 um of RAM edge, and the tree builder gives them
-# leaves with up to 150 ps of slew at the slow corner, against the kit's 60 ps at typical. Such a leaf is cut
-# into pieces no longer than 30 um, each driven by a copy of its buffer at its centre. Repeaters would
-# have fixed the slew too, but made those registers 100 ps late.
+# Leaves
+# The tree builder keeps its buffers out of the RAM channels, so the leaves of the feature banks' channel
+# registers were driven from up to 85 um away, some through its own long-wire buffers, with up to 160 ps
+# of slew at the slow corner against the kit's 60 ps at typical. Each leaf buffer is moved to the centre
+# of its flops, and a leaf wider than 30 um is cut into pieces, each driven by a copy of its buffer.
+# Repeaters would have fixed the slew too, but made those registers 100 ps late. The tree builder's dummy
+# loads stay with the first piece.
 set piece [dbu 30]
+set moved 0
 set split 0
 foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} continue
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm Y] getNet]
-  set sinks [lmap pin [$net getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]
-  set flops [lmap pin $sinks { if {[[$pin getInst] findITerm SI] ne "NULL"} { set pin } else continue }]
-  if {[llength $flops] != [llength $sinks] || [llength $sinks] < 2} continue
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set sinks {}
+  set dummies {}
+  set others 0
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    if {[[$pin getInst] findITerm SI] ne "NULL"} {
+      lappend sinks $pin
+    } elseif {[string match clkload* [[$pin getInst] getName]]} {
+      lappend dummies [$pin getInst]
+    } else {
+      incr others
+    }
+  }
+  if {$others || [llength $sinks] == 0} continue
   set points [lmap pin $sinks { lrange [$pin getAvgXY] 1 2 }]
   set xs [lmap point $points { lindex $point 0 }]
   set ys [lmap point $points { lindex $point 1 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set pieces [expr {min([llength $sinks], int(ceil(max($width, $height) / double($piece))))}]
-  if {$pieces < 2} continue
+  set pieces [expr {max(1, min([llength $sinks], int(ceil(max($width, $height) / double($piece)))))}]
+  lassign [$inst getLocation] x y
+  set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  if {$pieces == 1 && abs($x - $centre_x) + abs($y - $centre_y) < $piece / 3} continue
+
   set axis [expr {$width > $height ? 0 : 1}]
-  set keyed [lmap pin $sinks point $points { list [lindex $point $axis] $pin $point }]
-  set sorted [lsort -integer -index 0 $keyed]
+  set sorted [lsort -integer -index 0 [lmap pin $sinks point $points { list [lindex $point $axis] $pin $point }]]
   set input [[$inst findITerm A] getNet]
   for {set index 0} {$index < $pieces} {incr index} {
     set group [lrange $sorted [expr {$index * [llength $sorted] / $pieces}] [expr {($index + 1) * [llength $sorted] / $pieces - 1}]]
@@ -81,6 +99,7 @@ foreach inst [$block getInsts] {
     set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 1 }]] / [llength $group]}]
     if {$index == 0} {
       $inst setLocation $x $y
+      foreach dummy $dummies { $dummy setLocation $x $y }
       continue
     }
     set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_$index]
@@ -96,10 +115,11 @@ foreach inst [$block getInsts] {
       $pin connect $copy_net
     }
   }
-  incr split
+  incr moved
+  if {$pieces > 1} { incr split }
 }
 global_connect
-utl::info FLW 53 "$split leaves cut into pieces of 30 um at most"
+utl::info FLW 53 "$moved leaf buffers moved to their flops, $split of them cut into pieces of 30 um at most"
 
 # Delay chains
 # The tree builder pads every branch to the latest clock-gate subtree with chains of delay buffers, and
@@ -136,7 +156,6 @@ proc subtree {net} {
 set removed 0
 while 1 {
   set latencies {}
-  set subtree_of {}
   set worst ""
   foreach clock {core_clk ring_clk} {
     set values {}
@@ -148,11 +167,12 @@ while 1 {
       lappend values $value
     }
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set subtree_of {}
     subtree [[$block findBTerm $clock] getNet]
     dict for {name result} $subtree_of {
       lassign $result sum count
       set inst [$block findInst $name]
-      if {$count == 0 || ![string match *_$clock $name] || [llength [[[$inst findITerm Y] getNet] getITerms]] != 2} continue
+      if {$count == 0 || [llength [[[$inst findITerm Y] getNet] getITerms]] != 2} continue
       set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
       set late [expr {$sum / $count - $mean - $delay / 2}]
       if {$late > 0 && ($worst eq "" || $late > $worst_late)} {

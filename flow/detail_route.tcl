@@ -2,15 +2,14 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] common.tcl]
 load_stage $build/$::env(FLOW_PREVIOUS).odb
+source $::env(FASTROUTE_TCL)
 set reports $build/reports
 file mkdir $reports
 
 if {![grt::have_routes]} {
   error "the database holds no global route"
 }
-detailed_route -output_drc $reports/detail_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $reports/detail_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 
 # The router leaves its markers in the report, one 'violation type' line each.
 set report [open $reports/detail_route_drc.rpt]

@@ -54,8 +54,7 @@ utl::info FLW 91 "[dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 if {[dict size $touched]} {
-  detailed_route -output_drc $reports/eco_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
   set report [open $reports/eco_drc.rpt]
   utl::info FLW 92 "ECO route: [regexp -all -line {^\s*violation type:} [read $report]] violations"
   close $report
