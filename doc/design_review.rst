@@ -3,10 +3,11 @@ Cutter-SCE design review
 
 Before any design work, the plan was checked against the requirements by working concrete cases through it, in three passes: ordinary operation, limits with errors and mode changes, and the budgets.
 Each finding below has a failing case that shows it, and the plan was changed for every finding except R14.
-Six findings are serious (R1, R3, R4, R6, R7 and R8).
+Findings R17 to R19 were found later, by working cases of the load stream, the core reset and the ring through the control RTL, and the RTL and the interface were changed for each.
+Seven findings are serious (R1, R3, R4, R6, R7, R8 and R18).
 
 The covering runs named here are runs of the top-level testbench and of the flow.
-The status column gives the last result, from the bench through ``signoff run --only bench`` on commit 96971c3 and from runs P2 and P3 of the flow (``runs/``).
+The status column gives the last result, from the bench through ``signoff run --only bench`` on commit 96971c3 and from runs P2 and P3 of the flow (``runs/``), and for R17 to R19 from the commit that made their fix.
 
 .. list-table::
    :header-rows: 1
@@ -114,3 +115,21 @@ The status column gives the last result, from the bench through ``signoff run --
      - Load type 3 clears every slot.
      - ``loads_in_layer``: two chunks loaded back to back, bit-exact.
      - passes
+   * - R17
+     - moderate
+     - The host queues features, hash entries and group 0, then writes start, and the start takes effect while feature beats still wait. Those beats are held at the pin until done, group 0 never arrives behind them, and pass 0 waits for its bank for ever with no flag set. A later chunk's features queued ahead of group ``p + 1`` stop pass ``p + 1`` the same way.
+     - The interface states the order rule: start only after the chunk's feature, hash and clear packets are accepted, and no later chunk's packet ahead of weights that the running layer still needs. The engine sets ``load_order_error`` (``STATUS`` bit 11) when a pass is due, the other bank is not full, and a held feature, hash or clear beat is next on the stream. The stream is ordered, so the flag has no false alarm. A core reset ends the layer.
+     - Directed bench cases: start written while the features still arrive, and the next chunk's features queued ahead of group 1. Flag and busy set, nothing taken past the held beat, and a core reset recovers. Every other run reads bit 11 as 0.
+     - both cases seen in a scratch bench run (``STATUS`` 00000801) and not on the previous RTL; the testbench's runs read bit 11 as 0 throughout; no directed case in the testbench yet
+   * - R18
+     - serious
+     - A clear accepted at the pin is cut by a core reset after 100 of its 256 cycles. Rows 100 to 255 of every hash bank keep the old chunk's entries, the host loads the next chunk's table without a clear, and an old entry matches the neighbour of a site that is empty in the new chunk, so the output is wrong with no flag.
+     - Every core reset starts a clear of all 256 rows of every hash bank, and ``load_tready`` stays low until it has ended (the 257th cycle after the reset). The interface states that a core reset clears the hash table and invalidates the loaded chunk, so the host sends the table and the features again before the next start.
+     - ``core_reset`` and ``streams`` reload the chunk after each core reset and stay bit-exact. Directed case: core reset at row 100 of a clear, then a table without a clear.
+     - ``core_reset`` and ``streams`` pass; in a scratch run 26 old entries in rows 100 to 255 were gone after the reset and ``load_tready`` rose 256 edges after it; no directed case in the testbench yet
+   * - R19
+     - moderate
+     - A start written while the ring node takes part in the reset-seen handshake is dropped, because the dropped-start rule has priority over the write, and ``start_refused`` is not set. The host sees neither busy nor refused and waits for a layer that never runs.
+     - A start written while a start is pending, a layer runs, or the handshake is under way (``ring_reset_seen`` or ``ring_reset_ack`` high) is refused: no request reaches the core and ``start_refused`` is set.
+     - Directed case: starts written at each ring cycle around a short core reset. Every start is taken, dropped with ``core_reset_seen``, or refused, and none is lost.
+     - in a scratch sweep, 8 of 24 starts met the handshake and all were refused; on the previous RTL all 8 were dropped silently; no directed case in the testbench yet

@@ -183,11 +183,26 @@ Beats past row ``54 * C`` are dropped up to ``load_tlast``.
 Hash clear.
 Each beat of a type 3 packet writes an invalid entry to all 1,024 slots, which takes 256 cycles.
 ``load_tready`` is low during the clear.
+A core reset starts the same clear of its own (see "Resets").
 
 Features, hash entries and the hash clear are held at the pin (``load_tready`` low) from the start of a layer until it is done, because the running layer reads those banks.
 A packet of these types that is still arriving when a layer starts is held in the middle, and the part already written stays written.
+A clear that is under way when a layer starts stops at its current row until the layer is done.
 Weight packets are accepted while a layer runs.
 The first beat of a weight packet is held until the bank that is not in use is empty.
+
+The load stream is taken strictly in order, so a held beat also holds every packet behind it.
+The host must therefore follow two rules:
+
+* Start is written only after every feature, hash and clear packet of the chunk has been accepted.
+* While a layer runs, the load stream carries no packet of a later chunk ahead of a weight packet that the running layer still needs.
+
+Take a host that queues the features, the hash entries and group 0, and writes start before the last feature beat has been accepted.
+The remaining feature beats are held until the layer is done, group 0 waits behind them, and pass 0 waits for its bank for ever.
+The engine flags such a deadlock.
+It sets ``load_order_error`` whenever a pass cannot begin because the other bank is not full while a feature, hash or clear beat is held at the load pin, or while a clear has stopped.
+Because the stream is ordered, such a beat can never let the weights through, so the flag has no false alarms.
+The layer stays waiting, and only a core reset ends it.
 
 Weight banks
 ------------
@@ -322,32 +337,45 @@ Writes to ``LAYER`` are ignored while ``STATUS.busy`` is set.
    * - 10
      - ``site_count_error``
      - site ``N`` of a pass came without ``site_tlast``
+   * - 11
+     - ``load_order_error``
+     - a pass waited for its weights behind a held feature, hash or clear beat (see "Load stream")
    * - 16
      - ``start_refused``
-     - a start was written while busy, or with ``N`` outside 1 to 512 or ``G`` outside 1 to ``GMAX``
+     - a start was written while busy or during the reset-seen handshake, or with ``N`` outside 1 to 512 or ``G`` outside 1 to ``GMAX``
    * - 17
      - ``core_reset_seen``
      - the core was reset; a start pending at the time was dropped
 
-Bits 0, 1 and 8 to 10 are kept in the core and read through synchronizers; bits 8 to 10 are cleared when a layer starts, and writes do not change bits 0 to 10.
+Bits 0, 1 and 8 to 11 are kept in the core and read through synchronizers.
+Bits 8 to 11 are cleared when a layer starts and by a core reset, and writes do not change bits 0 to 11.
+So the host reads ``load_order_error`` before it resets the core to end the waiting layer.
 Bits 16 and 17 are kept in the ring node and cleared by writing 1.
 After power-up both resets leave ``core_reset_seen`` set.
 
 Start
 -----
 
-Writing 1 to ``CONTROL.start`` with a valid ``LAYER`` while not busy raises a start request, which crosses to the core with a four-phase handshake.
+Writing 1 to ``CONTROL.start`` with a valid ``LAYER`` raises a start request, which crosses to the core with a four-phase handshake.
 The core takes the request when it is idle, copies ``N``, ``G`` and the ReLU enable, and the layer runs with those values until its last output beat has been sent.
 ``STATUS.busy`` stays set from the write until the layer is done, and ``STATUS.done`` is then set.
-A start that is refused sets ``start_refused`` and changes nothing else.
+Before it writes start, the host has every feature, hash and clear packet of the chunk accepted (see "Load stream").
+
+A start is refused in three cases: while ``STATUS.busy`` is set (a start is pending or a layer runs), while the ring node takes part in the reset-seen handshake that follows a core reset, and when ``N`` or ``G`` is out of range.
+A refused start sends no request to the core, sets ``start_refused`` and changes nothing else.
+The reset-seen handshake begins a few ``ring_clk`` cycles after a core reset ends, and it is over by the time a read of ``STATUS`` that shows ``core_reset_seen`` as 1 has passed the node.
+So after a core reset the host waits for ``core_reset_seen``, clears it, loads the chunk and the weights again, and then writes start.
 
 Resets
 ------
 
 Both resets are synchronous and active low, and either can be asserted alone.
 No port accepts a transfer while the logic behind it is in reset.
-``load_tready`` and ``site_tready`` are low during a core reset and in the first cycle after it, and rise from the second cycle on when the engine can take a beat.
+``site_tready`` is low during a core reset and in the first cycle after it, and rises from the second cycle on when the engine can take a beat.
+Every core reset starts a hash clear of all 256 rows of every hash bank, so no entry of the old table survives the reset.
+``load_tready`` stays low during the reset and for the 256 cycles of that clear, and rises in the 257th cycle after the reset unless a layer has been started in the meantime.
 An offered beat is simply held by the source until then.
+A core reset invalidates the loaded chunk, so the host sends the hash table and the features again before the next start.
 
 .. list-table::
    :header-rows: 1
@@ -355,10 +383,14 @@ An offered beat is simply held by the source until then.
    * - event
      - outcome
    * - core reset alone
-     - all core registers return to idle; the three streams stop; the running layer and any packet or tile in flight are dropped; both weight banks are empty and the bank pointer is 0; feature and hash bank contents stay; the ring node sees the reset and sets ``core_reset_seen``
+     - all core registers return to idle; the three streams stop; the running layer and any packet or tile in flight are dropped; both weight banks are empty and the bank pointer is 0; the hash table is cleared and the feature bank contents stay; the ring node sees the reset and sets ``core_reset_seen``
+   * - core reset during a hash clear
+     - the clear that the reset starts covers every slot again, so no entry of the old table is left
+   * - start taken before the clear that follows a core reset has ended
+     - the clear stops until the layer is done, and both weight banks are empty, so pass 0 waits for weights that cannot pass the clear; ``load_order_error`` is set and the layer waits until a core reset
    * - packet cut by a core reset
      - the stream sources restart at a packet or tile boundary; the remaining beats of a cut packet, if the source sends them, are taken as a new packet, so a cut weight packet ends with the wrong length and sets the weight length error
-   * - start during a core reset, or a core reset with a start pending
+   * - start during a core reset, or a core reset with a start pending, or a start written after a core reset before the reset-seen handshake begins
      - the request is dropped once the core is out of reset, ``core_reset_seen`` is set and ``busy`` clears
    * - ring reset alone
      - ring registers return to their reset values and ``ring_out_valid`` stays low; a running layer completes with the shape it copied at its start; the node then waits for an idle cycle; ``STATUS`` reads ``core_reset_seen`` as 0 afterwards, since the core was not reset
@@ -377,12 +409,18 @@ Requests that meet
      - held at the pin until the layer is done
    * - weight packet while its target bank is still in use or full
      - held at the pin until the bank is empty; the bank in use is never written
-   * - start while busy
+   * - start while busy (a start pending or a layer running)
      - refused, ``start_refused`` set
+   * - start while the reset-seen handshake is under way
+     - refused, ``start_refused`` set, and no request reaches the core
+   * - start while a feature, hash or clear packet of the chunk is still arriving
+     - not allowed; the rest of the packet is held until the layer is done, so the layer reads a partly loaded chunk, and a pass that then waits for weights behind the held beats sets ``load_order_error`` and waits until a core reset
+   * - packet of a later chunk ahead of a weight packet that the running layer still needs
+     - not allowed; the packet is held, the pass that needs the weights sets ``load_order_error`` and waits until a core reset
    * - ``LAYER`` write while busy
      - ignored
    * - start without loaded weights
-     - the layer starts and pass 0 waits until its bank is full
+     - the layer starts and pass 0 waits until its bank is full, which the next weight packet on the load stream fills
    * - ring read of ``STATUS`` in the same cycle as a core event
      - either the old or the new value is returned; the order is free
    * - sites of the next pass while the current pass drains

@@ -88,6 +88,18 @@ After offset 26 of a tile, the tile's sums move to the drain copy of the accumul
 The requantizer works on one channel per cycle, so a tile of 16 sites at four columns drains in 64 cycles while the next tile accumulates, and it sends one output beat per site.
 It takes the scales from its accumulator copy and never from the weight bank, which may already be loading the next group.
 
+Load order check
+~~~~~~~~~~~~~~~~
+
+A pass begins only once its weights have arrived, and the load stream is taken in order.
+Feature, hash and clear beats are held while a layer runs, so one of them ahead of the weights that a pass needs stops the layer for good.
+We flag that case rather than let it hang silently.
+The sequencer marks a pass as due from the layer start, or from the end of the previous pass, until the pass begins.
+The load unit sets ``load_order_error`` when a pass is due, the other weight bank is not full, and the next beat of the stream is one that it must hold, or a stopped clear.
+A weight packet whose last beat was taken in the cycle before counts as arrived, because its bank shows full one cycle later.
+The due mark follows the registered pass end, so it rises one cycle after the probe's own pass request and never before it.
+The check ends in one register, fed from registers and the load pins through a few gates, and the flag reaches ``STATUS`` like the other error flags.
+
 Convolution
 -----------
 
@@ -253,7 +265,7 @@ Every step of an insertion fills a slot and never empties one, so an occupied ho
 Any valid assignment can be brought to this form, by moving a key whose home slot is empty back home, so the rule costs no placements.
 
 The rule lets the engine treat a key whose home slot is empty as absent, and it is needed because a key stored in its second slot behind an empty home slot would otherwise be lost whenever its second read is skipped (design review finding R2).
-A hash clear (load type 3) invalidates all 1,024 slots before a new table is loaded.
+A hash clear (load type 3) invalidates all 1,024 slots before a new table is loaded, and every core reset starts the same clear (section "Resets").
 
 Placement study
 ~~~~~~~~~~~~~~~
@@ -727,7 +739,9 @@ Resets
 
 Both resets are synchronous and active low: ``core_rst_n`` on ``core_clk`` and ``ring_rst_n`` on ``ring_clk``.
 What each reset does alone, to the ports, the banks, the bank pointer and the ring, is specified in the interface document, section "Resets".
-The SRAM contents are kept through a core reset, and both weight banks are marked empty.
+The feature bank contents are kept through a core reset, and both weight banks are marked empty.
+The hash table is not kept: every core reset starts a clear of all 256 rows of every hash bank, and the load stream stays stopped until it has ended.
+A clear that was cut by the reset would otherwise leave old entries in its upper rows, and an old entry can match the neighbour of a site that is empty in the next chunk.
 
 Clock-domain crossings
 ----------------------
@@ -739,6 +753,7 @@ Only a few signals cross between ``ring_clk`` and ``core_clk``.
   These fields cross as data, held stable because the ring ignores writes to ``LAYER`` while busy.
 * A core reset sets a reset-seen flag in the core that stays set until the ring side acknowledges it through its own four-phase handshake.
   So even a core reset of a few cycles, shorter than a ``ring_clk`` period, is seen by the ring, which then drops a pending start and sets ``core_reset_seen``.
+  A start written while this handshake runs is refused, so it is never lost without a trace.
 * Busy, done and the error flags return through synchronizers, and the ring reads them as levels.
 
 The handshakes and flags go through ``cutter_sync``, and every crossing path is bounded by ``set_max_delay`` of one core period (0.8889 ns).

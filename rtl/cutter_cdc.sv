@@ -18,7 +18,7 @@ module cutter_cdc
   output logic ring_start_ack,
   output logic ring_core_busy,
   output logic ring_core_done,
-  output logic [2:0] ring_core_errors,
+  output logic [3:0] ring_core_errors,
   output logic ring_reset_seen,
   input  logic ring_reset_ack,
   output logic core_start,
@@ -28,7 +28,8 @@ module cutter_cdc
   input  logic core_busy,
   input  logic core_error_weight_length,
   input  logic core_error_tile_size,
-  input  logic core_error_site_count
+  input  logic core_error_site_count,
+  input  logic core_error_load_order
 );
 
   // ring to core
@@ -123,10 +124,10 @@ module cutter_cdc
   // sees a finished layer as neither busy nor done.
   logic busy_delayed;
   logic done;
-  logic [2:0] errors;
-  logic [2:0] error_events;
+  logic [3:0] errors;
+  logic [3:0] error_events;
 
-  assign error_events = {core_error_site_count, core_error_tile_size, core_error_weight_length};
+  assign error_events = {core_error_load_order, core_error_site_count, core_error_tile_size, core_error_weight_length};
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -142,12 +143,12 @@ module cutter_cdc
       end else if (busy_held && !core_busy) begin
         done <= 1'b1;
       end
-      errors <= (errors & {3{!core_start}}) | error_events;
+      errors <= (errors & {4{!core_start}}) | error_events;
     end
   end
 
   // core to ring
-  logic [4:0] status;
+  logic [5:0] status;
 
   cutter_sync u_sync_start_ack (
     .clk(ring_clk),
@@ -156,7 +157,7 @@ module cutter_cdc
     .q(ring_start_ack)
   );
 
-  cutter_sync #(.WIDTH(5)) u_sync_status (
+  cutter_sync #(.WIDTH(6)) u_sync_status (
     .clk(ring_clk),
     .rst_n(ring_rst_n),
     .d({errors, done, busy_delayed}),
@@ -165,7 +166,7 @@ module cutter_cdc
 
   assign ring_core_busy = status[0];
   assign ring_core_done = status[1];
-  assign ring_core_errors = status[4:2];
+  assign ring_core_errors = status[5:2];
 
   cutter_sync u_sync_reset_seen (
     .clk(ring_clk),

@@ -2,9 +2,10 @@
 // Beats are registered at the pin and pass a one-entry skid buffer, so
 // load_tready can be a register and still take a beat every cycle. The
 // decoder turns each beat into one registered write of a feature row, a hash
-// slot or a weight row; a hash clear writes all 256 rows of every hash bank.
-// Features, hash entries and clears wait while a layer runs, and the first
-// beat of a weight packet waits until the free weight bank is empty.
+// slot or a weight row; a hash clear writes all 256 rows of every hash bank,
+// and a core reset starts one of its own. Features, hash entries and clears
+// wait while a layer runs, and the first beat of a weight packet waits until
+// the free weight bank is empty.
 module cutter_load
   import cutter_pkg::*;
 (
@@ -18,7 +19,9 @@ module cutter_load
   input  logic [127:0] load_tdata,
   output logic load_tready,
   input  logic layer_busy,
+  input  logic pass_due,
   input  logic weight_bank_free,
+  input  logic next_bank_full,
   output logic feature_write,
   output logic [1:0] feature_write_bank,
   output logic [7:0] feature_write_row,
@@ -32,7 +35,8 @@ module cutter_load
   output logic [7:0] weight_write_row,
   output logic [127:0] weight_write_data,
   output logic weight_packet_good,
-  output logic weight_packet_bad
+  output logic weight_packet_bad,
+  output logic load_order_error
 );
 
   localparam logic [1:0] DEST_FEATURES = 2'd0;
@@ -127,6 +131,7 @@ module cutter_load
   assign clear_start = take && dest == DEST_CLEAR;
   assign clear_end = clearing && !layer_busy && clear_row == 8'd255;
 
+  // A core reset starts a clear, so no hash entry outlives it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_packet <= 1'b0;
@@ -134,7 +139,7 @@ module cutter_load
       voxel <= '0;
       half <= 1'b0;
       weight_row <= '0;
-      clearing <= 1'b0;
+      clearing <= 1'b1;
       clear_row <= '0;
     end else begin
       if (take) begin
@@ -313,6 +318,27 @@ module cutter_load
       clear_waiting <= clear_accept || (clear_waiting && !clear_start);
       pin_first <= next_first;
       pin_dest <= next_dest;
+    end
+  end
+
+  // load order check
+  // A pass that waits for its weights while a feature, hash or clear beat is
+  // next in the stream waits for ever, because that beat is held until the
+  // layer is done and the weights are behind it. A weight packet that has
+  // just ended counts as arrived, since its bank shows full one cycle later.
+  logic outside_held;
+  logic next_held;
+  logic weights_missing;
+
+  assign outside_held = load_tvalid && !load_tready && (pin_first ? load_tdest : pin_dest) != DEST_WEIGHTS;
+  assign next_held = clearing || (head_valid ? held_type : outside_held);
+  assign weights_missing = pass_due && !next_bank_full && !weight_packet_good;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_order_error <= 1'b0;
+    end else begin
+      load_order_error <= weights_missing && next_held;
     end
   end
 

@@ -21,7 +21,7 @@ module cutter_ring
   input  logic ring_start_ack,
   input  logic ring_core_busy,
   input  logic ring_core_done,
-  input  logic [2:0] ring_core_errors,
+  input  logic [3:0] ring_core_errors,
   input  logic ring_reset_seen,
   output logic ring_reset_ack
 );
@@ -99,7 +99,7 @@ module cutter_ring
   assign busy = ring_start_request || ring_start_ack || ring_core_busy;
   assign done = ring_core_done && !ring_start_request && !ring_start_ack;
   assign layer_value = {7'd0, layer_relu, 4'd0, layer_groups, 6'd0, layer_sites};
-  assign status_value = {14'd0, core_reset_seen, start_refused, 5'd0, ring_core_errors, 6'd0, done, busy};
+  assign status_value = {14'd0, core_reset_seen, start_refused, 4'd0, ring_core_errors, 6'd0, done, busy};
 
   always_comb begin
     case (ring_in_data)
@@ -171,7 +171,15 @@ module cutter_ring
   // start request, dropped when the core reports a reset
   // The reset acknowledge rises only in the cycle after the request has
   // fallen, so the core sees the request low before its reset-seen flag
-  // clears and cannot take a start that was pending across its reset.
+  // clears and cannot take a start that was pending across its reset. A start
+  // written while that handshake runs is refused, since dropping it would
+  // leave no trace in STATUS.
+  logic reset_handshake;
+  logic start_taken;
+
+  assign reset_handshake = ring_reset_seen || ring_reset_ack;
+  assign start_taken = start_write && !busy && shape_valid && !reset_handshake;
+
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       ring_start_request <= 1'b0;
@@ -181,7 +189,7 @@ module cutter_ring
     end else begin
       if (ring_reset_seen) begin
         ring_start_request <= 1'b0;
-      end else if (start_write && !busy && shape_valid) begin
+      end else if (start_taken) begin
         ring_start_request <= 1'b1;
       end else if (ring_start_ack) begin
         ring_start_request <= 1'b0;
@@ -189,7 +197,7 @@ module cutter_ring
 
       ring_reset_ack <= ring_reset_seen && !ring_start_request;
 
-      if (start_write && (busy || !shape_valid)) begin
+      if (start_write && !start_taken) begin
         start_refused <= 1'b1;
       end else if (status_write && frame_data[16]) begin
         start_refused <= 1'b0;

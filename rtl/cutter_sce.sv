@@ -53,7 +53,7 @@ module cutter_sce
   logic ring_start_ack;
   logic ring_core_busy;
   logic ring_core_done;
-  logic [2:0] ring_core_errors;
+  logic [3:0] ring_core_errors;
   logic ring_reset_seen;
   logic ring_reset_ack;
   logic core_start;
@@ -64,6 +64,7 @@ module cutter_sce
   logic error_weight_length;
   logic error_tile_size;
   logic error_site_count;
+  logic error_load_order;
 
   cutter_ring u_ring (
     .ring_clk(ring_clk),
@@ -108,14 +109,17 @@ module cutter_sce
     .core_busy(core_busy),
     .core_error_weight_length(error_weight_length),
     .core_error_tile_size(error_tile_size),
-    .core_error_site_count(error_site_count)
+    .core_error_site_count(error_site_count),
+    .core_error_load_order(error_load_order)
   );
 
   // sequencer
   logic layer_start;
   logic layer_busy;
+  logic pass_due;
   logic relu;
   logic tile_begin;
+  logic pass_begin;
   logic pass_end;
   logic tile_sent;
 
@@ -126,16 +130,19 @@ module cutter_sce
     .layer_groups(core_layer_groups),
     .layer_relu(core_layer_relu),
     .tile_begin(tile_begin),
+    .pass_begin(pass_begin),
     .pass_end(pass_end),
     .tile_sent(tile_sent),
     .layer_start(layer_start),
     .layer_busy(layer_busy),
     .core_busy(core_busy),
+    .pass_due(pass_due),
     .relu(relu)
   );
 
   // load stream
   logic weight_bank_free;
+  logic next_bank_full;
   logic feature_write;
   logic [1:0] feature_write_bank;
   logic [7:0] feature_write_row;
@@ -161,7 +168,9 @@ module cutter_sce
     .load_tdata(load_tdata),
     .load_tready(load_tready),
     .layer_busy(layer_busy),
+    .pass_due(pass_due),
     .weight_bank_free(weight_bank_free),
+    .next_bank_full(next_bank_full),
     .feature_write(feature_write),
     .feature_write_bank(feature_write_bank),
     .feature_write_row(feature_write_row),
@@ -175,7 +184,8 @@ module cutter_sce
     .weight_write_row(weight_write_row),
     .weight_write_data(weight_write_data),
     .weight_packet_good(weight_packet_good),
-    .weight_packet_bad(error_weight_length)
+    .weight_packet_bad(error_weight_length),
+    .load_order_error(error_load_order)
   );
 
   // site stream and tile buffers
@@ -247,8 +257,6 @@ module cutter_sce
 
   // probe
   logic bank_pointer;
-  logic next_bank_full;
-  logic pass_begin;
   logic gather_ready;
   logic drain_valid;
   logic drain_move;

@@ -8,11 +8,13 @@ module cutter_seq
   input  logic [3:0] layer_groups,
   input  logic layer_relu,
   input  logic tile_begin,
+  input  logic pass_begin,
   input  logic pass_end,
   input  logic tile_sent,
   output logic layer_start,
   output logic layer_busy,
   output logic core_busy,
+  output logic pass_due,
   output logic relu
 );
 
@@ -63,6 +65,25 @@ module cutter_seq
     end
   end
 
+  // pass due
+  // A pass is due from the layer start, or from the end of the previous pass,
+  // until it begins. The flag follows pass_ended, so it rises one cycle after
+  // the probe's own pass request and never before it.
+  logic pass_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_open <= 1'b0;
+    end else if (core_start) begin
+      pass_open <= 1'b0;
+    end else if (pass_begin) begin
+      pass_open <= 1'b1;
+    end else if (pass_ended) begin
+      pass_open <= 1'b0;
+    end
+  end
+
+  assign pass_due = busy && !pass_open && passes != layer_groups;
   assign layer_busy = busy;
   assign core_busy = busy;
   assign relu = layer_relu;

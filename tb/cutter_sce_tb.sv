@@ -16,8 +16,8 @@ module cutter_sce_tb;
   localparam int SITE_COUNT_ERROR = 10;
   localparam int START_REFUSED = 16;
   localparam int CORE_RESET_SEEN = 17;
-  localparam logic [31:0] STATUS_MASK = 32'h0003_0703;
-  localparam logic [31:0] ERROR_MASK = 32'h0000_0700;
+  localparam logic [31:0] STATUS_MASK = 32'h0003_0F03;
+  localparam logic [31:0] ERROR_MASK = 32'h0000_0F00;
 
   localparam int COLUMNS = 4;
   localparam int GROUPS_MAX = 8;
@@ -1215,7 +1215,8 @@ module cutter_sce_tb;
     clear_reset_seen();
     expect_register(ADDRESS_STATUS, bit_of(WEIGHT_LENGTH_ERROR), STATUS_MASK & ~bit_of(DONE), "after the cut weight packet");
 
-    // the bank is empty again and takes a whole packet
+    // the bank is empty again and takes a whole packet; the resets cleared the table
+    send_chunk(0);
     send_weights(0, 0);
     wait_loads(3000);
     start_layer(0, SITES_AFTER);
@@ -1404,6 +1405,7 @@ module cutter_sce_tb;
     wait_status(bit_of(CORE_RESET_SEEN), bit_of(BUSY) | bit_of(DONE) | bit_of(CORE_RESET_SEEN), 20,
                 "core reset in mid-traffic", value);
     clear_reset_seen();
+    send_chunk(2);
     send_weights(2, 0);
     start_layer(2, SITES_AFTER);
     send_weights(2, 1);
