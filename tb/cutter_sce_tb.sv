@@ -14,6 +14,7 @@ module cutter_sce_tb;
   localparam int WEIGHT_LENGTH_ERROR = 8;
   localparam int TILE_SIZE_ERROR = 9;
   localparam int SITE_COUNT_ERROR = 10;
+  localparam int LOAD_ORDER_ERROR = 11;
   localparam int START_REFUSED = 16;
   localparam int CORE_RESET_SEEN = 17;
   localparam logic [31:0] STATUS_MASK = 32'h0003_0703;
@@ -1410,6 +1411,300 @@ module cutter_sce_tb;
     finish_layer(2, 0);
   endtask
 
+  // Start, load order and reset-clear cases
+
+  // the first count output beats of a case, for a layer that is not expected to finish
+  function automatic void expect_first_outputs(int slot, int count);
+    for (int i = 0; i < count; i++) begin
+      expect_queue.push_back(out_pool[case_out_base[slot] + i]);
+      expect_label.push_back(slot * 65536 + i);
+    end
+  endfunction
+
+  // a layer of the case that the engine is expected to start from a raw start frame
+  function automatic void arm_layer(int slot, int outputs);
+    expect_first_outputs(slot, outputs);
+    first_site_cycle = -1;
+    first_out_cycle = -1;
+    site_budget += case_site_beats[slot];
+    layer_pending = 1'b1;
+    layer_start_cycle = core_cycle;
+  endfunction
+
+  function automatic void push_start();
+    push_frame(header(1'b1, 1'b0, 0), ADDRESS_CONTROL, 32'd1);
+    push_idle(1, 1'b1);
+  endfunction
+
+  // polls STATUS for a bit that has to come up, and reports once if it does not
+  task automatic poll_status_bit(int position, int reads, string what, output logic [31:0] value);
+    logic seen;
+    seen = 1'b0;
+    for (int i = 0; i < reads && !seen; i++) begin
+      ring_read(ADDRESS_STATUS, value);
+      seen = value[position];
+    end
+    if (!seen)
+      fail($sformatf("%s: STATUS %08h, bit %0d still clear after %0d reads", what, value, position, reads));
+  endtask
+
+  task automatic expect_load_order_clear(string what);
+    expect_register(ADDRESS_STATUS, 0, bit_of(LOAD_ORDER_ERROR), what);
+  endtask
+
+  // sites and results of a layer that the host queued but never started
+  task automatic expect_queued_layer_idle(int slot, string what);
+    cycles(600);
+    if (site_queue.size() != case_site_beats[slot])
+      fail($sformatf("%s: %0d of the queued layer's sites taken without a start", what,
+                     case_site_beats[slot] - site_queue.size()));
+  endtask
+
+  task automatic test_start_near_reset();
+    logic [31:0] value;
+    longint sent;
+    real write_ns;
+    real reset_ns;
+    real offset;
+    int side;
+    string place[3] = '{"before", "during", "after"};
+    real offsets[19] = '{-20, -16, -12, -9, -7, -5, -4, -3.5, -2.5, -1.5, -0.5, 0.5, 1.5, 3, 5, 8, 12, 18, 26};
+    ring_write(ADDRESS_LAYER, layer_word(0));
+
+    // A write takes effect at the ring edge that samples the idle cycle after its sixth byte
+    // (write_ns), since a longer run writes nothing. The four-cycle reset starts a chosen number of
+    // core cycles from that edge. Negative offsets put the write inside the reset, or just after it
+    // while the reset-seen handshake is still under way.
+    foreach (offsets[i]) begin
+      site_flush = 1'b1;
+      push_start();
+      sent = ring_sent + ring_queue.size() - 1;
+      wait (ring_sent >= sent - 1);
+      write_ns = $realtime + 30.0;
+      @(posedge core_clk);
+      while ($realtime < write_ns + (offsets[i] - 1.5) * period_ns)
+        @(posedge core_clk);
+      core_rst_n <= #(DRIVE_DELAY) 1'b0;
+      site_budget = 0;
+      reset_ns = $realtime + period_ns;
+      core_reset_release(4);
+
+      // sites on offer from the first cycle after the reset, which no layer may take
+      send_sites_now(0);
+      offset = (reset_ns - write_ns) / period_ns;
+      if (offset > 0.01)
+        side = 0;
+      else if (offset > -3.01)
+        side = 1;
+      else
+        side = 2;
+      wait_status(bit_of(CORE_RESET_SEEN), bit_of(BUSY) | bit_of(CORE_RESET_SEEN), 20,
+                  "start near a short core reset", value);
+      $display("core reset %0.2f core cycles from the start's ring edge, write %s the reset: STATUS %08h", offset,
+               place[side], value & STATUS_MASK);
+      if (value[DONE])
+        fail($sformatf("start %0.2f core cycles from a core reset: done set, so a layer ran", offset));
+      if (side == 2 && !value[START_REFUSED])
+        fail($sformatf("start written %0.2f core cycles after a core reset began, before core_reset_seen: not refused",
+                       -offset));
+      if (site_queue.size() != case_site_beats[0])
+        fail($sformatf("start %0.2f core cycles from a core reset: %0d sites taken after the reset", offset,
+                       case_site_beats[0] - site_queue.size()));
+      ring_write(ADDRESS_STATUS, bit_of(CORE_RESET_SEEN) | bit_of(START_REFUSED));
+    end
+
+    // the sites have waited through the last handshake untouched, and a new start runs the layer
+    expect_queued_layer_idle(0, "after the last start near a core reset");
+    site_flush = 1'b1;
+    send_chunk(0);
+    send_weights(0, 0);
+    wait_loads(3000);
+    start_layer(0, SITES_AFTER);
+    send_weights(0, 1);
+    finish_layer(0, 0);
+  endtask
+
+  task automatic test_extra_starts();
+    longint sent;
+    read_case(4, "core_a");
+    send_chunk(4);
+    send_weights(4, 0);
+    wait_loads(5000);
+
+    // start written while a layer runs, with the host's next layer already queued
+    start_layer(4, SITES_AFTER);
+    send_sites(4);
+    send_weights(4, 1);
+    sent = out_taken;
+    wait (out_taken >= sent + 5);
+    ring_write(ADDRESS_CONTROL, 32'd1);
+    expect_register(ADDRESS_STATUS, bit_of(BUSY) | bit_of(START_REFUSED),
+                    bit_of(BUSY) | bit_of(DONE) | bit_of(START_REFUSED), "start written while a layer runs");
+    finish_layer(4, bit_of(START_REFUSED));
+    expect_queued_layer_idle(4, "start written while a layer runs");
+
+    // the queued layer runs once it is started
+    ring_write(ADDRESS_STATUS, bit_of(START_REFUSED));
+    send_weights(4, 0);
+    wait_loads(3000);
+    start_layer(4, SITES_QUEUED);
+    send_weights(4, 1);
+    finish_layer(4, 0);
+
+    // two starts in back-to-back frames
+    send_weights(4, 0);
+    wait_loads(3000);
+    ring_write(ADDRESS_LAYER, layer_word(4));
+    arm_layer(4, case_out_beats[4]);
+    push_start();
+    push_start();
+    expect_register(ADDRESS_STATUS, bit_of(BUSY) | bit_of(START_REFUSED), bit_of(BUSY) | bit_of(START_REFUSED),
+                    "two starts in a row");
+    send_sites(4);
+    send_sites(4);
+    send_weights(4, 1);
+    finish_layer(4, bit_of(START_REFUSED));
+    expect_queued_layer_idle(4, "two starts in a row");
+    site_flush = 1'b1;
+    ring_write(ADDRESS_STATUS, bit_of(START_REFUSED));
+  endtask
+
+  task automatic test_first_hit_late();
+    read_case(4, "probe_far");
+    send_chunk(4);
+    send_weights(4, 0);
+    wait_loads(5000);
+
+    // the first tile is one site whose only neighbour is at offset 26
+    start_layer(4, SITES_BEFORE);
+    send_weights(4, 1);
+    finish_layer(4, 0);
+    $display("FIGURE first_output_cycles %0d", first_out_cycle - ready_cycle);
+  endtask
+
+  task automatic test_load_order();
+    logic [31:0] value;
+    longint sent;
+
+    // legal: the next chunk queued right behind the last weight packet of the running layer
+    send_weights(1, 0);
+    wait_loads(3000);
+    sent = load_taken + WEIGHT_BEATS;
+    start_layer(1, SITES_AFTER);
+    send_weights(1, 1);
+    send_packet(0, PACKET_FEATURES);
+    send_packet(0, PACKET_CLEAR);
+    send_packet(0, PACKET_HASH);
+    send_weights(0, 0);
+    finish_layer(1, 0);
+    if (load_taken_at_end > sent + 1)
+      fail($sformatf("%0d beats of the next chunk taken during the layer", load_taken_at_end - sent));
+    expect_load_order_clear("load_order_error after a layer with the next chunk behind its weights");
+    wait_loads(5000);
+    start_layer(0, SITES_AFTER);
+    for (int group = 1; group < case_groups[0]; group++)
+      send_weights(0, group);
+    finish_layer(0, 0);
+    expect_load_order_clear("load_order_error after the next chunk's layer");
+
+    // start written during the chunk's hash clear, with features, hash entries and weights behind it
+    ring_write(ADDRESS_LAYER, layer_word(1));
+    send_chunk(1);
+    for (int group = 0; group < case_groups[1]; group++)
+      send_weights(1, group);
+    arm_layer(1, 0);
+    push_start();
+    send_sites(1);
+    wait (ring_queue.size() == 0);
+    sent = out_taken;
+    cycles(300);
+    poll_status_bit(LOAD_ORDER_ERROR, 4, "start written before the chunk's features were taken", value);
+    if (!value[BUSY])
+      fail($sformatf("layer waiting for weights behind the chunk ended by itself, STATUS %08h", value));
+    cycles(1000);
+    if (out_taken != sent)
+      fail("output from a layer whose weights were held behind the chunk");
+
+    // a core reset ends the wait, and the chunk is sent again in order
+    core_reset(4, 1'b1);
+    clear_reset_seen();
+    send_chunk(1);
+    send_weights(1, 0);
+    wait_loads(5000);
+    start_layer(1, SITES_AFTER);
+    send_weights(1, 1);
+    finish_layer(1, 0);
+    expect_load_order_clear("load_order_error after the layer that followed the core reset");
+
+    // group 0 loaded first, then the chunk's features queued ahead of group 1 as the start is written
+    send_weights(1, 0);
+    wait_loads(3000);
+    arm_layer(1, case_sites[1]);
+    push_start();
+    sent = ring_sent + ring_queue.size() - 1;
+    wait (ring_sent >= sent);
+    send_packet(1, PACKET_FEATURES);
+    send_weights(1, 1);
+    send_sites(1);
+    wait_outputs(20000);
+    sent = out_taken;
+    poll_status_bit(LOAD_ORDER_ERROR, 4, "pass 1 waiting for weights behind the chunk's features", value);
+    if (!value[BUSY])
+      fail($sformatf("layer waiting for pass 1 behind the chunk ended by itself, STATUS %08h", value));
+    cycles(1000);
+    if (out_taken != sent)
+      fail("output from pass 1, whose weights were held behind the chunk");
+    core_reset(4, 1'b1);
+    clear_reset_seen();
+    send_chunk(1);
+    send_weights(1, 0);
+    wait_loads(5000);
+    start_layer(1, SITES_AFTER);
+    send_weights(1, 1);
+    finish_layer(1, 0);
+    expect_load_order_clear("load_order_error after the second recovery");
+  endtask
+
+  task automatic test_reset_in_clear();
+    longint clear_cycle;
+    int held;
+    read_case(2, "clear_a");
+    read_case(3, "clear_b");
+    run_case(2);
+
+    // core reset about 100 cycles into a hash clear, with chunk B's features and table offered at once
+    clear_cycle = clear_taken_cycle;
+    send_packet(3, PACKET_CLEAR);
+    wait (clear_taken_cycle != clear_cycle);
+    cycles(98);
+    core_reset_assert(1'b0);
+    send_packet(3, PACKET_FEATURES);
+    send_packet(3, PACKET_HASH);
+    core_reset_release(4);
+
+    // the reset's own clear holds the load stream for 256 cycles from the last reset cycle
+    held = 0;
+    while (held < 1000) begin
+      @(posedge core_clk);
+      held++;
+      if (load_tready)
+        break;
+    end
+    $display("load_tready rises %0d cycles after a core reset", held);
+    if (held < 256)
+      fail($sformatf("load_tready high %0d cycles after a core reset, before its hash clear of 256 cycles has ended",
+                     held));
+    wait_loads(3000);
+    clear_reset_seen();
+
+    // chunk B alone: its neighbours that were active in A must miss
+    send_weights(3, 0);
+    wait_loads(3000);
+    start_layer(3, SITES_AFTER);
+    send_weights(3, 1);
+    finish_layer(3, 0);
+  endtask
+
   // Run selection
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1417,16 +1712,29 @@ module cutter_sce_tb;
     $display("test %s, core clock period %0.4f ns", test_name, period_ns);
     case (test_name)
       "workload": test_workload();
-      "probe_slots": test_probe_slots();
+      "probe_slots": begin
+        test_probe_slots();
+        test_first_hit_late();
+      end
       "probe_banks": test_probe_banks();
       "placement": test_placement();
       "layers": test_layers();
       "drain_backpressure": test_drain_backpressure();
       "ring_reset": test_ring_reset();
-      "core_reset": test_core_reset();
-      "loads_in_layer": test_loads_in_layer();
+      "core_reset": begin
+        test_core_reset();
+        test_start_near_reset();
+      end
+      "loads_in_layer": begin
+        test_loads_in_layer();
+        test_load_order();
+        test_reset_in_clear();
+      end
       "requant": test_requant();
-      "errors": test_errors();
+      "errors": begin
+        test_errors();
+        test_extra_starts();
+      end
       "streams": test_streams();
       default: fatal({"unknown test ", test_name});
     endcase

@@ -597,6 +597,82 @@ def streams():
     plain_case("core_a", 17, coords, coords[5:25], 2, 1, tiles=[16, 4]).write()
 
 
+# First hit after a long run of empty offsets
+
+def far_hits():
+    """Sites whose first hit comes late in the offset order, so the array idles while the probe runs ahead.
+
+    Most sites are not active voxels, and their only neighbour is at offset 26. One tile holds 16
+    such sites three apart, one site sits at the corner of the range, one finds only itself, and
+    one finds offsets 0 and 26.
+    """
+    expected = []
+    coords, sites, tiles = [], [], []
+
+    def add(site, neighbours, offsets):
+        sites.append(model.pack(*site))
+        coords.extend(model.pack(*c) for c in neighbours)
+        expected.append(offsets)
+
+    add((60, 60, 60), [(61, 61, 61)], [26])
+    tiles.append(1)
+    add((0, 0, 0), [(1, 1, 1)], [26])
+    tiles.append(1)
+    for i in range(model.TILE):
+        add((100 + 3 * i, 30, 40), [(101 + 3 * i, 31, 41)], [26])
+    tiles.append(model.TILE)
+    add((254, 254, 254), [(255, 255, 255)], [26])
+    tiles.append(1)
+    add((200, 200, 10), [(200, 200, 10)], [13])
+    tiles.append(1)
+    add((30, 200, 100), [(31, 201, 101)], [26])
+    tiles.append(1)
+    add((80, 150, 220), [(79, 149, 219), (81, 151, 221)], [0, 26])
+    tiles.append(1)
+
+    case = plain_case("probe_far", 26, coords, sites, 2, 0, tiles=tiles)
+    for row, offsets in zip(model.hits(case.table, sites), expected):
+        assert [k for k in range(model.OFFSETS) if row[k]] == offsets
+    case.write()
+
+
+# Core reset in the middle of a hash clear
+
+def reset_clear():
+    """Two chunks of one region, the second sparse, so that the first leaves stale entries.
+
+    A hash clear cut after about 100 of its 256 rows leaves most of chunk A's entries in place.
+    The layer on chunk B would then find A's voxels at neighbours that B does not hold, so the
+    generator checks that B's output differs from B alone whichever end the clear starts from.
+    """
+    rng = random.Random(27)
+    box = [model.pack(150 + x, 40 + y, 80 + z) for z in range(4) for y in range(6) for x in range(6)]
+    first = rng.sample(box, 120)
+    second = rng.sample(box, 36)
+    sites = second[:16]
+
+    stale = [(site, k) for site in sites for k in range(model.OFFSETS)
+             if model.neighbour(site, k) in first and model.neighbour(site, k) not in second]
+    assert len(stale) >= 100, len(stale)
+
+    a = plain_case("clear_a", 28, first, first[:16], 1, 1)
+    a.write()
+    b = plain_case("clear_b", 29, second, sites, 2, 0)
+    alone = b.write()
+
+    # rows 0 to 99, or 156 to 255, of every bank cleared, then B's entries written over the rest
+    features = b.features + a.features[len(second):]
+    for cleared in (range(0, 100), range(156, 256)):
+        table = [0 if slot >> 2 in cleared else value for slot, value in enumerate(a.table)]
+        for slot, value in enumerate(b.table):
+            if value:
+                table[slot] = value
+        out = model.layer(table, features, b.weights, b.scales, b.shifts, b.relu, sites)
+        changed = sum(row[:model.COLUMNS * b.groups] != alone_row[:model.COLUMNS * b.groups]
+                      for row, alone_row in zip(out, alone))
+        assert changed >= 8, f"rows {cleared.start} to {cleared.stop - 1} cleared: {changed} sites differ"
+
+
 def main():
     for old in OUT.glob("*.hex"):
         old.unlink()
@@ -614,6 +690,8 @@ def main():
     requant_sweep()
     errors()
     streams()
+    far_hits()
+    reset_clear()
 
 
 if __name__ == "__main__":
