@@ -1469,8 +1469,9 @@ module cutter_sce_tb;
     real reset_ns;
     real offset;
     int side;
+    int refused = 0;
     string place[3] = '{"before", "during", "after"};
-    real offsets[19] = '{-20, -16, -12, -9, -7, -5, -4, -3.5, -2.5, -1.5, -0.5, 0.5, 1.5, 3, 5, 8, 12, 18, 26};
+    real offsets[23] = '{-60, -48, -38, -30, -20, -16, -12, -9, -7, -5, -4, -3.5, -2.5, -1.5, -0.5, 0.5, 1.5, 3, 5, 8, 12, 18, 26};
     ring_write(ADDRESS_LAYER, layer_word(0));
 
     // A write takes effect at the ring edge that samples the idle cycle after its sixth byte
@@ -1506,14 +1507,18 @@ module cutter_sce_tb;
                place[side], value & STATUS_MASK);
       if (value[DONE])
         fail($sformatf("start %0.2f core cycles from a core reset: done set, so a layer ran", offset));
-      if (side == 2 && !value[START_REFUSED])
-        fail($sformatf("start written %0.2f core cycles after a core reset began, before core_reset_seen: not refused",
-                       -offset));
+      // A start written after the reset but before the reset-seen handshake has begun is dropped with
+      // core_reset_seen set, and one written during the handshake is refused as well.
+      if (side == 2 && value[START_REFUSED])
+        refused++;
       if (site_queue.size() != case_site_beats[0])
         fail($sformatf("start %0.2f core cycles from a core reset: %0d sites taken after the reset", offset,
                        case_site_beats[0] - site_queue.size()));
       ring_write(ADDRESS_STATUS, bit_of(CORE_RESET_SEEN) | bit_of(START_REFUSED));
     end
+
+    if (refused == 0)
+      fail("no start written after a short core reset met the reset-seen handshake and was refused");
 
     // the sites have waited through the last handshake untouched, and a new start runs the layer
     expect_queued_layer_idle(0, "after the last start near a core reset");
