@@ -3,11 +3,11 @@ Cutter-SCE design review
 
 Before any design work, the plan was checked against the requirements by working concrete cases through it, in three passes: ordinary operation, limits with errors and mode changes, and the budgets.
 Each finding below has a failing case that shows it, and the plan was changed for every finding except R14.
-Findings R17 to R19 were found later, by working cases of the load stream, the core reset and the ring through the control RTL, and the RTL and the interface were changed for each.
+Findings R17 to R21 came from a second reading of the plan, after the RTL was written. R17 to R19 needed changes to the RTL and the interface, and R20 and R21 were already handled by the RTL and only needed a directed test and a rule in the interface.
 Seven findings are serious (R1, R3, R4, R6, R7, R8 and R18).
 
 The covering runs named here are runs of the top-level testbench and of the flow.
-The status column gives the last result, from the bench through ``signoff run --only bench`` on commit 96971c3 and from runs P2 and P3 of the flow (``runs/``), and for R17 to R19 from the commit that made their fix.
+The status column gives the last result, from the bench through ``signoff run --only bench`` on commit 96971c3 and from runs P2 and P3 of the flow (``runs/``), and for R17 to R21 from the bench on the commit that added their directed tests.
 
 .. list-table::
    :header-rows: 1
@@ -119,17 +119,29 @@ The status column gives the last result, from the bench through ``signoff run --
      - moderate
      - The host queues features, hash entries and group 0, then writes start, and the start takes effect while feature beats still wait. Those beats are held at the pin until done, group 0 never arrives behind them, and pass 0 waits for its bank for ever with no flag set. A later chunk's features queued ahead of group ``p + 1`` stop pass ``p + 1`` the same way.
      - The interface states the order rule: start only after the chunk's feature, hash and clear packets are accepted, and no later chunk's packet ahead of weights that the running layer still needs. The engine sets ``load_order_error`` (``STATUS`` bit 11) when a pass is due, the other bank is not full, and a held feature, hash or clear beat is next on the stream. The stream is ordered, so the flag has no false alarm. A core reset ends the layer.
-     - Directed bench cases: start written while the features still arrive, and the next chunk's features queued ahead of group 1. Flag and busy set, nothing taken past the held beat, and a core reset recovers. Every other run reads bit 11 as 0.
-     - both cases seen in a scratch bench run (``STATUS`` 00000801) and not on the previous RTL; the testbench's runs read bit 11 as 0 throughout; no directed case in the testbench yet
+     - ``loads_in_layer``: start written before the chunk's features are taken, and group 0 loaded first with pass 1 waiting behind the features. Flag and busy set, no output, and a core reset recovers to a bit-exact layer. Every other run reads bit 11 as 0.
+     - ``loads_in_layer`` passes with both cases and a legal order (the next chunk's features queued behind the last weight packet, flag clear); on the previous RTL both cases hung with bit 11 clear
    * - R18
      - serious
      - A clear accepted at the pin is cut by a core reset after 100 of its 256 cycles. Rows 100 to 255 of every hash bank keep the old chunk's entries, the host loads the next chunk's table without a clear, and an old entry matches the neighbour of a site that is empty in the new chunk, so the output is wrong with no flag.
      - Every core reset starts a clear of all 256 rows of every hash bank, and ``load_tready`` stays low until it has ended (the 257th cycle after the reset). The interface states that a core reset clears the hash table and invalidates the loaded chunk, so the host sends the table and the features again before the next start.
-     - ``core_reset`` and ``streams`` reload the chunk after each core reset and stay bit-exact. Directed case: core reset at row 100 of a clear, then a table without a clear.
-     - ``core_reset`` and ``streams`` pass; in a scratch run 26 old entries in rows 100 to 255 were gone after the reset and ``load_tready`` rose 256 edges after it; no directed case in the testbench yet
+     - ``loads_in_layer``: chunk A, a clear cut by a core reset about 100 cycles in, then chunk B's table and features without a clear; chunk B's neighbour that was active in A must stay empty, bit-exact against the model, and ``load_tready`` stays low through the reset's clear. ``core_reset`` and ``streams`` reload the chunk after each core reset.
+     - ``loads_in_layer`` and ``core_reset`` pass; on the previous RTL the directed case gave 32 of 32 wrong beats for chunk B and ``load_tready`` rose 2 cycles after the reset
    * - R19
      - moderate
      - A start written while the ring node takes part in the reset-seen handshake is dropped, because the dropped-start rule has priority over the write, and ``start_refused`` is not set. The host sees neither busy nor refused and waits for a layer that never runs.
      - A start written while a start is pending, a layer runs, or the handshake is under way (``ring_reset_seen`` or ``ring_reset_ack`` high) is refused: no request reaches the core and ``start_refused`` is set.
-     - Directed case: starts written at each ring cycle around a short core reset. Every start is taken, dropped with ``core_reset_seen``, or refused, and none is lost.
-     - in a scratch sweep, 8 of 24 starts met the handshake and all were refused; on the previous RTL all 8 were dropped silently; no directed case in the testbench yet
+     - ``core_reset``: a start written at 23 positions from 20 core cycles before a four-cycle core reset to about 30 after it. No layer runs and no site is taken; each start is dropped with ``core_reset_seen`` set, and those that meet the handshake are also refused. A later start runs a bit-exact layer.
+     - ``core_reset`` passes: 23 positions, 4 of them in the handshake and refused; on the previous RTL the starts in the handshake were dropped with ``start_refused`` clear
+   * - R20
+     - serious
+     - The ring raises a start and the core begins the layer, or the start is written during the reset, and a core reset of four cycles follows. The request is still high when the core leaves reset, its synchronizer passes it within three core cycles, and the idle core would start a layer that the ring then reports as dropped, consuming the restarted site stream.
+     - Already handled by the RTL. The core takes no request while its reset-seen flag is set, and the flag clears only after the ring has dropped the request and acknowledged the report, so the core sees the request low first. The interface states the outcome.
+     - ``core_reset``: the sweep of R19, with the start written before, during and after the reset.
+     - passes on the RTL before and after R17 to R19
+   * - R21
+     - moderate
+     - A start written while a layer runs could be acknowledged and discarded, so a host that queued the next layer waits for ever, or kept pending and taken when the layer ends, before the next chunk is loaded.
+     - Already handled by the RTL: such a start is refused on the ring side, sets ``start_refused`` and sends no request. The interface states it, together with the handshake case of R19.
+     - ``errors``: a start written while a layer runs and two starts in back-to-back frames; the queued layer takes no site until a later start, and exactly ``G * N`` beats come out.
+     - passes; a ring that counted only the core's busy as busy passes every run too, because legal framing puts the second start seven ring cycles after the first, after the core has taken it (no test reaches this from the ports)
