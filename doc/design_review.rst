@@ -3,10 +3,12 @@ Cutter-SCE design review
 
 Before any design work, the plan was checked against the requirements by working concrete cases through it, in three passes: ordinary operation, limits with errors and mode changes, and the budgets.
 Each finding below has a failing case that shows it, and the plan was changed for every finding except R14.
-Six findings are serious (R1, R3, R4, R6, R7 and R8).
+Finding R17 turned up later in the RTL, against the plan's nine stages from probe to array.
+Seven findings are serious (R1, R3, R4, R6, R7, R8 and R17).
 
 The covering runs named here are runs of the top-level testbench and of the flow.
 The status column gives the last result, from the bench through ``signoff run --only bench`` on commit 96971c3 and from runs P2 and P3 of the flow (``runs/``).
+The statuses of R1, R4, R5 and R17 come from the bench on the commit that changed the weight fetch.
 
 .. list-table::
    :header-rows: 1
@@ -22,8 +24,8 @@ The status column gives the last result, from the bench through ``signoff run --
      - serious
      - A key held in its second slot was read only after its home read had missed: key, address, read, compare, second address, read, compare, then five gather stages. That is 12 stages with no bank contended, against the 9 allowed.
      - The two slots lie in different banks and are read in the same cycle whenever the second bank is free, and both are compared at stage 4. A second read that waits for its bank counts as a bank conflict.
-     - ``probe_slots``: one neighbour placed first in its home slot, then in its second slot, with the same output timing. RTL assertion in ``cutter_probe`` and ``cutter_gather`` on the uncontended probe-to-array latency (at most 9 cycles).
-     - ``probe_slots`` passes and no assertion fails in any bench run; each assertion was seen to fire on a deliberately broken copy; the probe's assertion was reached by a scratch directed case (16 sites on a diagonal, all keys in one bank), and whether the bench reaches its condition was not measured
+     - ``probe_slots``: one neighbour placed first in its home slot, then in its second slot, with the same output timing. RTL assertions ``probe_to_array`` in ``cutter_probe`` and ``uncontended_quarter`` in ``cutter_gather`` on the uncontended probe-to-array latency (at most 9 stages, see R17).
+     - ``probe_slots`` passes and no assertion fails in any bench run; the probe's first assertion was close to true by construction and is replaced by ``probe_to_array`` (R17), which the bench reaches in 11 of its 12 runs
    * - R2
      - moderate
      - B at (4, 0, 0) with home slot 4 and A at (5, 0, 0) with home slot 5. A builder free to use either slot could put B in 5 and A in 6. B's centre probe then reads the empty slot 4, misses, and B loses a tap without any error.
@@ -41,13 +43,13 @@ The status column gives the last result, from the bench through ``signoff run --
      - Flat 16 x 8 patch, ``G`` = 8: 1,012 hits and 150 empty offsets per pass, each empty offset held to the 8-cycle weight prefetch, give 5,248 cycles per pass and 41,984 in all. The final drain takes the layer over 42,000.
      - An offset without hits takes no weight fetch and no array slot, the probe runs ahead until it finds hits, and the site unit has two tile buffers.
      - ``workload``: the sustained test on a surface patch, printing ``FIGURE sustained_cycles``. The sign-off goal holds it to 42,000 on RTL and on the final netlist.
-     - ``workload`` passes at 35,614 cycles on RTL; the final netlist is not built yet
+     - ``workload`` passes at 35,046 cycles on RTL; the final netlist is not built yet
    * - R5
      - moderate
      - With one tile buffer the next tile's 16 sites arrive only after the offset-26 probe, about 12 cycles per tile and pass, 770 cycles in all.
      - Two 16-entry tile buffers.
      - ``workload``
-     - passes (35,614 cycles)
+     - passes (35,046 cycles)
    * - R6
      - serious
      - Layer A with ``G`` = 1 runs on bank 0, so the next layer's group 0 loads into bank 1. The next layer's pass 0 then uses bank 0 and runs on A's weights, or waits for ever.
@@ -114,3 +116,9 @@ The status column gives the last result, from the bench through ``signoff run --
      - Load type 3 clears every slot.
      - ``loads_in_layer``: two chunks loaded back to back, bit-exact.
      - passes
+   * - R17
+     - serious
+     - A run of empty offsets with the array idle, as in most tiles of the sustained chunk. The weight fetch of the next offset with hits began only when its first hit reached stage 4, and that hit waited at the head of the hit list for the last of the eight rows, so its first quarter entered the array at stage 16 instead of 9. With the fetch moved earlier, an empty offset that stayed at the head for a cycle after its last results, and tables loaded less than four cycles apart, still cost a stage or more.
+     - The fetch reads an offset's rows from the cycle its keys load, moves on to the next offset when the first results show no hit, and goes back to the oldest offset with hits. Each quarter's shadow weights become active as that quarter of the first hit enters the array, so the first hit goes to the gather once row 4 is read. Tables load at least four cycles apart, and a table with no hit left is freed at the edge that takes its last results.
+     - Assertion ``probe_to_array`` in ``cutter_probe`` on every key of every bench run, which exempts only keys with a hash or weight bank conflict and hits queued behind other work, with the cover ``probe_to_array_reached``. Assertion ``first_hit_rows`` on the rows that follow a first hit. ``workload`` for the cycle count.
+     - before the fix the assertion failed in 11 of the 12 runs (all but ``core_reset``, which checks no key), first at stage 16 in each; after it no run fails, 143 keys are checked in 11 runs (16 in ``workload``), and the sustained test takes 35,046 cycles instead of 35,614

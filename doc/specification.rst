@@ -77,8 +77,9 @@ Probe ahead and offset skip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The probe unit runs one offset ahead of the array.
-While the array works through the hits of one offset, the probe unit looks up the tile's keys for the following offsets until it finds one with hits, and the weight unit copies that offset's 32 x ``ARRAY_COLUMNS`` weights into the array's shadow registers.
-An offset without hits takes neither a weight fetch nor an array slot, and the hit list never holds more than one offset.
+While the array works through the hits of one offset, the probe unit looks up the tile's keys for the following offsets until it finds one with hits.
+The weight unit reads an offset's 32 x ``ARRAY_COLUMNS`` weights into the array's shadow registers from the cycle the offset's keys load, before its hits are known, and drops the fetch when the offset turns out to be empty (section "Weight fetch").
+An offset without hits takes no array slot, and the hit list never holds more than one offset.
 The second tile buffer lets the next tile's offset 0 follow this tile's offset 26 without waiting for sites.
 
 Drain
@@ -453,7 +454,74 @@ A key found in its second slot takes the same nine stages, because both slots ar
      - array
 
 Stage 8 carries the longest wire, from a bank channel to the array, and must stay under about 120 um.
-The RTL carries an assertion in ``cutter_probe`` and ``cutter_gather`` on this uncontended latency.
+
+Weight fetch
+~~~~~~~~~~~~
+
+The first hit of an offset needs the offset's weights in the shadow registers as its quarters enter the array, and the weight bank gives one row per cycle.
+At four columns an offset has eight rows, and quarter ``q`` of its weights sits in rows ``2q`` and ``2q + 1``.
+The fetch therefore reads row 0 at the latest in the cycle the offset's keys load, so that the row address is registered at stage 1 beside the keys, and then reads a row in every cycle.
+A row is in the shadow registers three stages after its address.
+
+.. list-table:: Weight rows against the first hit, four columns, fetch started with the keys
+   :header-rows: 1
+
+   * - quarter
+     - rows
+     - rows in the shadow registers at stage
+     - quarter enters the array at stage
+   * - 0
+     - 0, 1
+     - 4, 5
+     - 9
+   * - 1
+     - 2, 3
+     - 6, 7
+     - 10
+   * - 2
+     - 4, 5
+     - 8, 9
+     - 11
+   * - 3
+     - 6, 7
+     - 10, 11
+     - 12
+
+Row 7 arrives one stage before quarter 3 takes it, so the fetch has no slack.
+Two things make that possible.
+Each quarter's shadow weights become active as that quarter of the first hit enters the array, rather than all four with quarter 0.
+The first hit may therefore go to the gather (stage 5) once the fetch reads row 4 in that cycle (row 2 at three columns), because every quarter's last row is then in place by the cycle before the quarter needs it.
+A hit found in its first reads reaches stage 4 in exactly the cycle the fetch reads row 4.
+
+The probe unit decides which offset the fetch serves.
+
+* Whenever nothing holds the shadow registers, the fetch starts for the offset that the probe will load next, even before its tile has arrived, and passes to that offset's table when it loads.
+  It needs the layer running and, between passes, the next group's bank to be full.
+* A table keeps the fetch for the three cycles its first reads take, and for good once it has a hit.
+  If its first results (stage 4) show no hit, the fetch moves to the next offset in that same cycle.
+* The oldest table with a hit and no weights takes the fetch from any other table, starting again at row 0.
+  A hit that turns up only after its offset gave up the fetch comes from a key that waited for a hash bank, which the nine stages do not cover.
+* Tables load at least four cycles apart, so no table needs the rows before the table ahead of it has seen its first results.
+  A tile of 16 sites takes four cycles of home reads per offset anyway, so the sustained test loses nothing; small tiles are probed at one offset every four cycles.
+* After a first hit has gone to the gather, no fetch starts for three cycles, so the rest of its rows follow without a gap and no shadow quarter is overwritten before it has become active.
+  A scale read cannot fall in between, because the gather is busy with that hit and sends no tile end marker.
+* The scale row keeps first claim on the read path, and a scale read holds a running fetch for one cycle.
+
+One more stage would be lost in the hit list.
+An empty offset whose last results reach stage 4 one cycle before the next offset's first results would still be at the head of the hit list in that cycle, so the table of an offset that has no hit left is freed at the edge that takes its last results.
+
+Latency check
+~~~~~~~~~~~~~
+
+The assertion ``probe_to_array`` in ``cutter_probe`` follows every key from stage 1 to the edge at which the first quarter of its hit enters the array, and fails when that is later than stage 9.
+A key is exempt when it met a bank conflict or when its hit was queued behind other work:
+
+* one of its hash reads waited for its bank (a home read that did not leave in the cycle after the load, or a deferred second read),
+* the weight bank was busy elsewhere when its offset's rows were due, either with a scale read from the load cycle to stage 3, or with the last rows of another offset whose first hit went to the gather in the load cycle or up to three cycles before,
+* at stage 4 its hit found work ahead of it: a busy gather slot, a stored or lower-bank hit of the same offset, or an older offset that is still probing, holds hits or carries a tile end.
+
+The cover ``probe_to_array_reached`` counts the keys that were checked.
+For every hit, ``uncontended_quarter`` in ``cutter_gather`` checks the three stages from the feature bank pins to the array's south edge, and ``first_hit_rows`` in ``cutter_probe`` checks that no scale read falls among the rows that follow a first hit.
 
 Data layout
 -----------
@@ -467,6 +535,7 @@ Array and accumulators
 
 Each array row's input byte is broadcast to the ``ARRAY_COLUMNS`` PEs of that row.
 A PE holds four active and four shadow weights (one per quarter), multiplies, and registers the product.
+Each quarter's shadow weight becomes active as that quarter of an offset's first hit enters the array.
 A two-stage adder tree sums each column, and a quarter adder sums the four quarters of a hit.
 The accumulator adds the hit's sum into its site's 26-bit register in a three-stage read-modify-write.
 A site has at most one hit per offset and its hits are at least four cycles apart, so no forwarding is needed.
@@ -685,7 +754,8 @@ The estimate moves by about 400 cycles for each cycle of array lead, so the work
 Measured count
 ~~~~~~~~~~~~~~
 
-The testbench's ``workload`` run measures the sustained test on RTL at 35,614 cycles, 85% of the target and below the estimate, because the probe issues a key's second read in the same cycle as its home read whenever that bank is free and drops a second read that has waited once the home slot has settled the key.
+The testbench's ``workload`` run measures the sustained test on RTL at 35,046 cycles, 83% of the target and below the estimate, because the probe issues a key's second read in the same cycle as its home read whenever that bank is free and drops a second read that has waited once the home slot has settled the key.
+Before the weight fetch started with an offset's keys it took 35,614 cycles.
 
 Without offset skip, every empty offset holds the array for the eight-cycle weight prefetch, and the same chunk needs about 45,400 cycles, over the target under either probe policy.
 With one tile buffer, the next tile's sites arrive only after the last offset has been probed, which costs about 1,100 cycles over the layer (39,700 or 42,000 in all).
@@ -833,7 +903,7 @@ The units that scale with it were synthesized alone at three and at four columns
 Three columns would save about 6,900 cells in that count, about 14% of the block, which would leave roughly 52,000 of the 60,761 placed cells of run P3.
 Neither size reaches the estimate of 48,000.
 Three columns would also cost 44 instead of 32 cycles per hit, and the sustained test took 48,259 cycles at three columns on RTL, over the specification's figure of 42,000 for the sustained test at four columns.
-We keep four columns: it meets the throughput target with 35,614 cycles, and the size above the estimate is reported as it is.
+We keep four columns: it meets the throughput target with 35,046 cycles, and the size above the estimate is reported as it is.
 
 Macros
 ~~~~~~

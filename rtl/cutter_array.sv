@@ -3,8 +3,9 @@
 // together with the active weight of that quarter, and forms the product as
 // two 8 x 4 partial products. Each column sums its partial products in three
 // adder stages, and a quarter adder builds the hit's sum over its four
-// quarters. Shadow weights are written row by row from the weight bank and
-// become active with the first quarter of an offset.
+// quarters. Shadow weights are written row by row from the weight bank, and
+// each quarter's become active as that quarter of an offset's first hit
+// enters.
 module cutter_array
   import cutter_pkg::*;
 (
@@ -55,7 +56,7 @@ module cutter_array
   tag_t input_tag;
   logic [63:0] input_data;
   logic input_clk;
-  logic active_clk;
+  logic [3:0] active_clk;
   logic swap;
   logic [3:0] select_active;
   logic [3:0] select_shadow;
@@ -75,15 +76,30 @@ module cutter_array
     input_data <= row_data;
   end
 
-  // The first quarter of an offset's first hit makes the shadow weights active.
-  assign swap = row_swap && !row_marker;
+  // Each quarter of an offset's first hit makes its own shadow weights
+  // active, so the rows of that quarter may still arrive while the earlier
+  // quarters are in the array. The gather marks quarter 0 only, and
+  // swap_hold carries the mark to quarters 1 to 3.
+  logic swap_hold;
 
-  cutter_clock_gate u_active_gate (
-    .clk(root_clk),
-    .enable(row_valid && swap),
-    .test_enable(scan_en),
-    .gated_clk(active_clk)
-  );
+  assign swap = row_valid && !row_marker && (row_swap || swap_hold);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      swap_hold <= 1'b0;
+    end else if (row_valid) begin
+      swap_hold <= swap && row_quarter != 2'd3;
+    end
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_active
+    cutter_clock_gate u_gate (
+      .clk(root_clk),
+      .enable(swap && row_quarter == 2'(q)),
+      .test_enable(scan_en),
+      .gated_clk(active_clk[q])
+    );
+  end
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin

@@ -1,7 +1,7 @@
 // Weight-stationary INT8 multiplier with four active and four shadow weights
 module cutter_pe (
   input  logic [3:0] shadow_clk,
-  input  logic active_clk,
+  input  logic [3:0] active_clk,
   input  logic select_clk,
   input  logic product_clk,
   input  logic [31:0] shadow_weights,
@@ -16,22 +16,24 @@ module cutter_pe (
   logic [7:0] active [4];
 
   for (genvar q = 0; q < 4; q++) begin : g_quarter
-    logic [7:0] weight;
+    logic [7:0] shadow_weight;
+    logic [7:0] active_weight;
 
     always_ff @(posedge shadow_clk[q]) begin
-      weight <= shadow_weights[8*q +: 8];
+      shadow_weight <= shadow_weights[8*q +: 8];
     end
 
-    assign shadow[q] = weight;
-  end
+    always_ff @(posedge active_clk[q]) begin
+      active_weight <= shadow_weight;
+    end
 
-  always_ff @(posedge active_clk) begin
-    active <= shadow;
+    assign shadow[q] = shadow_weight;
+    assign active[q] = active_weight;
   end
 
   // weight of the arriving quarter, stage 9
-  // At an offset's first quarter the shadow weights are taken directly, in the
-  // same edge that makes them active.
+  // Each quarter of an offset's first hit takes its shadow weight directly,
+  // in the same edge that makes it active.
   logic [7:0] selected;
   logic [7:0] weight;
 

@@ -5,7 +5,9 @@
 // goes beside its home read whenever that bank is free. A second read that
 // had to wait is issued only when the home slot holds another key. The oldest
 // table is the hit list that feeds the gather, and the younger ones let the
-// probe run ahead until it finds the next offset with hits.
+// probe run ahead until it finds the next offset with hits. The unit also
+// picks the offset whose weights the weight unit reads into the shadow
+// registers, starting with the offset's first keys.
 module cutter_probe
   import cutter_pkg::*;
 (
@@ -47,7 +49,11 @@ module cutter_probe
   output logic fetch_start,
   output logic [4:0] fetch_offset,
   output logic fetch_bank,
-  input  logic fetch_ready
+  input  logic fetch_ready,
+  input  logic row_valid,
+  input  logic row_marker,
+  input  logic [1:0] row_quarter,
+  input  logic [3:0] row_site
 );
 
   localparam int SITES = TILE_SITES;
@@ -168,6 +174,7 @@ module cutter_probe
   site_mask_t key_pending;
   table_t key_table;
   logic load;
+  table_t load_table;
   logic key_clk;
 
   cutter_clock_gate u_key_gate (
@@ -507,7 +514,6 @@ module cutter_probe
   logic [TABLES-1:0] table_last_of_pass;
   logic [4:0] table_sites [TABLES];
   logic [TABLES-1:0] table_parity;
-  logic [TABLES-1:0] table_fetched;
   logic [TABLES-1:0] table_started;
   logic [TABLES-1:0] table_any_hit;
   site_mask_t table_waiting [TABLES];
@@ -655,9 +661,14 @@ module cutter_probe
 
   // Tables without hits leave at once, except a tile's last offset, which
   // hands its end marker to the next older table of the same tile.
+  // A table with no hit left leaves at the edge that takes its last results
+  // (early_free), because a younger table's first hit may reach stage 4 in
+  // the next cycle and must find itself at the head. It waits for the usual
+  // way out while a younger table holds a tile end that may attach to it.
   // For a table without the end marker, leaving[t] equals freeing[t], but it
   // does not wait for the head's hit list and the gather.
   logic [TABLES-1:0] leaving;
+  logic [TABLES-1:0] early_free;
 
   always_comb begin
     for (int t = 0; t < TABLES; t++) begin
@@ -687,37 +698,21 @@ module cutter_probe
         attach_target[next_older] = 1'b1;
       end
     end
-  end
-
-  // weight fetch for the oldest table that is not known to be empty
-  logic [TABLES-1:0] needs_weights;
-  logic [TABLES-1:0] candidate;
-  table_t candidate_table;
-
-  always_comb begin
     for (int t = 0; t < TABLES; t++) begin
-      needs_weights[t] = table_busy[t] && !table_fetched[t] && !empty[t];
-    end
-    for (int t = 0; t < TABLES; t++) begin
-      logic blocked;
-      blocked = 1'b0;
+      logic younger_end;
+      younger_end = 1'b0;
       for (int u = 0; u < TABLES; u++) begin
-        if (u != t && needs_weights[u] && older[u][t]) begin
-          blocked = 1'b1;
+        if (u != t && table_busy[u] && older[t][u] && table_tile_end[u]) begin
+          younger_end = 1'b1;
         end
       end
-      candidate[t] = needs_weights[t] && !blocked;
-    end
-    candidate_table = '0;
-    for (int t = TABLES - 1; t >= 0; t--) begin
-      if (candidate[t]) begin
-        candidate_table = table_t'(t);
-      end
+      early_free[t] = table_busy[t] && !table_tile_end[t] && !younger_end
+                   && table_hit[t] == '0 && resolve_hit[t] == '0
+                   && table_waiting[t] != '0 && (table_waiting[t] & ~resolve_any[t]) == '0;
     end
   end
 
-  // A hit still in the stage 4 register already counts, so the fetch starts
-  // as early as if the table held it.
+  // A hit still in the stage 4 register already counts for its table.
   logic [TABLES-1:0] arriving_hit;
 
   always_comb begin
@@ -729,20 +724,102 @@ module cutter_probe
     end
   end
 
-  assign fetch_start = !shadow_busy && |(candidate & (table_any_hit | arriving_hit));
-  assign fetch_offset = table_offset[candidate_table];
-  assign fetch_bank = table_bank[candidate_table];
+  // weight fetch
+  // Rows are read from the cycle an offset's keys load, before its hits are
+  // known. The fetch starts for the walk's next offset and passes to that
+  // table at the load. The table keeps it while its first reads are on their
+  // way and once it has a hit, and otherwise gives it up to the next offset.
+  // The oldest table with hits and no weights takes it back from any other.
+  logic [2:0] load_history;
+  table_t young_table;
+  logic young;
+  logic [TABLES-1:0] needs_weights;
+  logic need_any;
+  table_t need_table;
+  logic shadow_next;
+  logic owner_keeps;
+  logic next_allowed;
+  logic [2:0] swap_history;
+  logic fetch_locked;
+  logic start_table;
+  table_t start_index;
+
+  always_comb begin
+    for (int t = 0; t < TABLES; t++) begin
+      needs_weights[t] = table_busy[t] && !table_started[t] && table_any_hit[t];
+    end
+    need_table = '0;
+    for (int t = TABLES - 1; t >= 0; t--) begin
+      logic blocked;
+      blocked = 1'b0;
+      for (int u = 0; u < TABLES; u++) begin
+        if (u != t && needs_weights[u] && older[u][t]) begin
+          blocked = 1'b1;
+        end
+      end
+      if (needs_weights[t] && !blocked) begin
+        need_table = table_t'(t);
+      end
+    end
+  end
+
+  assign need_any = needs_weights != '0;
+  assign young = load_history != '0 && table_busy[young_table];
+  assign owner_keeps = shadow_busy
+                    && (needs_weights[shadow_table] || arriving_hit[shadow_table] || (young && young_table == shadow_table));
+  assign next_allowed = layer_busy && !layer_start && (!pass_pending || next_bank_full);
+
+  // A first hit goes to the gather with at most four rows of its fetch left,
+  // and the gather, busy with that hit, lets no scale read in before they are
+  // read. No fetch starts in the next three cycles, so no shadow quarter is
+  // overwritten before the array has taken it. The table gives up the
+  // shadow registers a cycle after its first hit or after it is freed, from
+  // registers, which is early enough because a freed table loads again in
+  // the next cycle at the soonest.
+  assign fetch_locked = swap_history != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      swap_history <= '0;
+    end else begin
+      swap_history <= {swap_history[1:0], issue_hit && issue_swap};
+    end
+  end
+
+  always_comb begin
+    start_table = need_any || young;
+    start_index = need_any ? need_table : young_table;
+    fetch_start = 1'b0;
+    if (!fetch_locked) begin
+      if (need_any) begin
+        fetch_start = !(shadow_busy && shadow_table == need_table);
+      end else if (!owner_keeps && young) begin
+        fetch_start = 1'b1;
+      end else if (!owner_keeps && !shadow_next) begin
+        fetch_start = next_allowed;
+      end
+    end
+  end
+
+  assign fetch_offset = start_table ? table_offset[start_index] : offset;
+  assign fetch_bank = start_table ? table_bank[start_index] : (pass_pending ? !bank_pointer : bank_pointer);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       shadow_busy <= 1'b0;
+      shadow_next <= 1'b0;
       shadow_table <= '0;
       marker_pending <= 1'b0;
     end else begin
       if (fetch_start) begin
-        shadow_busy <= 1'b1;
-        shadow_table <= candidate_table;
-      end else if (issue_hit && issue_swap) begin
+        shadow_busy <= start_table || load;
+        shadow_next <= !start_table && !load;
+        shadow_table <= start_table ? start_index : load_table;
+      end else if (shadow_next) begin
+        shadow_busy <= load;
+        shadow_next <= !load && !layer_start;
+        shadow_table <= load_table;
+      end else if (swap_history[0] || !table_busy[shadow_table]) begin
         shadow_busy <= 1'b0;
       end
       if (issue_marker) begin
@@ -755,14 +832,30 @@ module cutter_probe
 
   // table load
   logic [TABLES-1:0] free_tables;
-  table_t load_table;
   logic last_offset;
 
   assign free_tables = ~table_busy;
   assign last_offset = offset == 5'(OFFSETS - 1);
+  // Tables load at least four cycles apart, so the table before has its
+  // first results, which decide whether it keeps the weight fetch, by the
+  // cycle the new table needs it.
   assign load = root_enable && layer_busy && tile_valid && !hash_write
              && all_issue && free_tables != '0
-             && (!pass_pending || next_bank_full);
+             && (!pass_pending || next_bank_full) && load_history == '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_history <= '0;
+    end else begin
+      load_history <= {load_history[1:0], load};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      young_table <= load_table;
+    end
+  end
 
   always_comb begin
     load_table = '0;
@@ -847,7 +940,6 @@ module cutter_probe
     if (!rst_n) begin
       table_busy <= '0;
       table_tile_end <= '0;
-      table_fetched <= '0;
       table_started <= '0;
       table_any_hit <= '0;
       for (int t = 0; t < TABLES; t++) begin
@@ -860,7 +952,6 @@ module cutter_probe
         if (load && load_table == table_t'(t)) begin
           table_busy[t] <= 1'b1;
           table_tile_end[t] <= last_offset;
-          table_fetched[t] <= 1'b0;
           table_started[t] <= 1'b0;
           table_any_hit[t] <= 1'b0;
           table_waiting[t] <= new_valid;
@@ -870,14 +961,11 @@ module cutter_probe
             older[u][t] <= u != t && table_busy[u];
           end
         end else begin
-          if (freeing[t] || attach[t]) begin
+          if (freeing[t] || attach[t] || early_free[t]) begin
             table_busy[t] <= 1'b0;
           end
           if (attach_target[t]) begin
             table_tile_end[t] <= 1'b1;
-          end
-          if (fetch_start && candidate_table == table_t'(t)) begin
-            table_fetched[t] <= 1'b1;
           end
           if (issue_hit && head_table == table_t'(t)) begin
             table_started[t] <= 1'b1;
@@ -918,19 +1006,118 @@ module cutter_probe
     end
   end
 
-  // uncontended latency check
-  // A hit that arrives at stage 4 for the head table, with no other hit
-  // waiting there, the gather free and the offset's weights in place, must go
-  // to stage 5 at the next edge.
-  logic fresh_valid;
-  logic [3:0] fresh_site;
+  // probe-to-array latency check
+  // Each key is followed from stage 1 to the edge at which the first quarter
+  // of its hit enters the array, at most nine stages unless it met a bank
+  // conflict. That is a hash read that waited for its bank, or a weight bank
+  // busy when the offset's rows were due: a scale read between the load and
+  // stage 3, or the last rows of another offset whose first hit went to the
+  // gather up to three cycles before the load. A hit that finds work ahead
+  // of it at stage 4 is queued rather than late and is not checked: a busy
+  // gather slot, a stored or lower-bank hit of its offset, or an older
+  // offset that is still probing, holds hits or carries a tile end.
+  localparam int PATH_STAGES = 9;
 
-  assign fresh_valid = head_exists && !stored && fresh != '0 && (fresh & (fresh - 4'd1)) == '0;
-  assign fresh_site = stage4_site[fresh_bank];
+  logic [4:0] table_stage [TABLES];
+  site_mask_t key_checked [TABLES];
+  logic [BANKS-1:0] in_line;
+  logic scale_read;
+  logic weight_busy;
 
-  uncontended_issue: assert property (@(posedge clk) disable iff (!rst_n)
-    !(fresh_valid && gather_ready && head_ready) || (issue_hit && issue_site == fresh_site))
-    else $error("uncontended hit not issued at stage 5");
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      in_line[b] = gather_ready && table_hit[stage4_table[b]] == '0;
+      for (int c = 0; c < b; c++) begin
+        if (stage4_hit[c] && stage4_table[c] == stage4_table[b]) begin
+          in_line[b] = 1'b0;
+        end
+      end
+      for (int u = 0; u < TABLES; u++) begin
+        if (table_busy[u] && older[u][stage4_table[b]]
+            && (table_waiting[u] != '0 || table_hit[u] != '0 || table_tile_end[u])) begin
+          in_line[b] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scale_read <= 1'b0;
+    end else begin
+      scale_read <= issue_marker;
+    end
+  end
+
+  assign weight_busy = scale_read || (issue_hit && issue_swap) || swap_history != '0;
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TABLES; t++) begin
+      if (load && load_table == table_t'(t)) begin
+        table_stage[t] <= 5'd1;
+        key_checked[t] <= weight_busy ? '0 : new_valid;
+      end else begin
+        if (table_stage[t] != '1) begin
+          table_stage[t] <= table_stage[t] + 5'd1;
+        end
+        if (scale_read && table_stage[t] < 5'd4) begin
+          key_checked[t] <= '0;
+        end else begin
+          if (key_table == table_t'(t)) begin
+            key_checked[t] <= key_checked[t] & ~(key_pending & ~home_taken);
+          end
+          for (int b = 0; b < BANKS; b++) begin
+            if (defer_request[b] && s3[b].table_index == table_t'(t)) begin
+              key_checked[t][s3[b].site] <= 1'b0;
+            end
+            if (stage4_hit[b] && !in_line[b] && stage4_table[b] == table_t'(t)) begin
+              key_checked[t][stage4_site[b]] <= 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // the issued hit until its first quarter leaves stage 8
+  logic flight_valid;
+  logic flight_checked;
+  logic [4:0] flight_stage;
+  logic [3:0] flight_site;
+  logic arrival;
+
+  assign arrival = row_valid && !row_marker && row_quarter == 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_valid <= 1'b0;
+      flight_checked <= 1'b0;
+    end else if (issue_hit) begin
+      flight_valid <= 1'b1;
+      flight_checked <= key_checked[head_table][issue_site];
+    end else if (arrival) begin
+      flight_valid <= 1'b0;
+      flight_checked <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_hit) begin
+      flight_stage <= table_stage[head_table] + 5'd1;
+      flight_site <= issue_site;
+    end else if (flight_stage != '1) begin
+      flight_stage <= flight_stage + 5'd1;
+    end
+  end
+
+  probe_to_array: assert property (@(posedge clk) disable iff (!rst_n)
+    !(arrival && flight_checked) || (flight_valid && row_site == flight_site && flight_stage < 5'(PATH_STAGES)))
+    else $error("key of site %0d entered the array at stage %0d", flight_site, flight_stage + 5'd1);
+
+  first_hit_rows: assert property (@(posedge clk) disable iff (!rst_n) !(fetch_locked && scale_read))
+    else $error("scale read among the rows of a first hit");
+
+  probe_to_array_reached: cover property (@(posedge clk) disable iff (!rst_n) arrival && flight_checked);
 
   deferred_issue: assert property (@(posedge clk) disable iff (!rst_n) (deferred_valid & ~issue_deferred) == '0)
     else $error("deferred second read held");

@@ -264,6 +264,14 @@ module cutter_sce
   logic [4:0] fetch_offset;
   logic fetch_bank;
   logic fetch_ready;
+  logic row_valid;
+  logic row_marker;
+  logic row_swap;
+  logic [1:0] row_quarter;
+  logic [3:0] row_site;
+  logic [4:0] row_tile_sites;
+  logic [63:0] row_data;
+  logic row_lookahead;
 
   cutter_probe u_probe (
     .clk(core_clk),
@@ -304,19 +312,14 @@ module cutter_sce
     .fetch_start(fetch_start),
     .fetch_offset(fetch_offset),
     .fetch_bank(fetch_bank),
-    .fetch_ready(fetch_ready)
+    .fetch_ready(fetch_ready),
+    .row_valid(row_valid),
+    .row_marker(row_marker),
+    .row_quarter(row_quarter),
+    .row_site(row_site)
   );
 
   // gather
-  logic row_valid;
-  logic row_marker;
-  logic row_swap;
-  logic [1:0] row_quarter;
-  logic [3:0] row_site;
-  logic [4:0] row_tile_sites;
-  logic [63:0] row_data;
-  logic row_lookahead;
-
   cutter_gather u_gather (
     .clk(core_clk),
     .root_clk(gather_clk),

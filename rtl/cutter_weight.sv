@@ -1,10 +1,10 @@
 // Weight unit.
 // Two weight banks and the pointer that names the bank in use. Load writes
 // always go to the other bank. The unit copies an offset's weight rows into
-// the array's shadow registers when the probe asks, and reads a tile's scale
-// row for the accumulator when the tile's end marker leaves the probe; that
-// read has first claim on the single read path and empties the bank after
-// the last tile of its pass.
+// the array's shadow registers when the probe asks, dropping any fetch still
+// running, and reads a tile's scale row for the accumulator when the tile's
+// end marker leaves the probe; that read has first claim on the single read
+// path and empties the bank after the last tile of its pass.
 module cutter_weight
   import cutter_pkg::*;
 (
@@ -37,6 +37,22 @@ module cutter_weight
 
   localparam int ROW_BITS = $clog2(WEIGHT_ROWS_PER_OFFSET);
   localparam logic [ROW_BITS-1:0] LAST_ROW = ROW_BITS'(WEIGHT_ROWS_PER_OFFSET - 1);
+
+  // Quarter q of a first hit enters the array q cycles after quarter 0, so
+  // the hit may go while the fetch reads row READY_ROW, the largest lead of a
+  // quarter's last row over its quarter (4 at four columns, 2 at three).
+  function automatic int ready_row();
+    int lead;
+    ready_row = 0;
+    for (int q = 0; q < 4; q++) begin
+      lead = (ARRAY_COLUMNS * (8 * q + 8) - 1) / 16 - q;
+      if (lead > ready_row) begin
+        ready_row = lead;
+      end
+    end
+  endfunction
+
+  localparam logic [ROW_BITS-1:0] READY_ROW = ROW_BITS'(ready_row());
 
   typedef struct packed {
     logic valid;
@@ -108,9 +124,10 @@ module cutter_weight
   assign start_base = 8'(WEIGHT_ROWS_PER_OFFSET * fetch_offset);
   assign read_fetch = !scale_pending && (fetch_start || fetch_active);
   assign read_row = fetch_start ? '0 : fetch_row;
-  // The last row never leaves in the start cycle, so fetch_ready needs only
-  // registers here and stays off the probe's fetch decision.
-  assign fetch_ready = fetch_done || (fetch_active && !scale_pending && fetch_row == LAST_ROW);
+  // Only registers feed fetch_ready, which stays off the probe's fetch
+  // decision. No scale read can come between a first hit and the rows that
+  // follow it, because the gather is busy with that hit.
+  assign fetch_ready = fetch_done || (fetch_active && !scale_pending && fetch_row >= READY_ROW);
 
   always_comb begin
     if (scale_pending) begin
@@ -266,8 +283,6 @@ module cutter_weight
     if (rst_n) begin
       assert (!(scale_request && scale_pending))
         else $error("scale read requested twice");
-      assert (!(fetch_start && fetch_active))
-        else $error("weight fetch started while one runs");
     end
   end
 
