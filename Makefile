@@ -12,6 +12,7 @@ help:
 	@echo "make ci           what CI runs (about 35 minutes)"
 	@echo "make targets      the own target scripts"
 	@echo "make synth floorplan pdn scan place   flow stages (flow/flow.mk)"
+	@echo "make signoff      every level to GDS, the full sign-off run and the own scripts (outside CI)"
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
@@ -37,6 +38,18 @@ ci:
 	if [ $$function -ne 0 ] || [ $$placed -ne 0 ]; then echo "CI: function checks exit $$function, flow exit $$placed"; exit 1; fi
 	signoff run $(CONFIG) --early build/flow/detail_place.odb -j $(CI_CORES) --out build/signoff/ci_early
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=build/flow/detail_place.odb
+
+# The whole block from RTL to GDS, ECO included, then the full sign-off run, the scan shift simulation, the clock
+# report and the own target scripts. Each step runs even if an earlier check failed, and the goal fails if any did.
+SIGNOFF_CORES ?= 8
+signoff:
+	$(MAKE) --no-print-directory gds NUM_CORES=$(SIGNOFF_CORES)
+	@status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/cutter_sce || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory targets || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -62,3 +62,28 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# Scan is stitched after placement; the RTL has the ports with its outputs tied low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after global placement"
+
+# Power of the full-load window of the sustained test, from the first site beat to the last output beat
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
+# Crossings between ring_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ring_start_request", "u_ring.ring_reset_ack", "u_cdc.start_ack", "u_cdc.reset_report", "u_cdc.busy_delayed", "u_cdc.done", "u_cdc.errors"]
+reason = "four-phase start and reset-seen handshakes, and the status flags, each through a two-stage cutter_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.ring_layer_sites", "u_ring.ring_layer_groups", "u_ring.ring_layer_relu"]
+to = ["u_cdc.core_layer_sites", "u_cdc.core_layer_groups", "u_cdc.core_layer_relu"]
+reason = "the ring holds the layer shape stable while it requests a start, and the core copies it through a clock gate enabled by the synchronized request"
