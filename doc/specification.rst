@@ -447,7 +447,7 @@ A key found in its second slot takes the same nine stages, because both slots ar
      - hash RAM read
      - hash bank
    * - 4
-     - hit and voxel index, after the return crossbar and compare
+     - hit, voxel index and site of each hash bank's read, after the compare (the gather issue selects among the four banks)
      - probe unit
    * - 5
      - feature bank address, bank ``v[1:0]``, row ``{v[8:2], half}``
@@ -548,8 +548,8 @@ Array and accumulators
 Each array row's input byte is broadcast to the ``ARRAY_COLUMNS`` PEs of that row.
 A PE holds four active and four shadow weights (one per quarter), multiplies, and registers the product.
 Each quarter's shadow weight becomes active as that quarter of an offset's first hit enters the array.
-A two-stage adder tree sums each column, and a quarter adder sums the four quarters of a hit.
-The accumulator adds the hit's sum into its site's 26-bit register in a three-stage read-modify-write.
+A PE forms its product as two 8 x 4 partial products, each column sums the partial products of its eight rows in three adder stages, and a quarter adder sums the four quarters of a hit.
+The accumulator adds the hit's sum into its site's 26-bit register in four stages: read the row, add the low half, add the high half with the carry, and write back.
 A site has at most one hit per offset and its hits are at least four cycles apart, so no forwarding is needed.
 
 Requantizer
@@ -659,6 +659,9 @@ For each output channel the requantizer takes the 26-bit sum ``acc``, the channe
      - 75
      - 75
      -
+
+The requantizer is pipelined over seven stages, one channel entering each cycle: the operand select (stage 0), the sixteen partial products of ``acc x scale`` reduced by carry-save adders to four rows (1), then to two rows and the low piece of their sum (2), the middle piece (3), the high piece and the whole product (4), the arithmetic shift with its round and sticky bits (5), and rounding, saturation and ReLU (6).
+A site is issued only when its output beat has a queue entry reserved, so the pipeline never stalls.
 
 Throughput
 ----------
@@ -808,6 +811,7 @@ Resets
 ------
 
 Both resets are synchronous and active low: ``core_rst_n`` on ``core_clk`` and ``ring_rst_n`` on ``ring_clk``.
+The core reset is registered once at the top before it fans out to the units, because the pin's input delay leaves too little of the cycle to reach every register, so the core leaves reset one cycle after the pin does.
 What each reset does alone, to the ports, the banks, the bank pointer and the ring, is specified in the interface document, section "Resets".
 The feature bank contents are kept through a core reset, and both weight banks are marked empty.
 The hash table is not kept: every core reset starts a clear of all 256 rows of every hash bank, and the load stream stays stopped until it has ended.
