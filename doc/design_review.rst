@@ -7,7 +7,7 @@ Findings R17 to R22 came from a second reading of the plan and from the RTL's ow
 Nine findings are serious (R1, R3, R4, R6, R7, R8, R18, R20 and R22).
 
 The covering runs named here are runs of the top-level testbench and of the flow.
-The status column gives the last result, from the bench through ``signoff run --only bench`` on commit 96971c3 and from runs P2 and P3 of the flow (``runs/``), for R17 to R21 from the bench on the commit that added their directed tests, and for R1, R4, R5 and R22 from the bench on the commit that changed the weight fetch.
+The status column gives the last result, from the bench through ``signoff run --only bench`` on commit 96971c3 and from runs P2 and P3 of the flow (``runs/``), for R17 to R21 from the bench on the commit that added their directed tests, and for R1, R4, R5 and R22 from the bench on the commit that released an empty table ahead of a tile end, which followed the weight fetch change.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +147,7 @@ The status column gives the last result, from the bench through ``signoff run --
      - passes; a ring that counted only the core's busy as busy passes every run too, because legal framing puts the second start seven ring cycles after the first, after the core has taken it (no test reaches this from the ports)
    * - R22
      - serious
-     - A run of empty offsets with the array idle, as in most tiles of the sustained chunk. The weight fetch of the next offset with hits began only when its first hit reached stage 4, and that hit waited at the head of the hit list for the last of the eight rows, so its first quarter entered the array at stage 16 instead of 9. With the fetch moved earlier, an empty offset that stayed at the head for a cycle after its last results, and tables loaded less than four cycles apart, still cost a stage or more.
-     - The fetch reads an offset's rows from the cycle its keys load, moves on to the next offset when the first results show no hit, and goes back to the oldest offset with hits. Each quarter's shadow weights become active as that quarter of the first hit enters the array, so the first hit goes to the gather once row 4 is read. Tables load at least four cycles apart, and a table with no hit left is freed at the edge that takes its last results.
-     - Assertion ``probe_to_array`` in ``cutter_probe`` on every key of every bench run, which exempts only keys with a hash or weight bank conflict and hits queued behind other work, with the cover ``probe_to_array_reached``. Assertion ``first_hit_rows`` on the rows that follow a first hit. ``workload`` for the cycle count.
-     - before the fix the assertion failed in 11 of the 12 runs (all but ``core_reset``, which checks no key), first at stage 16 in each; after it no run fails, 143 keys are checked in 11 runs (16 in ``workload``), and the sustained test takes 35,046 cycles instead of 35,614
+     - A run of empty offsets with the array idle, as in most tiles of the sustained chunk. The weight fetch of the next offset with hits began only when its first hit reached stage 4, and that hit waited at the head of the hit list for the last of the eight rows, so its first quarter entered the array at stage 16 instead of 9. With the fetch moved earlier, an empty offset that stayed at the head for a cycle after its last results, and tables loaded less than four cycles apart, still cost a stage or more. In a tile of 16 sites whose only neighbours are at offset 26, the last results of offset 25 and the first of offset 26 reach stage 4 in consecutive cycles. The empty table of offset 25 was held at the head for one more cycle, because the younger table carried the tile end, and the first hit of offset 26 entered the array at stage 10.
+     - The fetch reads an offset's rows from the cycle its keys load, moves on to the next offset when the first results show no hit, and goes back to the oldest offset with hits. Each quarter's shadow weights become active as that quarter of the first hit enters the array, so the first hit goes to the gather once row 4 is read. Tables load at least four cycles apart, and a table with no hit left is freed at the edge that takes its last results. It stays only when it takes a tile end in that same cycle.
+     - Assertion ``probe_to_array`` in ``cutter_probe`` on every key of every bench run, which exempts only keys with a hash or weight bank conflict and hits queued behind other work, with the cover ``probe_to_array_reached``. Assertion ``first_hit_rows`` on the rows that follow a first hit. ``probe_slots``, case ``probe_far``: sites whose first hit follows a long run of empty offsets, among them a tile of 16. ``workload`` for the cycle count.
+     - before the fix the assertion failed in 11 of the 12 runs (all but ``core_reset``, which checks no key), first at stage 16 in each. After the weight fetch change the case ``probe_far`` still failed, with the first hit of offset 26 at stage 10, which the assertion reported at stage 22 for the fourth hit of that offset. With the empty table released no run fails, 163 keys are checked in 11 runs (16 in ``workload``), and the sustained test takes 35,046 cycles (35,614 before the weight fetch change)

@@ -521,6 +521,10 @@ The probe unit decides which offset the fetch serves.
 
 One more stage would be lost in the hit list.
 An empty offset whose last results reach stage 4 one cycle before the next offset's first results would still be at the head of the hit list in that cycle, so the table of an offset that has no hit left is freed at the edge that takes its last results.
+The tile end marker is the only exception.
+When the table of offset 26 turns out empty, it hands the marker to the next older table of its tile, if one is still busy, and leaves, and an older table that takes the marker in the cycle of its own last results has to stay to send it.
+No other table is held, in particular not for a younger table that carries the marker and has hits.
+For example, in a tile whose sites find neighbours only at offset 26, the empty table of offset 25 leaves at the edge that takes its last results, and the first hit of offset 26 goes to the gather from the stage 4 register and enters the array at stage 9.
 
 Latency check
 ~~~~~~~~~~~~~
@@ -532,6 +536,8 @@ A key is exempt when it met a bank conflict or when its hit was queued behind ot
 * the weight bank was busy elsewhere when its offset's rows were due, either with a scale read from the load cycle to stage 3, or with the last rows of another offset whose first hit went to the gather in the load cycle or up to three cycles before,
 * at stage 4 its hit found work ahead of it: a busy gather slot, a stored or lower-bank hit of the same offset, or an older offset that is still probing, holds hits or carries a tile end.
 
+Of the hits of one offset that reach stage 4 together, the check follows the one in the lowest bank, which is the hit that goes to the gather straight from the stage 4 register.
+Hits that had to be stored go in site order, so when the first hit is late, the stage in the message may be that of a later hit of the same offset.
 The cover ``probe_to_array_reached`` counts the keys that were checked.
 For every hit, ``uncontended_quarter`` in ``cutter_gather`` checks the three stages from the feature bank pins to the array's south edge, and ``first_hit_rows`` in ``cutter_probe`` checks that no scale read falls among the rows that follow a first hit.
 

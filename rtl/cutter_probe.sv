@@ -663,8 +663,8 @@ module cutter_probe
   // hands its end marker to the next older table of the same tile.
   // A table with no hit left leaves at the edge that takes its last results
   // (early_free), because a younger table's first hit may reach stage 4 in
-  // the next cycle and must find itself at the head. It waits for the usual
-  // way out while a younger table holds a tile end that may attach to it.
+  // the next cycle and must find itself at the head. Only a table that takes
+  // a tile end in the same cycle stays, or the end marker would be lost.
   // For a table without the end marker, leaving[t] equals freeing[t], but it
   // does not wait for the head's hit list and the gather.
   logic [TABLES-1:0] leaving;
@@ -699,14 +699,7 @@ module cutter_probe
       end
     end
     for (int t = 0; t < TABLES; t++) begin
-      logic younger_end;
-      younger_end = 1'b0;
-      for (int u = 0; u < TABLES; u++) begin
-        if (u != t && table_busy[u] && older[t][u] && table_tile_end[u]) begin
-          younger_end = 1'b1;
-        end
-      end
-      early_free[t] = table_busy[t] && !table_tile_end[t] && !younger_end
+      early_free[t] = table_busy[t] && !table_tile_end[t] && !attach_target[t]
                    && table_hit[t] == '0 && resolve_hit[t] == '0
                    && table_waiting[t] != '0 && (table_waiting[t] & ~resolve_any[t]) == '0;
     end
