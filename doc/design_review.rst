@@ -124,7 +124,7 @@ The status column gives the last result, from the bench through ``signoff run --
    * - R18
      - serious
      - A clear accepted at the pin is cut by a core reset after 100 of its 256 cycles. Rows 100 to 255 of every hash bank keep the old chunk's entries, the host loads the next chunk's table without a clear, and an old entry matches the neighbour of a site that is empty in the new chunk, so the output is wrong with no flag.
-     - Every core reset starts a clear of all 256 rows of every hash bank, and ``load_tready`` stays low until it has ended (the 257th cycle after the reset). The interface states that a core reset clears the hash table and invalidates the loaded chunk, so the host sends the table and the features again before the next start.
+     - Every core reset starts a clear of all 256 rows of every hash bank, and ``load_tready`` stays low until it has ended (the 258th cycle after the reset). The interface states that a core reset clears the hash table and invalidates the loaded chunk, so the host sends the table and the features again before the next start.
      - ``loads_in_layer``: chunk A, a clear cut by a core reset about 100 cycles in, then chunk B's table and features without a clear; chunk B's neighbour that was active in A must stay empty, bit-exact against the model, and ``load_tready`` stays low through the reset's clear. ``core_reset`` and ``streams`` reload the chunk after each core reset.
      - ``loads_in_layer`` and ``core_reset`` pass; on the previous RTL the directed case gave 32 of 32 wrong beats for chunk B and ``load_tready`` rose 2 cycles after the reset
    * - R19

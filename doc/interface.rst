@@ -373,7 +373,7 @@ Both resets are synchronous and active low, and either can be asserted alone.
 No port accepts a transfer while the logic behind it is in reset.
 ``site_tready`` is low during a core reset and in the first cycle after it, and rises from the second cycle on when the engine can take a beat.
 Every core reset starts a hash clear of all 256 rows of every hash bank, so no entry of the old table survives the reset.
-``load_tready`` stays low during the reset and for the 256 cycles of that clear, and rises in the 257th cycle after the reset unless a layer has been started in the meantime.
+``load_tready`` stays low during the reset and for the 256 cycles of that clear, which begins in the second cycle after the reset because the core reset is registered once inside the block, so it rises in the 258th cycle after the reset (counting the first cycle with ``core_rst_n`` high as cycle 1) unless a layer has been started in the meantime.
 An offered beat is simply held by the source until then.
 A core reset invalidates the loaded chunk, so the host sends the hash table and the features again before the next start.
 

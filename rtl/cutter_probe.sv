@@ -50,6 +50,7 @@ module cutter_probe
   output logic [4:0] fetch_offset,
   output logic fetch_bank,
   input  logic fetch_ready,
+  input  logic fetch_complete,
   input  logic row_valid,
   input  logic row_marker,
   input  logic [1:0] row_quarter,
@@ -765,7 +766,9 @@ module cutter_probe
   // A first hit goes to the gather with at most four rows of its fetch left,
   // and the gather, busy with that hit, lets no scale read in before they are
   // read. No fetch starts in the next three cycles, so no shadow quarter is
-  // overwritten before the array has taken it. The table gives up the
+  // overwritten before the array has taken it. A first hit whose rows have
+  // all been read locks nothing: a fetch started a cycle later writes row 0
+  // on the edge at which quarter 0 takes the old shadow value. The table gives up the
   // shadow registers a cycle after its first hit or after it is freed, from
   // registers, which is early enough because a freed table loads again in
   // the next cycle at the soonest.
@@ -775,7 +778,7 @@ module cutter_probe
     if (!rst_n) begin
       swap_history <= '0;
     end else begin
-      swap_history <= {swap_history[1:0], issue_hit && issue_swap};
+      swap_history <= {swap_history[1:0], issue_hit && issue_swap && !fetch_complete};
     end
   end
 

@@ -272,6 +272,7 @@ module cutter_sce
   logic [4:0] fetch_offset;
   logic fetch_bank;
   logic fetch_ready;
+  logic fetch_complete;
   logic row_valid;
   logic row_marker;
   logic row_swap;
@@ -321,6 +322,7 @@ module cutter_sce
     .fetch_offset(fetch_offset),
     .fetch_bank(fetch_bank),
     .fetch_ready(fetch_ready),
+    .fetch_complete(fetch_complete),
     .row_valid(row_valid),
     .row_marker(row_marker),
     .row_quarter(row_quarter),
@@ -381,6 +383,7 @@ module cutter_sce
     .fetch_offset(fetch_offset),
     .fetch_bank(fetch_bank),
     .fetch_ready(fetch_ready),
+    .fetch_complete(fetch_complete),
     .scale_request(issue_marker),
     .scale_bank(issue_bank),
     .scale_last_of_pass(issue_last_of_pass),

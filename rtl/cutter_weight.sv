@@ -24,6 +24,7 @@ module cutter_weight
   input  logic [4:0] fetch_offset,
   input  logic fetch_bank,
   output logic fetch_ready,
+  output logic fetch_complete,
   input  logic scale_request,
   input  logic scale_bank,
   input  logic scale_last_of_pass,
@@ -127,6 +128,7 @@ module cutter_weight
   // Only registers feed fetch_ready, which stays off the probe's fetch
   // decision. No scale read can come between a first hit and the rows that
   // follow it, because the gather is busy with that hit.
+  assign fetch_complete = fetch_done;
   assign fetch_ready = fetch_done || (fetch_active && !scale_pending && fetch_row >= READY_ROW);
 
   always_comb begin
