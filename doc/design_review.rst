@@ -4,7 +4,8 @@ Cutter-SCE design review
 Before any design work, the plan was checked against the requirements by working concrete cases through it, in three passes: ordinary operation, limits with errors and mode changes, and the budgets.
 Each finding below has a failing case that shows it, and the plan was changed for every finding except R14.
 Findings R17 to R22 came from a second reading of the plan and from the RTL's own checks, after the RTL was written. R17 to R19 and R22 needed changes to the RTL and the interface or the specification, and R20 and R21 were already handled by the RTL and only needed a directed test and a rule in the interface.
-Nine findings are serious (R1, R3, R4, R6, R7, R8, R18, R20 and R22).
+Findings R23 to R27 came from a review of the weight fetch and control changes (R17 to R19 and R22), made the same way by working cases through the changed design, some of them in simulation. R23, R24 and R27 were fixed, and R25 and R26 are open.
+Ten findings are serious (R1, R3, R4, R6, R7, R8, R18, R20, R22 and R23).
 
 The covering runs named here are runs of the top-level testbench and of the flow.
 The status column gives the last result, from the bench through ``signoff run --only bench`` on commit 96971c3 and from runs P2 and P3 of the flow (``runs/``), for R17 to R21 from the bench on the commit that added their directed tests, and for R1, R4, R5 and R22 from the bench on the commit that released an empty table ahead of a tile end, which followed the weight fetch change.
@@ -151,3 +152,33 @@ The status column gives the last result, from the bench through ``signoff run --
      - The fetch reads an offset's rows from the cycle its keys load, moves on to the next offset when the first results show no hit, and goes back to the oldest offset with hits. Each quarter's shadow weights become active as that quarter of the first hit enters the array, so the first hit goes to the gather once row 4 is read. Tables load at least four cycles apart, and a table with no hit left is freed at the edge that takes its last results. It stays only when it takes a tile end in that same cycle.
      - Assertion ``probe_to_array`` in ``cutter_probe`` on every key of every bench run, which exempts only keys with a hash or weight bank conflict and hits queued behind other work, with the cover ``probe_to_array_reached``. Assertion ``first_hit_rows`` on the rows that follow a first hit. ``probe_slots``, case ``probe_far``: sites whose first hit follows a long run of empty offsets, among them a tile of 16. ``workload`` for the cycle count.
      - before the fix the assertion failed in 11 of the 12 runs (all but ``core_reset``, which checks no key), first at stage 16 in each. After the weight fetch change the case ``probe_far`` still failed, with the first hit of offset 26 at stage 10, which the assertion reported at stage 22 for the fourth hit of that offset. With the empty table released no run fails, 163 keys are checked in 11 runs (16 in ``workload``), and the sustained test takes 35,046 cycles (35,614 before the weight fetch change)
+   * - R23
+     - serious
+     - Two sites in one tile whose offset-25 key is absent but whose home slot holds another voxel, so its second read is deferred behind the other site's home read. Offset 26 loads four cycles later and its fetch starts on time, but offset 25 was kept at the head of the hit list for one more cycle because a younger table carried the tile end, and offset 26's first hit entered the array at stage 10. The bench's ``probe_far`` tile of 16 sites met the same case.
+     - An empty table is kept past its last results only when the tile end attaches to it in that same cycle, the one case in which the end marker would otherwise be lost (commit 621ffa9).
+     - ``probe_slots`` with ``probe_far``; assertion ``probe_to_array``.
+     - passes: 163 keys checked in 11 runs, none late; before the fix two keys were late, one in each pass of the 16-site tile
+   * - R24
+     - moderate
+     - Offset 14 reads all eight rows before its single hit leaves, and offset 18 loads two cycles after that hit. The three-cycle lock after a first hit held offset 18's fetch back although no rows of offset 14 were left, so its key entered the array at stage 11, and the check exempted it as a busy weight bank.
+     - The lock is set only while the first hit's own rows remain. A fetch started a cycle after such a hit writes row 0 on the edge at which quarter 0 takes the old shadow value (commit 48630dc).
+     - The bench's bit-exact runs; the review's scratch case (not in the testbench).
+     - every run passes and the sustained test takes 35,014 cycles; the case itself gave stage 9 in the review's scratch run and is not a directed test yet
+   * - R25
+     - moderate
+     - Tables load at least four cycles apart, so every empty offset costs four cycles instead of about two. A single-site tile whose only neighbour is at offset 26 takes 1,680 cycles instead of 1,144, and the sustained chunk sent in tiles of four sites about 44,300 instead of 40,640, over the target.
+     - None in the RTL. The requirement's sustained test uses 16-site tiles, which stay below the target, and the specification states the trade-off with the figures.
+     - ``workload`` for the 16-site chunk.
+     - open: the small-tile cost stands
+   * - R26
+     - moderate
+     - The latency check exempts most first hits of the sustained test. Of 144 first hits that do not queue, 16 arrive at stage 9, 16 at stage 12 with the weight port busy, and 112 at stage 16, exempt because their results came two cycles late and the offset had already given up its fetch and restarted at row 0. Two mutants of the fetch policy survive, and the bench has no latency bound at the ports.
+     - None yet. A port-level latency case with an exact cycle count is being added for one mutant; a check of array-idle cycles between offsets would cover the rest.
+     - ``probe_to_array`` and its cover.
+     - open
+   * - R27
+     - minor
+     - The interface said ``load_tready`` rises in the 257th cycle after a core reset; the core reset is registered once inside the block, so the reset's hash clear runs in cycles 2 to 257 and ``load_tready`` rises in cycle 258. The bench checked only a lower bound.
+     - The interface gives cycle 258.
+     - ``core_reset``, ``loads_in_layer``.
+     - passes with the lower bound; an exact check is being added
