@@ -171,7 +171,8 @@ foreach {side pitch length} [list left $horizontal_pitch $die_height right $hori
 # core_clk enters at the north centre, above the clock root.
 set pin_width [micron [[[ord::get_db_tech] findLayer $::env(IO_PLACER_V)] getWidth]]
 set clock_x [snap [expr {$die_width / 2}] $vertical_pitch]
-place_pin -pin_name core_clk -layer $::env(IO_PLACER_V) -location [list $clock_x $die_height] \
+# The location is the pin's centre, so it stands one pin width below the edge to keep the pin inside the die.
+place_pin -pin_name core_clk -layer $::env(IO_PLACER_V) -location [list $clock_x [expr {$die_height - $pin_width}]] \
   -pin_size [list $pin_width [expr {2 * $pin_width}]]
 
 # Buses keep their bit order along the edge.
