@@ -19,8 +19,16 @@ set core_area [expr {($cell_area + $macro_area) / ($::env(TARGET_UTILIZATION) / 
 set core_height [expr {round(sqrt($core_area / $::env(CORE_WIDTH_OVER_HEIGHT)) / $row_height) * $row_height}]
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
 
-# The ring of four rows between die and core holds the pins and keeps the straps clear of them.
-set margin [expr {4 * $row_height}]
+# The ring of eight rows between die and core holds the pins and keeps the straps clear of them.
+# Its width is also a multiple of the M4 pitch: the RAM pins are M4 squares whose centres lie 12 nm above
+# a multiple of 48 nm from the macro's origin, as do the M4 tracks from the die's, so a RAM standing on
+# the core's south edge has every pin on a track. With four rows every pin lay half a pitch off its
+# track, and detailed routing could not reach some pins of the feature banks (DRT-0255, run F1).
+set m4_pitch [micron [[[ord::get_db_tech] findLayer M4] getPitch]]
+set margin [expr {8 * $row_height}]
+if {abs($margin / $m4_pitch - round($margin / $m4_pitch)) > 1e-6} {
+  error [format "a margin of %.3f um puts the RAM pins off the M4 tracks" $margin]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site [$site getName] \
@@ -59,7 +67,11 @@ proc snap {value pitch} {
 }
 
 set row_y $margin
+# The upper hash banks go on the first row above the lower ones that keeps their pins on the M4 tracks.
 set upper_y [expr {$row_y + [snap $hash_height $row_height]}]
+while {abs(($upper_y - $row_y) / $m4_pitch - round(($upper_y - $row_y) / $m4_pitch)) > 1e-6} {
+  set upper_y [expr {$upper_y + $row_height}]
+}
 set x [snap [expr {$margin + $west_gap}] $site_width]
 place_macro -macro_name [[lindex $hash_banks 0] getName] -location [list $x $row_y] -orientation MY -exact
 place_macro -macro_name [[lindex $hash_banks 2] getName] -location [list $x $upper_y] -orientation MY -exact

@@ -116,7 +116,9 @@ foreach entry $stacked {
   }
   set box [$ram getBBox]
   set below_box [$below getBBox]
-  if {[$box xMin] != [$below_box xMin] || [$box yMin] < [$below_box yMax] || [$box yMin] - [$below_box yMax] > [$block getDbUnitsPerMicron]} {
+  # The gap may reach eight rows, the period at which the rows meet the M4 tracks that the RAM pins must sit on.
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  if {[$box xMin] != [$below_box xMin] || [$box yMin] < [$below_box yMax] || [$box yMin] - [$below_box yMax] > 8 * $row_height} {
     lappend row_problems "[$ram getName] is not stacked on [$below getName]"
   }
 }
@@ -127,6 +129,43 @@ if {[llength $row_problems]} {
   fail macros [join $row_problems "; "]
 } else {
   pass macros "10 RAMs in one south row, hash banks stacked, R0 and MY as planned"
+}
+
+# RAM pins on tracks
+# Every signal pin of a RAM must have its centre on an M4 track, or the router may find no way in.
+set off_track {}
+foreach grid [$block getTrackGrids] {
+  if {[[$grid getTechLayer] getName] eq "M4"} {
+    set m4_tracks [$grid getGridY]
+  }
+}
+if {![info exists m4_tracks] || [llength $m4_tracks] < 2} {
+  fail ram_pins "the database has no M4 track grid"
+} else {
+  set track_origin [lindex $m4_tracks 0]
+  set track_pitch [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]
+  set checked 0
+  foreach ram $rams {
+    foreach iterm [$ram getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      foreach shape [$iterm getGeometries] {
+        lassign $shape layer box
+        if {[$layer getName] ne "M4"} continue
+        incr checked
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {($centre - $track_origin) % $track_pitch != 0} {
+          lappend off_track "[$ram getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$checked == 0} {
+    fail ram_pins "no M4 pin found on the RAMs"
+  } elseif {[llength $off_track]} {
+    fail ram_pins "[llength $off_track] of $checked RAM pins off the M4 tracks, such as [lindex $off_track 0]"
+  } else {
+    pass ram_pins "$checked RAM pins, all on M4 tracks"
+  }
 }
 
 # Keep-outs
