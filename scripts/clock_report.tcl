@@ -4,18 +4,50 @@
 set corner $::env(CLOCK_CORNER)
 set stage $::env(FLOW_PREVIOUS)
 
+proc fail {reason} {
+  puts "clock_report: $reason"
+  puts "clock_report: FAIL"
+  exit 1
+}
+
 # One corner in the session, so every arrival below is that corner's
 source $::env(PLATFORM_TCL)
 define_corners $corner
 foreach file $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $file
 }
-read_db $::env(FLOW_BUILD)/$stage.odb
+set odb $::env(FLOW_BUILD)/$stage.odb
+if {![file readable $odb]} {
+  fail "cannot read $odb"
+}
+read_db $odb
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+
+# Clock tree
+# Before the tree is built, a clock port drives its gates and registers itself, and propagated arrivals
+# through that one net would read as a tree. So every clock port must drive buffers or inverters alone.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      fail "[get_name $clock] has no port net in $odb"
+    }
+    set direct {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        lappend direct [regsub {_ASAP7_75t_.*} $master ""]
+      }
+    }
+    if {[llength $direct]} {
+      fail "[get_name $clock] drives [llength $direct] cells directly ([lrange [lsort -unique $direct] 0 4]), so $stage has no clock tree"
+    }
+  }
+}
 
 # Parasitics from the wires once the design is routed, else from placement
 set routed 0
@@ -111,7 +143,9 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     lappend all $value
     if {[dict exists $port_flops $name]} { lappend ports $value }
   }
-  if {![llength $all]} continue
+  if {![llength $all]} {
+    fail "$clock reaches no register in $stage"
+  }
   lassign [summary $all] low mean high
   lappend lines [format "%-10s %-16s %6d %8.1f %8.1f %8.1f %8.1f %10s" $clock registers [llength $all] $low $mean $high [expr {$high - $low}] ""]
   if {[llength $ports]} {
@@ -136,3 +170,4 @@ puts $file [join $lines \n]
 close $file
 puts [join $lines \n]
 report_clock_skew
+puts "clock_report: PASS, [llength [all_clocks]] clocks of $stage at the $corner corner in $reports/${stage}_clock_$corner.txt"

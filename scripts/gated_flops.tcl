@@ -11,6 +11,26 @@ if {[catch {read_design $env(TARGET_INPUT)} message]} {
   exit 1
 }
 
+# A gate whose enable is tied high or left undriven never stops its clock, so its flops count as ungated.
+proc gate_kind {inst} {
+  set net [[$inst findITerm ENA] getNet]
+  if {$net eq "NULL"} {
+    return "gate with an open enable"
+  }
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      if {[string match TIEHI* [[[$candidate getInst] getMaster] getName]]} {
+        return "gate with a tied enable"
+      }
+      return gate
+    }
+  }
+  if {[llength [$net getBTerms]]} {
+    return gate
+  }
+  return "gate with an open enable"
+}
+
 # Walks from a clock pin back through buffers and inverters. Returns gate, port or what drives the clock instead.
 proc clock_source {iterm} {
   for {set step 0} {$step < 100} {incr step} {
@@ -30,7 +50,7 @@ proc clock_source {iterm} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
-      return gate
+      return [gate_kind $inst]
     }
     if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
       return [regsub {_ASAP7_75t_.*} $master ""]

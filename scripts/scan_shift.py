@@ -73,6 +73,9 @@ def trace(cells):
                 found.extend(hops(pins["Y"], inverted ^ (kind == "inv")))
         return found
 
+    # A scan port wired through to its scan output would shift correctly, so a chain must hold a flop.
+    if flops == 0:
+        fail("the netlist has no scan flop")
     chains = []
     visited = 0
     for index in range(CHAINS):
@@ -85,6 +88,8 @@ def trace(cells):
             step = hops(step[0][1]["QN"], inverted)
         if len(step) != 1 or step[0][1] != f"scan_out[{index}]":
             fail(f"chain {index} is broken after {length} flops: {[item[:2] for item in step][:4]}")
+        if length == 0:
+            fail(f"chain {index} holds no scan flop")
         chains.append((length, step[0][2]))
         visited += length
     if visited != flops:
@@ -142,7 +147,11 @@ def main():
     arguments = [f"+cycles={max(length for length, _ in chains) + EXTRA_CYCLES}"]
     for index, (length, inverted) in enumerate(chains):
         arguments += [f"+length{index}={length}", f"+inverted{index}={int(inverted)}"]
-    run = subprocess.run(["vvp", "-n", str(binary)] + arguments, capture_output=True, text=True)
+    # The stitched netlist shifts in about eight minutes, so an hour means the simulation hangs.
+    try:
+        run = subprocess.run(["vvp", "-n", str(binary)] + arguments, capture_output=True, text=True, timeout=3600)
+    except subprocess.TimeoutExpired:
+        fail("the simulation did not finish within an hour")
     (OUT / "run.log").write_text(run.stdout + run.stderr)
     results = re.findall(r"^scan_shift: chain (\d+) shifted (\d+) bits, (\d+) wrong$", run.stdout, re.M)
     for line in run.stdout.splitlines():

@@ -66,3 +66,9 @@ $(final_netlist): $(FINAL_ODB)
 	mkdir -p $(TARGETS_OUT)
 	scripts/write_netlist.tcl $< $@
 	touch -r $< $@
+
+# Every own check on bad inputs that it must reject, made from a small netlist of cutter_sce (about a minute).
+# It shares the checks' output folders, so it never runs beside 'make targets'.
+.PHONY: own-check-faults
+own-check-faults:
+	python3 scripts/own_check_faults.py

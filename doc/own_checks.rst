@@ -1,0 +1,185 @@
+Own checks
+==========
+
+The ``signoff`` command checks the testbench, equivalence, timing, the physical design and the power grid, but several of the specification's targets lie outside it.
+We measure those with short scripts in ``scripts/``.
+``make targets`` runs most of them on the flow's outputs, and each prints one line ``TARGET name value limit PASS|FAIL`` and exits non-zero on FAIL.
+The scan shift simulation and the clock report run from ``flow/flow.mk`` (``make scan-shift`` and ``make clock-report``) and end with ``NAME: PASS`` or ``NAME: FAIL``.
+
+A check that cannot run fails.
+A missing tool or file, a netlist that does not parse, a log without the line the script reads, or a crash gives FAIL and a non-zero exit, never a pass, a zero or a skipped line.
+
+Checks
+------
+
+The good inputs below are the outputs of the flow on commit 55fcf39, through scan stitching.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 14 32
+
+   * - script
+     - what it measures
+     - limit
+     - good input, as last seen
+   * - ``gated_flops.tcl``
+     - flops whose clock comes from a clock gate through buffers and inverters alone, on a netlist or a database; a gate with its enable tied high or left open does not count
+     - at least 90%
+     - 96.3% on the synthesized netlist and on the stitched database (12,409 of 12,891 flops)
+   * - ``vt_share.tcl``
+     - SLVT cells as a share of the standard cells, fill, decap and tap cells left out
+     - at most 28%
+     - 11.7% on the synthesized netlist, 7.4% after detailed placement
+   * - ``placed_cells.tcl``
+     - placed standard cells against the planned 48,000 (reported); a database with any cell unplaced gives no figure
+     - at most 72,000 (1.5 times the plan)
+     - 60,894 after detailed placement, 1.27 times the plan
+   * - ``utilization.tcl``
+     - cell and RAM area over the core area
+     - 44% to 48% at the floorplan, 44% to 60% after placement
+     - 46.0% at the floorplan, 48.4% after detailed placement
+   * - ``four_state.sh``
+     - control outputs (``load_tready``, ``site_tready``, ``out_tvalid``, ``out_tlast``, ``ring_out_valid``, ``scan_out``) that are unknown on any core cycle from the fourth ring cycle of reset on, in Icarus with every register starting unknown, on RTL or a netlist
+     - none, over at least 300 cycles
+     - none in 427 cycles on RTL and on the synthesized netlist
+   * - ``idle_ratio.py``
+     - standard-cell power of the workload's idle window over its full-load window, from the activity of the main testbench on a netlist, at the typical corner
+     - at most 15%
+     - 6.0% on the synthesized netlist (0.812 mW against 13.469 mW)
+   * - ``sustained_netlist.sh``
+     - cycles of the sustained test on a netlist, from signoff's gate-level log when it is newer than the netlist, else from its own run of the workload
+     - at most 42,000 cycles
+     - 35,614 cycles on the synthesized netlist
+   * - ``scan_shift.py`` with ``tb/scan``
+     - each of the nine chains traced from ``scan_in`` to ``scan_out`` through the scan flops, then 256 random bits shifted through all of them at once in Icarus
+     - every chain whole, holding every scan flop, and no bit wrong
+     - 9 chains, 12,891 flops, no bit wrong on the stitched database
+   * - ``clock_report.tcl``
+     - clock insertion delay and skew of every register, of the port registers and of each RAM, at one corner; it fails when a clock port drives anything but buffers and inverters (no clock tree yet) or a clock reaches no register
+     - reported (the port budgets and skew at port registers are checked by ``signoff``)
+     - after the clock tree at the slow corner, core_clk 439.4 to 555.7 ps over 12,803 registers (116.3 ps skew), ring_clk 6.9 ps skew
+
+Bad inputs
+----------
+
+Every check was run on inputs that it must reject, and the table gives the line it printed.
+Each one exited non-zero.
+The commands run from the project root with ``FLOW_HOME`` set, as ``make targets`` sets it, and take their good inputs from a flow run in ``build/flow``.
+``scripts/own_check_faults.py FAULT INPUT OUTPUT`` writes a faulty copy of a netlist, and the faults are listed in the script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - script
+     - bad input
+     - printed
+     - command
+   * - ``gated_flops.tcl``
+     - synthesized netlist with every clock gate replaced by a buffer
+     - ``TARGET gated_flops 0.0% >=90% FAIL``
+     - ``scripts/own_check_faults.py gates-bypassed build/flow/synth.v build/faults/bypassed.v; scripts/gated_flops.tcl build/faults/bypassed.v``
+   * - ``gated_flops.tcl``
+     - synthesized netlist with every gate in place and its enable tied high
+     - ``ungated, clock from gate with a tied enable: 12409`` and ``TARGET gated_flops 0.0% >=90% FAIL``
+     - ``scripts/own_check_faults.py enables-tied build/flow/synth.v build/faults/tied.v; scripts/gated_flops.tcl build/faults/tied.v``
+   * - ``gated_flops.tcl``
+     - the first half of the synthesized netlist
+     - ``gated_flops: STA-0171`` and ``TARGET gated_flops - >=90% FAIL``
+     - ``scripts/own_check_faults.py truncated build/flow/synth.v build/faults/half.v; scripts/gated_flops.tcl build/faults/half.v``
+   * - ``vt_share.tcl``
+     - synthesized netlist with cells swapped to SLVT up to 35%
+     - ``TARGET vt_share 35.0% <=28% FAIL``
+     - ``scripts/own_check_faults.py slvt build/flow/synth.v build/faults/slvt.v; scripts/vt_share.tcl build/faults/slvt.v``
+   * - ``placed_cells.tcl``
+     - the floorplan database, in which no cell is placed
+     - ``build/flow/floorplan.odb is not a placed design`` and ``TARGET placed_cells - <=72000 FAIL``
+     - ``scripts/placed_cells.tcl build/flow/floorplan.odb``
+   * - ``placed_cells.tcl``
+     - a small floorplanned database with 72,147 placed cells
+     - ``TARGET placed_cells 72147 <=72000 FAIL``
+     - ``make own-check-faults``
+   * - ``utilization.tcl``
+     - the detailed placement database against the floorplan's window
+     - ``TARGET utilization_floorplan 48.4% 44..48% FAIL``
+     - ``scripts/utilization.tcl build/flow/detail_place.odb floorplan``
+   * - ``utilization.tcl``
+     - a netlist, which has no core
+     - ``has no core area`` and ``TARGET utilization_floorplan - 44..48% FAIL``
+     - ``make own-check-faults``
+   * - ``four_state.sh``
+     - synthesized netlist with ``out_tvalid`` cut from its driver and driven from a flop that no reset reaches
+     - ``four_state: out_tvalid is 00000000x at 39.072 ns`` and ``TARGET four_state_netlist 427 =0 FAIL``
+     - ``scripts/own_check_faults.py output-unknown build/flow/synth.v build/faults/unknown.v; scripts/four_state.sh build/faults/unknown.v``
+   * - ``four_state.sh``
+     - the first half of a netlist
+     - ``Icarus cannot build the testbench`` and ``TARGET four_state_netlist - =0 FAIL``
+     - ``make own-check-faults``
+   * - ``idle_ratio.py``
+     - synthesized netlist with 4,096 extra flops on the ungated core clock, each toggling on every cycle
+     - ``idle window 33866 to 37418 ns, standard cells 5.553 mW`` and ``TARGET idle_ratio 30.5% <=15% FAIL``
+     - ``scripts/own_check_faults.py free-running build/flow/synth.v build/faults/free.v; python3 scripts/idle_ratio.py build/faults/free.v``
+   * - ``idle_ratio.py``
+     - synthesized netlist with every clock gate replaced by a buffer, which breaks the registers whose enable is their gate
+     - ``the workload run fails on the netlist`` and ``TARGET idle_ratio - <=15% FAIL``
+     - ``python3 scripts/idle_ratio.py build/faults/bypassed.v``
+   * - ``sustained_netlist.sh``
+     - synthesized netlist with every clock gate replaced by a buffer, run without a gate-level log
+     - ``the workload fails in build/targets/sustained_netlist/workload.log`` and ``TARGET sustained_netlist - <=42000 FAIL``
+     - ``scripts/sustained_netlist.sh build/faults/bypassed.v build/no_signoff``
+   * - ``sustained_netlist.sh``
+     - a gate-level log that reports 45,000 cycles, newer than the netlist
+     - ``TARGET sustained_netlist 45000 <=42000 FAIL``
+     - ``make own-check-faults``
+   * - ``sustained_netlist.sh``
+     - gate-level logs with ``BENCH FAIL``, or without ``FIGURE sustained_cycles``
+     - ``the workload fails in ...`` or ``no FIGURE sustained_cycles in ...``, then ``TARGET sustained_netlist - <=42000 FAIL``
+     - ``make own-check-faults``
+   * - ``scan_shift.py``
+     - stitched netlist with the scan inputs of two flops in different chains swapped
+     - ``chain 3 is broken after 2317 flops: [('port', 'scan_out[6]')]`` and ``scan_shift: FAIL``
+     - ``scripts/write_netlist.tcl build/flow/stitch.odb build/faults/stitch.v; scripts/own_check_faults.py scan-swapped build/faults/stitch.v build/faults/swapped.v; python3 scripts/scan_shift.py build/faults/swapped.v``
+   * - ``scan_shift.py``
+     - stitched netlist with one scan input tied low, which cuts its chain
+     - ``chain 3 is broken after 1242 flops: []``
+     - ``scripts/own_check_faults.py scan-cut build/faults/stitch.v build/faults/cut.v; python3 scripts/scan_shift.py build/faults/cut.v``
+   * - ``scan_shift.py``
+     - stitched netlist whose chains are whole, with the shift enable of one flop tied low
+     - ``chain 3 cycle 1600 reads x, expected 0`` and ``chains 3 shifted wrongly``
+     - ``scripts/own_check_faults.py scan-enable-low build/faults/stitch.v build/faults/no_shift.v; python3 scripts/scan_shift.py build/faults/no_shift.v``
+   * - ``clock_report.tcl``
+     - the resized database, before the clock tree
+     - ``core_clk drives 527 cells directly (ICGx1 SDFHx1 SDFHx2 fakeram7_256x34 fakeram_256x128), so resize has no clock tree`` and ``clock_report: FAIL``
+     - ``make clock-report CLOCK_STAGE=resize``
+   * - every script
+     - a path that does not exist
+     - ``cannot read ...``, or the usage line, then the FAIL line
+     - ``make own-check-faults``
+
+Fault run
+---------
+
+``make own-check-faults`` repeats most of the table in about a minute, without any flow output.
+It writes a small netlist of ``cutter_sce`` into ``build/own_check_faults`` (the full port list, nine chains of four scan flops behind one clock gate each, a buffer at each clock root), floorplans copies of it, and runs 35 cases.
+Every check must pass on the good small netlist and fail on each fault with the line given for it, so a script that crashes on a fault, or fails it for another reason, is caught as well.
+The run writes into the same output folders as the checks, so it never runs beside ``make targets``.
+It is not part of ``make ci``.
+
+Script changes
+--------------
+
+Two scripts accepted a bad input and were changed, and a third was made to name its cause.
+
+- ``gated_flops.tcl`` counted a flop as gated as soon as an ICG cell drove its clock. With every gate's enable tied high, the synthesized netlist still read ``TARGET gated_flops 96.3% >=90% PASS``. A gate whose enable is driven by a tie-high cell, or by nothing, now counts as no gate.
+- ``clock_report.tcl`` printed a full report for any database and had no verdict. On the resized database, before the clock tree, it reported 5,201 ps of setup skew across the single clock net and exited 0. It now fails when a clock port drives anything but buffers and inverters, and when a clock reaches no register, where it used to skip that clock without a word. It ends with ``clock_report: PASS`` or ``clock_report: FAIL``.
+- ``scan_shift.py`` rejected a netlist without scan flops, in which each ``scan_out`` is buffered from its ``scan_in``, only because the simulation saw every bit a cycle early. It now fails on such a netlist by name (``the netlist has no scan flop``), and on any chain without a flop. Its simulation also has a time-out of an hour, against about eight minutes on the stitched netlist.
+
+With the root gates alone held open, the synthesized netlist gives an idle ratio of 7.0% against 6.0%, so that fault is not a bad input for ``idle_ratio.py`` at this stage.
+The synthesized netlist has no clock tree, and the root gates will save more on the final netlist, whose tree lies below them.
+
+Not run yet
+-----------
+
+The flow had not written ``final.odb`` when these checks were run.
+So the final-netlist goals of ``make targets`` (``gated-flops-final``, ``vt-share``, ``four-state-final``, ``idle-ratio``, ``sustained-netlist``) and ``make scan-shift`` were run on the synthesized netlist or the stitched database instead, and the clock report on the clock tree stage alone, not after routing.
+Their bad inputs are the same edits, made on ``build/targets/final.v``, the netlist that ``make targets`` writes from the final database.
