@@ -38,6 +38,7 @@ ci:
 	if [ $$function -ne 0 ] || [ $$placed -ne 0 ]; then echo "CI: function checks exit $$function, flow exit $$placed"; exit 1; fi
 	signoff run $(CONFIG) --early build/flow/detail_place.odb -j $(CI_CORES) --out build/signoff/ci_early
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=build/flow/detail_place.odb
+	$(MAKE) --no-print-directory own-check-faults
 
 # The whole block from RTL to GDS, ECO included, then the full sign-off run, the scan shift simulation, the clock
 # report and the own target scripts. Each step runs even if an earlier check failed, and the goal fails if any did.
