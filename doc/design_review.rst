@@ -43,13 +43,13 @@ The status column gives the last result, from the bench through ``signoff run --
      - Flat 16 x 8 patch, ``G`` = 8: 1,012 hits and 150 empty offsets per pass, each empty offset held to the 8-cycle weight prefetch, give 5,248 cycles per pass and 41,984 in all. The final drain takes the layer over 42,000.
      - An offset without hits takes no weight fetch and no array slot, the probe runs ahead until it finds hits, and the site unit has two tile buffers.
      - ``workload``: the sustained test on a surface patch, printing ``FIGURE sustained_cycles``. The sign-off goal holds it to 42,000 on RTL and on the final netlist.
-     - ``workload`` passes at 35,046 cycles on RTL; the final netlist is not built yet
+     - ``workload`` passes at 35,014 cycles on RTL (commit 48630dc)
    * - R5
      - moderate
      - With one tile buffer the next tile's 16 sites arrive only after the offset-26 probe, about 12 cycles per tile and pass, 770 cycles in all.
      - Two 16-entry tile buffers.
      - ``workload``
-     - passes (35,046 cycles)
+     - passes (35,014 cycles)
    * - R6
      - serious
      - Layer A with ``G`` = 1 runs on bank 0, so the next layer's group 0 loads into bank 1. The next layer's pass 0 then uses bank 0 and runs on A's weights, or waits for ever.
@@ -151,7 +151,7 @@ The status column gives the last result, from the bench through ``signoff run --
      - A run of empty offsets with the array idle, as in most tiles of the sustained chunk. The weight fetch of the next offset with hits began only when its first hit reached stage 4, and that hit waited at the head of the hit list for the last of the eight rows, so its first quarter entered the array at stage 16 instead of 9. With the fetch moved earlier, an empty offset that stayed at the head for a cycle after its last results, and tables loaded less than four cycles apart, still cost a stage or more. In a tile of 16 sites whose only neighbours are at offset 26, the last results of offset 25 and the first of offset 26 reach stage 4 in consecutive cycles. The empty table of offset 25 was held at the head for one more cycle, because the younger table carried the tile end, and the first hit of offset 26 entered the array at stage 10.
      - The fetch reads an offset's rows from the cycle its keys load, moves on to the next offset when the first results show no hit, and goes back to the oldest offset with hits. Each quarter's shadow weights become active as that quarter of the first hit enters the array, so the first hit goes to the gather once row 4 is read. Tables load at least four cycles apart, and a table with no hit left is freed at the edge that takes its last results. It stays only when it takes a tile end in that same cycle.
      - Assertion ``probe_to_array`` in ``cutter_probe`` on every key of every bench run, which exempts only keys with a hash or weight bank conflict and hits queued behind other work, with the cover ``probe_to_array_reached``. Assertion ``first_hit_rows`` on the rows that follow a first hit. ``probe_slots``, case ``probe_far``: sites whose first hit follows a long run of empty offsets, among them a tile of 16. ``workload`` for the cycle count.
-     - before the fix the assertion failed in 11 of the 12 runs (all but ``core_reset``, which checks no key), first at stage 16 in each. After the weight fetch change the case ``probe_far`` still failed, with the first hit of offset 26 at stage 10, which the assertion reported at stage 22 for the fourth hit of that offset. With the empty table released no run fails, 163 keys are checked in 11 runs (16 in ``workload``), and the sustained test takes 35,046 cycles (35,614 before the weight fetch change)
+     - before the fix the assertion failed in 11 of the 12 runs (all but ``core_reset``, which checks no key), first at stage 16 in each. After the weight fetch change the case ``probe_far`` still failed, with the first hit of offset 26 at stage 10, which the assertion reported at stage 22 for the fourth hit of that offset. With the empty table released no run fails, 163 keys are checked in 11 runs (16 in ``workload``), and the sustained test takes 35,046 cycles (35,614 before the weight fetch change, 35,014 after R24)
    * - R23
      - serious
      - Two sites in one tile whose offset-25 key is absent but whose home slot holds another voxel, so its second read is deferred behind the other site's home read. Offset 26 loads four cycles later and its fetch starts on time, but offset 25 was kept at the head of the hit list for one more cycle because a younger table carried the tile end, and offset 26's first hit entered the array at stage 10. The bench's ``probe_far`` tile of 16 sites met the same case.

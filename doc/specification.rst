@@ -905,6 +905,15 @@ At 1.4:1 and snapped to rows and sites that is 237.708 x 169.830 um, and the die
 The outline moves with the RTL until RTL freeze.
 A RAM of 84 um is half the core height, so the RAM row and the logic band above it are each about 84 um tall.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 48630dc, the last commit that changed ``rtl/``.
+Its synthesis with the settings of ``flow/config.mk`` gives 61,847 standard cells of 8,663 um2, and with the RAMs' 9,927 um2 that is 18,590 um2.
+At 46% utilization and 1.4:1, snapped to rows and sites, the core is 237.978 x 169.830 um (1.401:1), and the die, with eight rows on each side for the pins, is 242.298 x 174.150 um.
+The margin is eight rows because it must be a multiple of the M4 pitch, so that every RAM pin lies on an M4 track (run F1 in ``runs/``).
+A later RTL change needs a reason from a report, a review finding or a failing test, written in its commit message.
+
 Array columns and size
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -933,7 +942,7 @@ The units that scale with it were synthesized alone at three and at four columns
 Three columns would save about 6,900 cells in that count, about 14% of the block, which would leave roughly 52,000 of the 60,761 placed cells of run P3.
 Neither size reaches the estimate of 48,000.
 Three columns would also cost 44 instead of 32 cycles per hit, and the sustained test took 48,259 cycles at three columns on RTL, over the specification's figure of 42,000 for the sustained test at four columns.
-We keep four columns: it meets the throughput target with 35,046 cycles, and the size above the estimate is reported as it is.
+We keep four columns: it meets the throughput target with 35,014 cycles, and the size above the estimate is reported as it is.
 
 Macros
 ~~~~~~
