@@ -138,7 +138,7 @@ module cutter_sce_tb;
   initial begin
     #1us;
     if (test_name == "workload")
-      #79us;
+      #149us;
     else
       #49us;
     fatal("watchdog: the run did not finish in time");
@@ -454,6 +454,31 @@ module cutter_sce_tb;
         fail("out_tvalid high during a core reset or in the first cycle after it");
     end
     core_reset_sampled <= !core_rst_n;
+  end
+
+  // Cycle n after a core reset is the nth cycle with core_rst_n high. The reset's hash clear holds
+  // load_tready low up to cycle 257, and it rises in cycle 258 unless a layer has been started.
+  localparam int RESET_READY_CYCLE = 258;
+  int cycles_after_reset = 0;
+  int ready_after_reset = -1;
+  int reset_ready_checks = 0;
+
+  always @(posedge core_clk) begin : reset_clear_rule
+    if (!core_rst_n) begin
+      cycles_after_reset = 0;
+      ready_after_reset = -1;
+    end else if (cycles_after_reset < RESET_READY_CYCLE) begin
+      cycles_after_reset++;
+      if (load_tready && ready_after_reset < 0)
+        ready_after_reset = cycles_after_reset;
+      if (load_tready && cycles_after_reset < RESET_READY_CYCLE)
+        fail($sformatf("load_tready high in cycle %0d after a core reset, during its hash clear", cycles_after_reset));
+      if (cycles_after_reset == RESET_READY_CYCLE && !layer_pending && !layer_active) begin
+        reset_ready_checks++;
+        if (!load_tready)
+          fail($sformatf("load_tready still low in cycle %0d after a core reset", RESET_READY_CYCLE));
+      end
+    end
   end
 
   // flush drops the packets, tiles and results in flight, as a host restarting at a boundary
@@ -909,6 +934,16 @@ module cutter_sce_tb;
     finish_layer(0, 0);
     if (load_queue.size() != 0)
       fail("weights of later groups not all taken");
+
+    // the same chunk in tiles of 4 sites, printed without a bound
+    read_case(1, "workload_small");
+    send_weights(1, 0);
+    wait_loads(5000);
+    for (int group = 1; group < case_groups[1]; group++)
+      send_weights(1, group);
+    start_layer(1, SITES_BEFORE);
+    finish_layer(1, 0);
+    $display("FIGURE small_tile_cycles %0d", last_out_cycle - ready_cycle);
   endtask
 
   task automatic test_probe_slots();
@@ -953,6 +988,10 @@ module cutter_sce_tb;
 
     // every offset hits, in tiles of one to three sites
     run_case(1);
+
+    // offset 26 finds nothing and hands the tile end to offset 25, whose last second read has waited
+    read_case(2, "end_handover");
+    run_case(2);
   endtask
 
   task automatic test_placement();
@@ -1589,6 +1628,33 @@ module cutter_sce_tb;
     $display("FIGURE first_output_cycles %0d", first_out_cycle - ready_cycle);
   endtask
 
+  // cycles from the first site_tready to the last output beat of each pass, measured on RTL
+  localparam longint FETCH_LAST_TILE_PASS_CYCLES = 193;
+  localparam longint FETCH_LAST_TILE_CYCLES = 403;
+
+  task automatic test_fetch_last_tile();
+    longint pass_cycles;
+    longint layer_cycles;
+    read_case(5, "fetch_last_tile");
+    send_chunk(5);
+    send_weights(5, 0);
+    wait_loads(5000);
+
+    // Group 1 waits at the pin until the start turns the bank pointer, so the count does not depend
+    // on the ring. Pass 0's tile ends before group 1 is in, and pass 1 has no group after it.
+    send_weights(5, 1);
+    out_mark = out_taken + case_sites[5];
+    out_mark_cycle = -1;
+    start_layer(5, SITES_BEFORE);
+    finish_layer(5, 0);
+    pass_cycles = out_mark_cycle - ready_cycle;
+    layer_cycles = last_out_cycle - ready_cycle;
+    $display("fetch_last_tile: pass 0 ends after %0d cycles, the layer after %0d", pass_cycles, layer_cycles);
+    if (pass_cycles != FETCH_LAST_TILE_PASS_CYCLES || layer_cycles != FETCH_LAST_TILE_CYCLES)
+      fail($sformatf("fetch_last_tile: pass 0 and the layer took %0d and %0d cycles, expected %0d and %0d",
+                     pass_cycles, layer_cycles, FETCH_LAST_TILE_PASS_CYCLES, FETCH_LAST_TILE_CYCLES));
+  endtask
+
   task automatic test_load_order();
     logic [31:0] value;
     longint sent;
@@ -1674,7 +1740,7 @@ module cutter_sce_tb;
 
   task automatic test_reset_in_clear();
     longint clear_cycle;
-    int held;
+    int checks;
     read_case(2, "clear_a");
     read_case(3, "clear_b");
     run_case(2);
@@ -1689,18 +1755,13 @@ module cutter_sce_tb;
     send_packet(3, PACKET_HASH);
     core_reset_release(4);
 
-    // the reset's own clear holds the load stream for 256 cycles from the last reset cycle
-    held = 0;
-    while (held < 1000) begin
-      @(posedge core_clk);
-      held++;
-      if (load_tready)
-        break;
-    end
-    $display("load_tready rises %0d cycles after a core reset", held);
-    if (held < 256)
-      fail($sformatf("load_tready high %0d cycles after a core reset, before its hash clear of 256 cycles has ended",
-                     held));
+    // the reset's own clear holds the load stream for 256 cycles, and load_tready rises in cycle 258
+    checks = reset_ready_checks;
+    cycles(RESET_READY_CYCLE + 2);
+    $display("load_tready rises in cycle %0d after a core reset", ready_after_reset);
+    if (ready_after_reset != RESET_READY_CYCLE || reset_ready_checks != checks + 1)
+      fail($sformatf("load_tready rises in cycle %0d after a core reset in a hash clear, expected %0d",
+                     ready_after_reset, RESET_READY_CYCLE));
     wait_loads(3000);
     clear_reset_seen();
 
@@ -1722,6 +1783,7 @@ module cutter_sce_tb;
       "probe_slots": begin
         test_probe_slots();
         test_first_hit_late();
+        test_fetch_last_tile();
       end
       "probe_banks": test_probe_banks();
       "placement": test_placement();

@@ -160,6 +160,12 @@ def workload():
     assert sum(map(sum, model.hits(case.table, coords))) == 1024
     case.write()
 
+    # the same chunk, features and weights, with the sites sent in tiles of 4
+    small = plain_case("workload_small", 1, coords, list(coords), GROUPS_MAX, 1, tiles=[4] * 32)
+    assert (small.features, small.weights, small.scales, small.shifts) == \
+        (case.features, case.weights, case.scales, case.shifts)
+    small.write()
+
 
 # Home and second slot
 
@@ -673,6 +679,61 @@ def reset_clear():
         assert changed >= 8, f"rows {cleared.start} to {cleared.stop - 1} cleared: {changed} sites differ"
 
 
+# Weight fetch hand-over at the end of a pass, and a tile end handed to an older table
+
+def fetch_last_tile():
+    """A pass whose only tile ends with a hit that turns up after its offset gave up the fetch.
+
+    The five sites stand 4 apart in x, so the keys of each offset share one hash bank and are
+    read one per cycle. Site 0 finds a neighbour at offset 25 in its first read, and site 4 one
+    at offset 26 in its last read. No later offset can take the fetch, because the tile is the
+    last of its pass and the next group's bank is not full.
+    """
+    sites = [model.pack(100 + 4 * i, 30, 40) for i in range(5)]
+    coords = [model.neighbour(sites[0], 25), model.neighbour(sites[4], 26)]
+    case = plain_case("fetch_last_tile", 30, coords, sites, 2, 0)
+    rows = model.hits(case.table, sites)
+    assert [[k for k in range(model.OFFSETS) if row[k]] for row in rows] == [[25], [], [], [], [26]]
+    for k in (25, 26):
+        assert len({model.home_slot(model.neighbour(site, k)) & 3 for site in sites}) == 1
+    case.write()
+
+
+def end_handover():
+    """A tile whose empty last offset hands its end marker to offset 25, which still waits for a read.
+
+    Four sites sit at x = 255, so only two sites have an offset-26 key, and those two keys fall
+    in different banks. Three offset-25 keys have their home slot in bank b and three in bank
+    b ^ 2, where the second slots of the first three lie. The third key in bank b finds its
+    home slot held by a far voxel, so its second read waits behind the home reads of bank b ^ 2.
+    Nothing is found at offsets 25 and 26, and every site finds itself.
+    """
+    rng = random.Random(31)
+    sites = [model.pack(*site) for site in
+             ((100, 2, 50), (255, 1, 50), (255, 3, 50), (100, 4, 50), (255, 7, 50), (255, 5, 50))]
+    near = [model.neighbour(site, k) for site in sites for k in range(model.OFFSETS)]
+    first = [model.neighbour(site, 25) for site in sites]
+    bank = model.home_slot(first[0]) & 3
+    in_bank = [key for key in first if model.home_slot(key) & 3 == bank]
+    blocked = in_bank[2]
+    while True:
+        far = rng.randrange(1 << 24)
+        if model.home_slot(far) == model.home_slot(blocked) and far not in near:
+            break
+    coords = list(sites) + [far]
+    case = plain_case("end_handover", 32, coords, sites, 2, 1)
+
+    assert sorted(model.home_slot(key) & 3 for key in first) == sorted([bank] * 3 + [bank ^ 2] * 3)
+    assert all(model.second_slot(key) & 3 == bank ^ 2 for key in in_bank)
+    last = [model.neighbour(site, 26) for site in sites]
+    assert sum(key is None for key in last) == 4
+    assert len({model.home_slot(key) & 3 for key in last if key is not None}) == 2
+    assert case.table[model.home_slot(blocked)] == model.entry(1, far, len(sites))
+    for row in model.hits(case.table, sites):
+        assert [k for k in range(model.OFFSETS) if row[k]] == [13]
+    case.write()
+
+
 def main():
     for old in OUT.glob("*.hex"):
         old.unlink()
@@ -691,6 +752,8 @@ def main():
     errors()
     streams()
     far_hits()
+    fetch_last_tile()
+    end_handover()
     reset_clear()
 
 
