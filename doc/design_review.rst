@@ -4,7 +4,7 @@ Cutter-SCE design review
 Before any design work, the plan was checked against the requirements by working concrete cases through it, in three passes: ordinary operation, limits with errors and mode changes, and the budgets.
 Each finding below has a failing case that shows it, and the plan was changed for every finding except R14.
 Findings R17 to R22 came from a second reading of the plan and from the RTL's own checks, after the RTL was written. R17 to R19 and R22 needed changes to the RTL and the interface or the specification, and R20 and R21 were already handled by the RTL and only needed a directed test and a rule in the interface.
-Findings R23 to R27 came from a review of the weight fetch and control changes (R17 to R19 and R22), made the same way by working cases through the changed design, some of them in simulation. R23, R24 and R27 were fixed, and R25 and R26 are open.
+Findings R23 to R27 came from a review of the weight fetch and control changes (R17 to R19 and R22), made the same way by working cases through the changed design, some of them in simulation. R23, R24 and R27 were fixed, R25 stands as a stated trade-off, and R26 is partly open.
 Ten findings are serious (R1, R3, R4, R6, R7, R8, R18, R20, R22 and R23).
 
 The covering runs named here are runs of the top-level testbench and of the flow.
@@ -156,7 +156,7 @@ The status column gives the last result, from the bench through ``signoff run --
      - serious
      - Two sites in one tile whose offset-25 key is absent but whose home slot holds another voxel, so its second read is deferred behind the other site's home read. Offset 26 loads four cycles later and its fetch starts on time, but offset 25 was kept at the head of the hit list for one more cycle because a younger table carried the tile end, and offset 26's first hit entered the array at stage 10. The bench's ``probe_far`` tile of 16 sites met the same case.
      - An empty table is kept past its last results only when the tile end attaches to it in that same cycle, the one case in which the end marker would otherwise be lost (commit 621ffa9).
-     - ``probe_slots`` with ``probe_far``; assertion ``probe_to_array``.
+     - ``probe_slots`` with ``probe_far``; assertion ``probe_to_array``. ``probe_banks`` with ``end_handover``: a tile whose empty offset 25 takes the tile end in the cycle of its last results, which fails (tile end lost) on a scratch RTL copy without the guard.
      - passes: 163 keys checked in 11 runs, none late; before the fix two keys were late, one in each pass of the 16-site tile
    * - R24
      - moderate
@@ -173,12 +173,12 @@ The status column gives the last result, from the bench through ``signoff run --
    * - R26
      - moderate
      - The latency check exempts most first hits of the sustained test. Of 144 first hits that do not queue, 16 arrive at stage 9, 16 at stage 12 with the weight port busy, and 112 at stage 16, exempt because their results came two cycles late and the offset had already given up its fetch and restarted at row 0. Two mutants of the fetch policy survive, and the bench has no latency bound at the ports.
-     - None yet. A port-level latency case with an exact cycle count is being added for one mutant; a check of array-idle cycles between offsets would cover the rest.
+     - Partly. ``probe_slots`` now has a last-tile case (``fetch_last_tile``) with exact cycle counts at the ports (193 cycles to the end of pass 0, 403 to the end of the layer, measured on the RTL and not derived in full from the specification), which catches the mutant that keeps a fetch from being handed over. A check of array-idle cycles between offsets would cover the rest.
      - ``probe_to_array`` and its cover.
-     - open
+     - open: the mutant that leaves the fetch running after its last row (power only, no port effect) survives, and the exemptions stay broad
    * - R27
      - minor
      - The interface said ``load_tready`` rises in the 257th cycle after a core reset; the core reset is registered once inside the block, so the reset's hash clear runs in cycles 2 to 257 and ``load_tready`` rises in cycle 258. The bench checked only a lower bound.
      - The interface gives cycle 258.
      - ``core_reset``, ``loads_in_layer``.
-     - passes with the lower bound; an exact check is being added
+     - passes: every core reset in the bench is checked for ``load_tready`` low in cycles 1 to 257 and high in cycle 258; a scratch RTL whose clear skips a row fails it

@@ -780,8 +780,8 @@ Before the weight fetch started with an offset's keys it took 35,614 cycles.
 The estimate above still assumes the older 12-cycle weight lead, and is kept as the planning figure.
 
 Loading tables at least four cycles apart costs small tiles time, because each empty offset then takes four cycles instead of about two.
-In a scratch run the sustained chunk sent in tiles of four sites took about 44,300 cycles (40,640 before the change), over the target, while tiles of 8, 12 and 16 sites stayed below it (36,804, 35,880 and 35,014).
-The requirement's sustained test uses tiles of 16 sites, so its target holds, and the bench prints the four-site figure without a bound.
+In a scratch run the sustained chunk sent in tiles of four sites took about 44,300 cycles (40,640 before the change, 44,039 after R24), over the target, while tiles of 8, 12 and 16 sites stayed below it (36,804, 35,880 and 35,014).
+The requirement's sustained test uses tiles of 16 sites, so its target holds, and the bench's ``workload`` run prints the four-site figure (``small_tile_cycles``, 44,039 cycles) without a bound.
 
 Without offset skip, every empty offset holds the array for the eight-cycle weight prefetch, and the same chunk needs about 45,400 cycles, over the target under either probe policy.
 With one tile buffer, the next tile's sites arrive only after the last offset has been probed, which costs about 1,100 cycles over the layer (39,700 or 42,000 in all).
