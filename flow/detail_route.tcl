@@ -9,6 +9,39 @@ file mkdir $reports
 if {![grt::have_routes]} {
   error "the database holds no global route"
 }
+
+# Pins on tracks
+# The floorplan places core_clk by its centre, snapped to the M5 pitch, but the M5 tracks start 12 nm in, and
+# the router found no way to a pin off its track (DRT-0255 in run F2). Every pin off its layer's track grid
+# is moved to the nearest track along its edge before routing.
+set block [ord::get_db_block]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      foreach grid [$block getTrackGrids] {
+        if {[$grid getTechLayer] ne $layer} continue
+        set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+        set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
+        set centre [expr {$vertical ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+        set origin [lindex $tracks 0]
+        set pitch [expr {[lindex $tracks 1] - $origin}]
+        set offset [expr {($centre - $origin) % $pitch}]
+        if {$offset == 0} continue
+        set shift [expr {$offset <= $pitch / 2 ? -$offset : $pitch - $offset}]
+        set x [expr {([$box xMin] + [$box xMax]) / 2 + ($vertical ? $shift : 0)}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2 + ($vertical ? 0 : $shift)}]
+        place_pin -pin_name [$bterm getName] -layer [$layer getName] -location [list [micron $x] [micron $y]] \
+          -pin_size [list [micron [$box getDX]] [micron [$box getDY]]]
+        utl::info FLW 81 [format "%s moved %.3f um onto an %s track" [$bterm getName] [micron $shift] [$layer getName]]
+        incr moved
+      }
+    }
+  }
+}
+utl::info FLW 82 "$moved pins moved onto tracks"
 detailed_route -output_drc $reports/detail_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 
 # The router leaves its markers in the report, one 'violation type' line each.
