@@ -46,7 +46,7 @@ SIGNOFF_CORES ?= 8
 signoff:
 	$(MAKE) --no-print-directory gds NUM_CORES=$(SIGNOFF_CORES)
 	@status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/cutter_sce || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/cutter_sce || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
