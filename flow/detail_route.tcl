@@ -11,9 +11,9 @@ if {![grt::have_routes]} {
 }
 
 # Pins on tracks
-# The floorplan places core_clk by its centre, snapped to the M5 pitch, but the M5 tracks start 12 nm in, and
-# the router found no way to a pin off its track (DRT-0255 in run F2). Every pin off its layer's track grid
-# is moved to the nearest track along its edge before routing.
+# The router finds no way to a pin off its track (DRT-0255 on core_clk in run F2, whose floorplan snapped that
+# pin to the M5 pitch), so every pin off its layer's track grid is moved to the nearest track along its edge.
+# Since the floorplan puts core_clk on a track, this moves nothing unless a later edit puts a pin off track.
 set block [ord::get_db_block]
 set moved 0
 foreach bterm [$block getBTerms] {

@@ -182,7 +182,15 @@ foreach {side pitch length} [list left $horizontal_pitch $die_height right $hori
 
 # core_clk enters at the north centre, above the clock root.
 set pin_width [micron [[[ord::get_db_tech] findLayer $::env(IO_PLACER_V)] getWidth]]
-set clock_x [snap [expr {$die_width / 2}] $vertical_pitch]
+# Its centre goes on the M5 track nearest the die's centre line, since the tracks start 12 nm in from the edge.
+foreach grid [$block getTrackGrids] {
+  if {[[$grid getTechLayer] getName] eq $::env(IO_PLACER_V)} {
+    set track_x [$grid getGridX]
+  }
+}
+set track_origin [micron [lindex $track_x 0]]
+set track_pitch [micron [expr {[lindex $track_x 1] - [lindex $track_x 0]}]]
+set clock_x [expr {$track_origin + round(($die_width / 2 - $track_origin) / $track_pitch) * $track_pitch}]
 # The location is the pin's centre, so it stands one pin width below the edge to keep the pin inside the die.
 place_pin -pin_name core_clk -layer $::env(IO_PLACER_V) -location [list $clock_x [expr {$die_height - $pin_width}]] \
   -pin_size [list $pin_width [expr {2 * $pin_width}]]
