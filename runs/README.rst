@@ -48,5 +48,38 @@ The table gives each run's last stage and its figures at that stage, setup at SS
      - 9,572
      - :doc:`p3_pipelined_rtl`
 
-Hold is read with ideal clocks before the clock tree, so it says little yet.
-runs/signoff.csv is written by ``signoff run --record`` once a whole sign-off run has been made.
+   * - P4
+     - 48630dc (frozen)
+     - detailed placement
+     - 12.0
+     - 0
+     - -13.7
+     - not routed
+     - not routed
+     - 9,614
+     - this table (the CI flow on 4 threads)
+   * - F1
+     - fc2ecb1
+     - global route (detailed route stopped)
+     - 0.0
+     - 0
+     - 5.2
+     - 0
+     - not routed
+     - 10,836
+     - :doc:`f1_first_full_pass`
+   * - F2
+     - fc2ecb1
+     - global route (detailed route unfinished)
+     - -0.9
+     - -0.002
+     - 5.0
+     - 0
+     - 28,117 after the router's first iteration
+     - 10,845
+     - :doc:`f2_detailed_route`
+
+Up to P4, hold is read with ideal clocks before the clock tree, so it says little.
+F1 and F2 give their figures at the last stage reached, with the global route's parasitics at global route and extracted ones after detailed routing.
+P4 is the frozen RTL's placement, taken from the flow that CI runs, read with ``make flow-report``.
+runs/signoff.csv is written by ``signoff run --record`` (``make signoff``).
