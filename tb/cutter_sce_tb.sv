@@ -1656,7 +1656,6 @@ module cutter_sce_tb;
   endtask
 
   task automatic test_load_order();
-    logic [31:0] value;
     longint sent;
 
     // legal: the next chunk queued right behind the last weight packet of the running layer
@@ -1691,23 +1690,10 @@ module cutter_sce_tb;
     wait (ring_queue.size() == 0);
     sent = out_taken;
     cycles(300);
-    poll_status_bit(LOAD_ORDER_ERROR, 4, "start written before the chunk's features were taken", value);
-    if (!value[BUSY])
-      fail($sformatf("layer waiting for weights behind the chunk ended by itself, STATUS %08h", value));
-    cycles(1000);
-    if (out_taken != sent)
-      fail("output from a layer whose weights were held behind the chunk");
+    expect_load_deadlock(sent, "start written before the chunk's features were taken");
 
     // a core reset ends the wait, and the chunk is sent again in order
-    core_reset(4, 1'b1);
-    clear_reset_seen();
-    send_chunk(1);
-    send_weights(1, 0);
-    wait_loads(5000);
-    start_layer(1, SITES_AFTER);
-    send_weights(1, 1);
-    finish_layer(1, 0);
-    expect_load_order_clear("load_order_error after the layer that followed the core reset");
+    recover_load_deadlock("load_order_error after the layer that followed the core reset");
 
     // group 0 loaded first, then the chunk's features queued ahead of group 1 as the start is written
     send_weights(1, 0);
@@ -1721,12 +1707,22 @@ module cutter_sce_tb;
     send_sites(1);
     wait_outputs(20000);
     sent = out_taken;
-    poll_status_bit(LOAD_ORDER_ERROR, 4, "pass 1 waiting for weights behind the chunk's features", value);
+    expect_load_deadlock(sent, "pass 1 waiting for weights behind the chunk's features");
+    recover_load_deadlock("load_order_error after the second recovery");
+  endtask
+
+  // a layer that waits for weights held behind a chunk beat flags it, stays busy and sends nothing more
+  task automatic expect_load_deadlock(longint sent, string what);
+    logic [31:0] value;
+    poll_status_bit(LOAD_ORDER_ERROR, 4, what, value);
     if (!value[BUSY])
-      fail($sformatf("layer waiting for pass 1 behind the chunk ended by itself, STATUS %08h", value));
+      fail($sformatf("%s: the layer ended by itself, STATUS %08h", what, value));
     cycles(1000);
     if (out_taken != sent)
-      fail("output from pass 1, whose weights were held behind the chunk");
+      fail($sformatf("%s: output while the weights were held", what));
+  endtask
+
+  task automatic recover_load_deadlock(string what);
     core_reset(4, 1'b1);
     clear_reset_seen();
     send_chunk(1);
@@ -1735,7 +1731,7 @@ module cutter_sce_tb;
     start_layer(1, SITES_AFTER);
     send_weights(1, 1);
     finish_layer(1, 0);
-    expect_load_order_clear("load_order_error after the second recovery");
+    expect_load_order_clear(what);
   endtask
 
   task automatic test_reset_in_clear();
