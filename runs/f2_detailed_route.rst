@@ -35,8 +35,8 @@ Stages
      - 1,526
      - stopped with DRT-0255 on ``core_clk``
    * - detailed route, second try
-     - @@DR2_TIME@@
-     - @@DR2_RESULT@@
+     - about 4,600, stopped by hand
+     - 28,117 violations after the first iteration (47 minutes), 21,157 at 30% of the second, up to 29 GB of memory
 
 Timing from the flow's own reports (setup at the slow corner, hold at the fast one, ps):
 
@@ -95,7 +95,7 @@ Its first iteration took 47 minutes and left 28,117 violations, most of them on 
    Short                0   2791    137    783     14    472     18     91      0     19      0      1
    eolKeepOut           0   7950      0   1059      0    658      0     78      0     27      0      3
 
-@@DR2_LATER@@
+The second iteration had brought the count to 21,157 at 30% of its windows after 19 minutes, when the run was stopped: at that pace the router would have needed several more hours, which the session did not have, and no database is written before it ends.
 
 The layers above M4 carry little (M5 10%, M7 under 1%), while M2 and M3 hold the pin access of 61,000 cells at 49% utilization and most of the violations.
 We have not yet looked at where the violations lie; the next run should read the router's marker report and the congestion of M2 before changing the layer adjustments (the platform's 0.25 on M2 to M7) or the placement density (0.60).
