@@ -98,7 +98,10 @@ Its first iteration took 47 minutes and left 28,117 violations, most of them on 
 The second iteration had brought the count to 21,157 at 30% of its windows after 19 minutes, when the run was stopped: at that pace the router would have needed several more hours, which the session did not have, and no database is written before it ends.
 
 The layers above M4 carry little (M5 10%, M7 under 1%), while M2 and M3 hold the pin access of 61,000 cells at 49% utilization and most of the violations.
-We have not yet looked at where the violations lie; the next run should read the router's marker report and the congestion of M2 before changing the layer adjustments (the platform's 0.25 on M2 to M7) or the placement density (0.60).
+The router writes its markers only at the end, so where the violations lie is not known yet.
+A count of the cell area in 10 um bins of F2's global-route database shows how the logic is packed: the RAM row fills the south half of the core, and the band above it holds its cells at 50% to 77% of the bin area (136 of the 326 bins at 50% or more, 8 above 70%, the densest at x 150 to 160 um, y 150 to 160 um, near the root clock gates, and along the west edge beside the 179 input pins).
+The placement density was set to 0.60, and the tree, the hold buffers and repair added the rest.
+The next run should read the router's marker report and the M2 congestion against this density map before changing the layer adjustments (the platform's 0.25 on M2 to M7), the placement density or the padding of the dense cells.
 
 Not run in F2: the end of detailed routing, the ECO, the final views, the GDS, the sign-off run and the own scripts on a final netlist.
 The pin fix of the first try and the margin fix of F1 are in the flow that the frozen RTL takes next.
