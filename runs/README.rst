@@ -78,8 +78,18 @@ The table gives each run's last stage and its figures at that stage, setup at SS
      - 28,117 after the router's first iteration
      - 10,845
      - :doc:`f2_detailed_route`
+   * - F3
+     - 48630dc (frozen)
+     - global route
+     - -1.0
+     - -0.002
+     - 5.2
+     - 0
+     - not routed
+     - 10,961
+     - :doc:`f3_frozen_rtl`
 
 Up to P4, hold is read with ideal clocks before the clock tree, so it says little.
-F1 and F2 give their figures at the last stage reached, with the global route's parasitics at global route and extracted ones after detailed routing.
+F1 to F3 give their figures at the last stage reached, with the global route's parasitics at global route and extracted ones after detailed routing.
 P4 is the frozen RTL's placement, taken from the flow that CI runs, read with ``make flow-report``.
 runs/signoff.csv is written by ``signoff run --record`` (``make signoff``).
