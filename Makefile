@@ -42,7 +42,7 @@ ci:
 
 # The whole block from RTL to GDS, ECO included, then the full sign-off run, the scan shift simulation, the clock
 # report and the own target scripts. Each step runs even if an earlier check failed, and the goal fails if any did.
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 12
 signoff:
 	$(MAKE) --no-print-directory gds NUM_CORES=$(SIGNOFF_CORES)
 	@status=0; \

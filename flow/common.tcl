@@ -10,6 +10,8 @@ proc load_stage {odb} {
   foreach file $::env(FAST_LIB_FILES) { read_liberty -corner fast $file }
   read_db $odb
   source $::env(PLATFORM_DIR)/setRC.tcl
+  # Padding applies to every legalization after global placement, which pads by the same count.
+  set_placement_padding -global -left $::env(CELL_PAD_SITES) -right $::env(CELL_PAD_SITES)
   read_constraints
 }
 

@@ -43,7 +43,21 @@ export MIN_SUPPLY_LAYER = M8
 export MAX_SUPPLY_LAYER = M9
 
 # Placement
-export PLACE_DENSITY = 0.60
+# Run F2's first detailed-route iteration left 28,117 violations, two thirds of them on M2 and M3 beside cell pins
+# (end-of-line keep-out, shorts, spacing), in a logic band packed to 50-77% of each 10 um bin while the free area
+# of the core is about 37% full. A site of padding each side of every cell and a lower target density spread
+# the pins; the top-left corner and the east strip were left empty at 0.60.
+export PLACE_DENSITY = 0.50
+export CELL_PAD_SITES = 1
+
+# Routing
+# Global routing keeps more of M2 and M3 free for pin access and sends long wires up: run F3 used M5 to M7 at
+# 10%, 17% and under 1%. The router stops after DETAIL_ROUTE_ITERATIONS; any violation left goes to the ECO stage.
+export GRT_ADJUST_M2 = 0.50
+export GRT_ADJUST_M3 = 0.40
+export GRT_ADJUST_M4 = 0.25
+export GRT_ADJUST_UPPER = 0.15
+export DETAIL_ROUTE_ITERATIONS = 30
 
 # Own stages
 export FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow

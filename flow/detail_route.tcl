@@ -42,7 +42,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 utl::info FLW 82 "$moved pins moved onto tracks"
-detailed_route -output_drc $reports/detail_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $reports/detail_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+  -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
 
 # The router leaves its markers in the report, one 'violation type' line each.
 set report [open $reports/detail_route_drc.rpt]

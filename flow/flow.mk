@@ -19,7 +19,8 @@ flow_time = /usr/bin/time -f '$(1): %e s, %M kB' -a -o $(FLOW_BUILD)/logs/times.
 
 # Content keys
 # A stage runs again only when the content of its inputs changes, never on file dates, because build/ is restored
-# beside a fresh checkout. Each key folds in the key of the stage before it.
+# beside a fresh checkout. Each key folds in the key of the stage before it, and an own stage's key the thread
+# count, since placement and routing repeat exactly only at a fixed count.
 flow_key = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-16)
 FLOW_RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FLOW_SETTINGS := $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/constraints/func.sdc
@@ -45,7 +46,7 @@ $(FLOW_BUILD)/keys/synth.$(FLOW_KEY_synth):
 
 # An own stage reads build/flow/PREVIOUS.odb and writes build/flow/STAGE.odb.
 define flow_stage
-FLOW_KEY_$(1) := $$(call flow_key,$$(FLOW_KEY_$(2)),$(FLOW_ROOT)/flow/$(1).tcl $(FLOW_ROOT)/flow/common.tcl $$(FLOW_SETTINGS))
+FLOW_KEY_$(1) := $$(call flow_key,$$(FLOW_KEY_$(2)) threads=$$(NUM_CORES),$(FLOW_ROOT)/flow/$(1).tcl $(FLOW_ROOT)/flow/common.tcl $$(FLOW_SETTINGS))
 $$(call flow_forget,$(1))
 $(FLOW_BUILD)/keys/$(1).$$(FLOW_KEY_$(1)): | $(FLOW_BUILD)/keys/$(2).$$(FLOW_KEY_$(2))
 	$$(call flow_time,$(1)) $$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1) FLOW_PREVIOUS=$(2)

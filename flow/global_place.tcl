@@ -15,7 +15,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven \
+  -pad_left $::env(CELL_PAD_SITES) -pad_right $::env(CELL_PAD_SITES)
 
 check_supplies
 check_constraints

@@ -4,6 +4,11 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage $build/$::env(FLOW_PREVIOUS).odb
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
+# Layer adjustments of this stage only (config.mk says why); the placer keeps the platform's flat 0.25.
+set_global_routing_layer_adjustment M2 $::env(GRT_ADJUST_M2)
+set_global_routing_layer_adjustment M3 $::env(GRT_ADJUST_M3)
+set_global_routing_layer_adjustment M4 $::env(GRT_ADJUST_M4)
+set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
 set reports $build/reports
 file mkdir $reports
 
