@@ -53,8 +53,26 @@ foreach net [dict values $touched] {
 utl::info FLW 91 "[dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-if {[dict size $touched]} {
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+# The router runs again when a net was touched or when the detailed-route stage left violations, which it then
+# works on from the routed wires. An ECO route can stop with DRT-1231 (a pin without access point) on nets that
+# were not touched; every signal wire is then destroyed and the design routed again from the kept guides.
+set report [open $build/reports/detail_route_drc.rpt]
+set left [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+utl::info FLW 93 "detailed route left $left violations"
+proc eco_route {reports} {
+  detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+    -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
+}
+if {[dict size $touched] || $left} {
+  if {[catch {eco_route $reports} message]} {
+    if {![string match *DRT-1231* $message]} { error $message }
+    utl::warn FLW 94 "ECO route stopped with DRT-1231; routing every signal net again from its guides"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    eco_route $reports
+  }
   set report [open $reports/eco_drc.rpt]
   utl::info FLW 92 "ECO route: [regexp -all -line {^\s*violation type:} [read $report]] violations"
   close $report
