@@ -50,6 +50,77 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# Pins beside a net with a non-default rule
+# Run F4's detailed routing left one violation: the clock tree's rule gives core_clk double spacing, and the pin of
+# ring_in_data[4] lay one M5 track beside the core_clk pin. A pin closer to such a pin than the rule's spacing is
+# moved away along its edge by whole tracks to the nearest place clear of every pin, and its net is routed again.
+proc pin_boxes {bterm} {
+  set boxes {}
+  foreach bpin [$bterm getBPins] { foreach box [$bpin getBoxes] { lappend boxes $box } }
+  return $boxes
+}
+proc pin_gap {a b vertical} {
+  if {$vertical} {
+    if {[lindex $a 3] <= [lindex $b 1] || [lindex $b 3] <= [lindex $a 1]} { return 1e9 }
+    return [expr {max([lindex $b 0] - [lindex $a 2], [lindex $a 0] - [lindex $b 2])}]
+  }
+  if {[lindex $a 2] <= [lindex $b 0] || [lindex $b 2] <= [lindex $a 0]} { return 1e9 }
+  return [expr {max([lindex $b 1] - [lindex $a 3], [lindex $a 1] - [lindex $b 3])}]
+}
+proc box_list {box} { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
+set pins_moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL"} continue
+  set ndr [$net getNonDefaultRule]
+  foreach box [pin_boxes $bterm] {
+    set layer [$box getTechLayer]
+    set rule [$ndr getLayerRule $layer]
+    if {$rule eq "NULL"} continue
+    set need [expr {max([$rule getSpacing], [$layer getSpacing])}]
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    set pitch [$layer getPitch]
+    set own [box_list $box]
+    foreach other [$block getBTerms] {
+      if {$other eq $bterm || [$other getSigType] in {POWER GROUND}} continue
+      foreach obox [pin_boxes $other] {
+        if {[$obox getTechLayer] ne $layer} continue
+        set theirs [box_list $obox]
+        if {[pin_gap $own $theirs $vertical] >= $need} continue
+        set axis [expr {$vertical ? 0 : 1}]
+        set side [expr {([lindex $theirs $axis] + [lindex $theirs [expr {$axis + 2}]]) >= ([lindex $own $axis] + [lindex $own [expr {$axis + 2}]]) ? 1 : -1}]
+        set placed 0
+        for {set step 1} {$step <= 20 && !$placed} {incr step} {
+          set shift [expr {$side * $step * $pitch}]
+          set moved_box [list [expr {[lindex $theirs 0] + ($vertical ? $shift : 0)}] [expr {[lindex $theirs 1] + ($vertical ? 0 : $shift)}] \
+                             [expr {[lindex $theirs 2] + ($vertical ? $shift : 0)}] [expr {[lindex $theirs 3] + ($vertical ? 0 : $shift)}]]
+          if {[pin_gap $own $moved_box $vertical] < $need} continue
+          set clear 1
+          foreach third [$block getBTerms] {
+            if {$third eq $other} continue
+            foreach tbox [pin_boxes $third] {
+              if {[$tbox getTechLayer] eq $layer && [pin_gap [box_list $tbox] $moved_box $vertical] < [$layer getSpacing]} { set clear 0 }
+            }
+          }
+          if {!$clear} continue
+          place_pin -pin_name [$other getName] -layer [$layer getName] \
+            -location [list [micron [expr {([lindex $moved_box 0] + [lindex $moved_box 2]) / 2}]] [micron [expr {([lindex $moved_box 1] + [lindex $moved_box 3]) / 2}]]] \
+            -pin_size [list [micron [expr {[lindex $moved_box 2] - [lindex $moved_box 0]}]] [micron [expr {[lindex $moved_box 3] - [lindex $moved_box 1]}]]]
+          set onet [$other getNet]
+          $other disconnect
+          $other connect $onet
+          dict set touched [$onet getName] $onet
+          if {[$onet getWire] ne "NULL"} { odb::dbWire_destroy [$onet getWire] }
+          utl::info FLW 95 [format "pin %s moved %.3f um from %s (gap under %.3f um)" [$other getName] [micron $shift] [$bterm getName] [micron $need]]
+          incr pins_moved
+          set placed 1
+        }
+        if {!$placed} { error "no clear place for pin [$other getName] beside [$bterm getName]" }
+      }
+    }
+  }
+}
+utl::info FLW 96 "$pins_moved pins moved clear of non-default-rule pins"
 utl::info FLW 91 "[dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
