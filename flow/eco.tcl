@@ -15,10 +15,21 @@ proc report_slack {when} {
 }
 
 # Parasitics
-# ASAP7 has one extraction rule set, so both corners read the same file.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/eco_start.spef
+# Extraction rewrites the wires it reads: on run F4's routed database it left 644,017 of 3,490,261 wire entries,
+# and the ECO's router then met 988,798 violations at 30% of its first pass. So a separate session extracts the
+# routed database, and this one reads only its SPEF. ASAP7 has one extraction rule set, so both corners read it.
+set extract_script $build/eco_extract.tcl
+set script [open $extract_script w]
+puts $script "read_db $build/$::env(FLOW_PREVIOUS).odb"
+puts $script "define_process_corner -ext_model_index 0 X"
+puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $script "write_spef $build/eco_start.spef"
+close $script
+file delete $build/eco_start.spef
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $extract_script >@ stdout 2>@ stderr
+if {![file exists $build/eco_start.spef]} {
+  error "extraction of the routed database wrote no SPEF"
+}
 read_spef -corner slow $build/eco_start.spef
 read_spef -corner fast $build/eco_start.spef
 report_slack "routed"
