@@ -41,10 +41,19 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -verbose
-repair_timing -hold -hold_margin 5 -verbose
-detailed_placement
-check_placement -verbose
+# In run F4 the repair (1 resize, 71 hold buffers) moved cells, and the router then stopped on DRT-1231 at a flop
+# pin whose net it had not touched, 20 minutes into its first pass. Until the stage has been run through with the
+# DRT-1231 recovery below, the repair is off: the stage moves pins clear of the clock rule, routes and fills, and
+# the timing left after routing stands in signoff/pending.
+set repair_timing 0
+if {$repair_timing} {
+  repair_timing -setup -verbose
+  repair_timing -hold -hold_margin 5 -verbose
+  detailed_placement
+  check_placement -verbose
+} else {
+  utl::warn FLW 97 "timing repair skipped (repair_timing is 0)"
+}
 
 # Wires of every net on a new, resized or moved cell are destroyed, so the router takes them afresh.
 set touched {}
@@ -136,8 +145,8 @@ utl::info FLW 91 "[dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # The router runs again when a net was touched or when the detailed-route stage left violations, which it then
-# works on from the routed wires. An ECO route can stop with DRT-1231 (a pin without access point) on nets that
-# were not touched; every signal wire is then destroyed and the design routed again from the kept guides.
+# works on from the routed wires. An ECO route can stop with DRT-1231 (a pin without access point) on a net that
+# was not touched; that net's wires are then destroyed too and the route runs again, at most five times.
 set report [open $build/reports/detail_route_drc.rpt]
 set left [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
@@ -147,13 +156,17 @@ proc eco_route {reports} {
     -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
 }
 if {[dict size $touched] || $left} {
-  if {[catch {eco_route $reports} message]} {
-    if {![string match *DRT-1231* $message]} { error $message }
-    utl::warn FLW 94 "ECO route stopped with DRT-1231; routing every signal net again from its guides"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  for {set round 1} {1} {incr round} {
+    if {![catch {eco_route $reports} message]} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
+    if {![string match *DRT-1231* $message] || $round == 5 || ![llength $pins]} { error $message }
+    foreach {match pin} $pins {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "DRT-1231 names pin $pin, which the database lacks" }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      utl::warn FLW 94 "ECO route stopped with DRT-1231 on $pin; net [$net getName] is routed again"
     }
-    eco_route $reports
   }
   set report [open $reports/eco_drc.rpt]
   utl::info FLW 92 "ECO route: [regexp -all -line {^\s*violation type:} [read $report]] violations"
