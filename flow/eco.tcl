@@ -42,9 +42,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 # In run F4 the repair (1 resize, 71 hold buffers) moved cells, and the router then stopped on DRT-1231 at a flop
-# pin whose net it had not touched, 20 minutes into its first pass. Until the stage has been run through with the
-# DRT-1231 recovery below, the repair is off: the stage moves pins clear of the clock rule, routes and fills, and
-# the timing left after routing stands in signoff/pending.
+# pin whose net it had not touched, 20 minutes into its first pass. With the repair off it stopped on the same pin
+# (u_accum.g_site[8].row[24]$_DFF_P_/D), so the repair is not its cause. Until the stage has been run through with
+# the DRT-1231 recovery below, the repair stays off: the stage moves pins clear of the clock rule, routes and
+# fills, and the timing left after routing stands in signoff/pending.
 set repair_timing 0
 if {$repair_timing} {
   repair_timing -setup -verbose

@@ -89,7 +89,8 @@ check-floorplan:
 	CHECK_ODB=$(CHECK_ODB) openroad -exit -no_init -threads 1 -no_splash $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
 # GDS: the final DEF merged with the kit's cell layouts
-# The kit ships no layout for the fakeram macros, so they stay empty cells (GDS_ALLOW_EMPTY). The .lyt names its
+# The kit ships no layout for the fakeram macros, so they stay empty cells (GDS_ALLOW_EMPTY). The DEF's 1,000 units
+# per um read onto the layout's 0.25 nm grid exactly, so KLayout's warning on the unit is the one other let through. The .lyt names its
 # LEF files relative to the DEF's folder, so it is written for $(FLOW_BUILD), where final.def lies; one written
 # for another folder loses every via of the DEF with a warning only.
 FLOW_KEY_gds := $(call flow_key,$(FLOW_KEY_final),$(FLOW_ROOT)/flow/flow.mk)
@@ -103,7 +104,8 @@ $(FLOW_BUILD)/keys/gds.$(FLOW_KEY_gds): | $(FLOW_BUILD)/keys/final.$(FLOW_KEY_fi
 	  -rd in_def=$(FLOW_BUILD)/final.def -rd in_files="$$GDS_FILES" -rd seal_file= -rd layer_map= \
 	  -rd out_file=$(FLOW_BUILD)/final.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/gds.log 2>&1
-	! grep -i 'warn' $(FLOW_BUILD)/logs/gds.log | grep -v "Matches GDS_ALLOW_EMPTY"
+	! grep -i 'warn' $(FLOW_BUILD)/logs/gds.log | grep -v "Matches GDS_ALLOW_EMPTY" \
+	  | grep -v "DEF UNITS is 1000 and corresponds to a DBU of 0.001, but reader DBU is set to 0.00025"
 	rm -f $(FLOW_BUILD)/keys/gds.*
 	touch $@
 gds: $(FLOW_BUILD)/keys/gds.$(FLOW_KEY_gds)

@@ -63,6 +63,12 @@ output_ns = [0.0, 0.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# The site word is {8'b0, z, y, x} (interface, site stream): its top byte is zero padding that the core ignores.
+[[allow]]
+what = "unread_input"
+names = ["site_tdata[24]", "site_tdata[25]", "site_tdata[26]", "site_tdata[27]", "site_tdata[28]", "site_tdata[29]", "site_tdata[30]", "site_tdata[31]"]
+reason = "the site word's top byte is zero padding by the interface, and the core reads only x, y and z"
+
 # Scan is stitched after placement; the RTL has the ports with its outputs tied low.
 [[inserted]]
 hold = { scan_en = 0 }
