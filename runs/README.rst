@@ -88,8 +88,18 @@ The table gives each run's last stage and its figures at that stage, setup at SS
      - not routed
      - 10,961
      - :doc:`f3_frozen_rtl`
+   * - F4
+     - 48630dc (frozen)
+     - final, without the ECO (sign-off run)
+     - -7.8
+     - -0.008
+     - -8.0
+     - 0
+     - 1 after the router's 30th iteration; M6.W.2 in the kit's deck
+     - 10,987
+     - :doc:`f4_routed`
 
 Up to P4, hold is read with ideal clocks before the clock tree, so it says little.
-F1 to F3 give their figures at the last stage reached, with the global route's parasitics at global route and extracted ones after detailed routing.
+F1 to F4 give their figures at the last stage reached (F4 from its sign-off run), with the global route's parasitics at global route and extracted ones after detailed routing.
 P4 is the frozen RTL's placement, taken from the flow that CI runs, read with ``make flow-report``.
 runs/signoff.csv is written by ``signoff run --record`` (``make signoff``).
