@@ -196,6 +196,48 @@ while 1 {
 }
 utl::info FLW 52 "$removed delay buffers taken out of the tree"
 
+# Flops on trunk nets
+# The tree builder can hang a flop straight on a net that drives other tree buffers: in run F4 one flop sat 72 um
+# from its level-3 driver, and its clock pin saw 120 ps of slew at typical against 60 ps. A flop more than 20 um
+# from the driver of such a net gets a tree buffer of its own beside it, fed from the same net.
+set far [dbu 20]
+set trunk_flops 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set flops {}
+  set buffers 0
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    if {[[$pin getInst] findITerm SI] ne "NULL" && [[$pin getMTerm] getName] eq "CLK"} {
+      lappend flops $pin
+    } elseif {[string match BUF* [[[$pin getInst] getMaster] getName]]} {
+      incr buffers
+    }
+  }
+  if {!$buffers} continue
+  lassign [$inst getLocation] x y
+  foreach pin $flops {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    if {abs($pin_x - $x) + abs($pin_y - $y) <= $far} continue
+    set buffer [odb::dbInst_create $block [$inst getMaster] trunk_flop_buffer_$trunk_flops]
+    set leaf [odb::dbNet_create $block trunk_flop_clock_$trunk_flops]
+    $leaf setSigType CLOCK
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    $pin disconnect
+    $pin connect $leaf
+    [$buffer findITerm Y] connect $leaf
+    utl::info FLW 54 [format "%s clocked from %s over %.1f um: own buffer" [[$pin getInst] getName] [$net getName] \
+      [micron [expr {abs($pin_x - $x) + abs($pin_y - $y)}]]]
+    incr trunk_flops
+  }
+}
+global_connect
+utl::info FLW 55 "$trunk_flops flops on trunk nets given a buffer of their own"
+
 # RAM clock pins back on the tree
 # A leaf is a tree buffer that drives scan flops and traces back to core_clk through buffers alone. Each RAM
 # gets a buffer of its own beside its pin, fed from the same net as the nearest leaf, so that it is clocked

@@ -209,7 +209,11 @@ foreach bus {load_tdata site_tdata out_tdata ring_in_data ring_out_data scan_in 
   }
   set_io_pin_constraint -group -order -pin_names $bits
 }
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance $pin_tracks -min_distance_in_tracks
+# The clock tree's rule gives core_clk double spacing, and in run F4 the pin of ring_in_data[4] lay one M5 track
+# beside it, which detailed routing left as its one violation. No other pin comes within a micron of core_clk.
+set clock_keepout [format "top:%.3f-%.3f" [expr {$clock_x - 1.0}] [expr {$clock_x + 1.0}]]
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance $pin_tracks -min_distance_in_tracks \
+  -exclude $clock_keepout
 
 check_constraints
 write_stage floorplan

@@ -167,6 +167,7 @@ set chains [lmap chain $chains {
 # Stitching
 # Each flop's QN feeds the next SI, so a chain inverts once for each flop.
 set buffer_cell [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
+set scan_out_gate_cell AND2x2_ASAP7_75t_L
 proc scan_output {flop} {
   set pin [$flop findITerm QN]
   set net [$pin getNet]
@@ -208,7 +209,22 @@ foreach chain $chains {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tie_net
   }
-  [$port_buffer findITerm A] connect [scan_output [lindex $chain end]]
+  # The chain ends on a flop without reset, so in functional mode scan_out would carry an unknown value after
+  # reset (run F4's final netlist: scan_out[7:0] unknown in every cycle). An AND with the flop's own scan enable
+  # holds the port at 0 outside shift.
+  set last [lindex $chain end]
+  set enable [[$last findITerm SE] getNet]
+  if {$enable eq "NULL"} {
+    error "the last flop of chain $index has no scan enable"
+  }
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate_cell] scan_out_gate_$index]
+  set gated [odb::dbNet_create $block scan_out_gated_$index]
+  $gate setLocation [[$port_buffer getBBox] xMin] [[$port_buffer getBBox] yMin]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect [scan_output $last]
+  [$gate findITerm B] connect $enable
+  [$gate findITerm Y] connect $gated
+  [$port_buffer findITerm A] connect $gated
 
   # Input port buffer beside the pin
   set pin_box [[$block findBTerm "scan_in\[$index\]"] getBBox]

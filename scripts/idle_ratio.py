@@ -65,6 +65,21 @@ if len(sys.argv) != 2 or not Path(sys.argv[1]).is_file():
 netlist = Path(sys.argv[1]).resolve()
 OUT.mkdir(parents=True, exist_ok=True)
 
+# Names with a slash
+# The database writes flattened names such as \u_accum.g_site[0].u_drain_gate/u_icg, and OpenSTA's SAIF reader
+# stops on the slash that Verilator escapes in them (error 169). Simulation and power both read a copy of the
+# netlist in which such a name's slashes become underscores; a name that would then clash stops the check.
+text = netlist.read_text()
+names = set(re.findall(r"\\(\S+)", text))
+renamed = {name: name.replace("/", "_") for name in names if "/" in name}
+clashes = sorted(new for new in renamed.values() if new in names)
+if clashes or len(set(renamed.values())) != len(renamed):
+    fail(f"renaming the names with a slash would clash, for example {(clashes or list(renamed.values()))[0]}")
+text = re.sub(r"\\(\S+)", lambda match: "\\" + renamed.get(match[1], match[1]), text)
+netlist = OUT / "netlist.v"
+netlist.write_text(text)
+print(f"idle_ratio: {len(renamed)} names with a slash renamed")
+
 # Testbench on the netlist
 if subprocess.run(["scripts/netlist_sim.sh", str(netlist)]).returncode:
     fail(f"the testbench does not build on {netlist}")

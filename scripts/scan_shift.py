@@ -55,12 +55,26 @@ def connections(netlist):
 def trace(cells):
     loads = {}
     flops = 0
+    # Nets of the scan-enable tree: from the port through buffers. An AND gate with one input on this tree passes
+    # its other input in shift, as the gate in front of each scan_out port does.
+    enable = {"scan_en"}
+    grown = True
+    while grown:
+        grown = False
+        for master, name, pins in cells:
+            if re.match(r"(BUF|HB)", master) and pins.get("A") in enable and pins.get("Y") not in enable:
+                enable.add(pins["Y"])
+                grown = True
     for master, name, pins in cells:
         if "SI" in pins:
             flops += 1
             loads.setdefault(pins["SI"], []).append(("flop", name, pins))
         elif re.match(r"(BUF|HB|INV)", master) and "A" in pins and "Y" in pins:
             loads.setdefault(pins["A"], []).append(("inv" if master.startswith("INV") else "buf", name, pins))
+        elif re.match(r"AND2x", master) and {"A", "B", "Y"} <= set(pins):
+            for data, other in (("A", "B"), ("B", "A")):
+                if pins[other] in enable and pins[data] not in enable:
+                    loads.setdefault(pins[data], []).append(("buf", name, pins))
 
     def hops(net, inverted):
         found = []
