@@ -147,6 +147,10 @@ The commands run from the project root with ``FLOW_HOME`` set, as ``make targets
      - stitched netlist whose chains are whole, with the shift enable of one flop tied low
      - ``chain 3 cycle 1600 reads x, expected 0`` and ``chains 3 shifted wrongly``
      - ``scripts/own_check_faults.py scan-enable-low build/faults/stitch.v build/faults/no_shift.v; python3 scripts/scan_shift.py build/faults/no_shift.v``
+   * - ``scan_shift.py``
+     - the small netlist with the AND gate in front of ``scan_out[0]`` taking the core reset in place of the scan enable
+     - ``chain 0 is broken after 4 flops: []`` and ``scan_shift: FAIL``
+     - ``make own-check-faults``
    * - ``clock_report.tcl``
      - the resized database, before the clock tree
      - ``core_clk drives 527 cells directly (ICGx1 SDFHx1 SDFHx2 fakeram7_256x34 fakeram_256x128), so resize has no clock tree`` and ``clock_report: FAIL``
@@ -160,7 +164,7 @@ Fault run
 ---------
 
 ``make own-check-faults`` repeats most of the table in about a minute, without any flow output.
-It writes a small netlist of ``cutter_sce`` into ``build/own_check_faults`` (the full port list, nine chains of four scan flops behind one clock gate each, a buffer at each clock root), floorplans copies of it, and runs 35 cases.
+It writes a small netlist of ``cutter_sce`` into ``build/own_check_faults`` (the full port list, nine chains of four scan flops behind one clock gate each, each chain's end through an AND with ``scan_en`` to its port, a buffer at each clock root), floorplans copies of it, and runs 36 cases.
 Every check must pass on the good small netlist and fail on each fault with the line given for it, so a script that crashes on a fault, or fails it for another reason, is caught as well.
 The run writes into the same output folders as the checks, so it never runs beside ``make targets``.
 It is not part of ``make ci``.
@@ -173,6 +177,10 @@ Two scripts accepted a bad input and were changed, and a third was made to name 
 - ``gated_flops.tcl`` counted a flop as gated as soon as an ICG cell drove its clock. With every gate's enable tied high, the synthesized netlist still read ``TARGET gated_flops 96.3% >=90% PASS``. A gate whose enable is driven by a tie-high cell, or by nothing, now counts as no gate.
 - ``clock_report.tcl`` printed a full report for any database and had no verdict. On the resized database, before the clock tree, it reported 5,201 ps of setup skew across the single clock net and exited 0. It now fails when a clock port drives anything but buffers and inverters, and when a clock reaches no register, where it used to skip that clock without a word. It ends with ``clock_report: PASS`` or ``clock_report: FAIL``.
 - ``scan_shift.py`` rejected a netlist without scan flops, in which each ``scan_out`` is buffered from its ``scan_in``, only because the simulation saw every bit a cycle early. It now fails on such a netlist by name (``the netlist has no scan flop``), and on any chain without a flop. Its simulation also has a time-out of an hour, against about eight minutes on the stitched netlist.
+
+Two later changes follow the flow.
+From run F5 on, the stitch stage puts an AND gate with the scan enable in front of each ``scan_out`` port, so that the port is 0 outside shift; ``scan_shift.py`` passes an AND gate whose other input lies on the scan-enable tree (the port and its buffers) and no other, and the small netlist of the fault run has those gates.
+``idle_ratio.py`` did not run on run F4's final netlist, since OpenSTA's SAIF reader stops (error 169) on a flattened name with a slash, such as ``u_accum.g_site[0].u_drain_gate/u_icg``. It now simulates and analyses a copy of the netlist in which those names' slashes become underscores (880 names on that netlist), and fails if a renamed name would clash with another. On run F4's final netlist it then read ``TARGET idle_ratio 12.5% <=15% PASS`` (2.595 mW against 20.697 mW).
 
 With the root gates alone held open, the synthesized netlist gives an idle ratio of 7.0% against 6.0%, so that fault is not a bad input for ``idle_ratio.py`` at this stage.
 The synthesized netlist has no clock tree, and the root gates will save more on the final netlist, whose tree lies below them.

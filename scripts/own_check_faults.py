@@ -59,6 +59,11 @@ def small_netlist(scan=True, tree=True, extra_cells=0):
             else:
                 lines.append(f"  DFFHQNx1{LIB}R flop_{state} (.CLK(gated_clk_{chain}), .D(next_{state}), .QN({state}));")
         chain_end = f"state_{chain}_{CHAIN_LENGTH - 1}" if scan else f"scan_in[{chain}]"
+        if scan:
+            # As in the flow, the chain's end reaches its port through an AND with the scan enable.
+            lines += [f"  wire scan_out_gated_{chain};",
+                      f"  AND2x2{LIB}L scan_out_gate_{chain} (.A({chain_end}), .B(scan_en), .Y(scan_out_gated_{chain}));"]
+            chain_end = f"scan_out_gated_{chain}"
         lines.append(f"  BUFx2{LIB}R scan_out_buffer_{chain} (.A({chain_end}), .Y(scan_out[{chain}]));")
 
     for port, chain in CONTROLS.items():
@@ -228,6 +233,12 @@ def scan_enable_low(text):
     return edit_cells(text, change)
 
 
+def scan_out_misgated(text):
+    """The AND gate in front of scan_out[0] takes the core reset in place of the scan enable."""
+    return edit_cells(text, lambda master, name, pins: connect(master, name, dict(pins, B="core_rst_n"))
+                      if name == "scan_out_gate_0" else None)
+
+
 def truncated(text):
     return text[:len(text) // 2]
 
@@ -235,7 +246,7 @@ def truncated(text):
 FAULTS = {"gates-bypassed": gates_bypassed, "enables-tied": enables_tied, "root-gates-open": root_gates_open,
           "free-running": free_running, "slvt": slvt,
           "output-unknown": output_unknown, "scan-swapped": scan_swapped, "scan-cut": scan_cut,
-          "scan-enable-low": scan_enable_low, "truncated": truncated}
+          "scan-enable-low": scan_enable_low, "scan-out-misgated": scan_out_misgated, "truncated": truncated}
 
 
 # Small databases
@@ -282,7 +293,7 @@ def cases():
     good.write_text(small_netlist())
     faulty = {}
     for fault in ("gates-bypassed", "enables-tied", "slvt", "output-unknown", "scan-swapped", "scan-cut",
-                  "scan-enable-low", "truncated"):
+                  "scan-enable-low", "scan-out-misgated", "truncated"):
         faulty[fault] = OUT / f"small_{fault}.v"
         faulty[fault].write_text(FAULTS[fault](good.read_text()))
     unscanned = OUT / "small_unscanned.v"
@@ -345,6 +356,7 @@ def cases():
         ("scan_shift", scan_shift + [faulty["scan-swapped"]], False, r"chain \d is broken"),
         ("scan_shift", scan_shift + [faulty["scan-cut"]], False, r"chain \d is broken"),
         ("scan_shift", scan_shift + [faulty["scan-enable-low"]], False, r"chains \d shifted wrongly"),
+        ("scan_shift", scan_shift + [faulty["scan-out-misgated"]], False, r"chain 0 is broken"),
         ("scan_shift", scan_shift + [unscanned], False, r"the netlist has no scan flop"),
         ("scan_shift", scan_shift + [missing], False, r"scan_shift: cannot read"),
         ("sustained_netlist", ["scripts/sustained_netlist.sh", good, logs["fast"]], True, r"TARGET sustained_netlist 41000 <=42000 PASS"),
