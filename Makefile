@@ -42,13 +42,14 @@ ci:
 
 # The whole block from RTL to GDS, ECO included, then the full sign-off run, the scan shift simulation, the clock
 # report and the own target scripts. Each step runs even if an earlier check failed, and the goal fails if any did.
+# Every step gets the same thread count, since each stage's key holds it: scan-shift at another count would rebuild.
 SIGNOFF_CORES ?= 12
 signoff:
 	$(MAKE) --no-print-directory gds NUM_CORES=$(SIGNOFF_CORES)
 	@status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/cutter_sce || status=1; \
-	$(MAKE) --no-print-directory scan-shift || status=1; \
-	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory scan-shift NUM_CORES=$(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final NUM_CORES=$(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
 	exit $$status
 

@@ -41,20 +41,15 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-# In run F4 the repair (1 resize, 71 hold buffers) moved cells, and the router then stopped on DRT-1231 at a flop
-# pin whose net it had not touched, 20 minutes into its first pass. With the repair off it stopped on the same pin
-# (u_accum.g_site[8].row[24]$_DFF_P_/D), so the repair is not its cause. Until the stage has been run through with
-# the DRT-1231 recovery below, the repair stays off: the stage moves pins clear of the clock rule, routes and
-# fills, and the timing left after routing stands in signoff/pending.
-set repair_timing 0
-if {$repair_timing} {
-  repair_timing -setup -verbose
-  repair_timing -hold -hold_margin 5 -verbose
-  detailed_placement
-  check_placement -verbose
-} else {
-  utl::warn FLW 97 "timing repair skipped (repair_timing is 0)"
-}
+# Run F4's routed database missed setup by 7.8 ps (1 endpoint) and hold by 8.0 ps at the fast corner (70 endpoints),
+# and 63 pins broke the 0.32 ns slew limit at the slow corner, most of them scan-enable pins in u_requant. The slew
+# repair keeps a margin of 10% below the Liberty limit, and the hold repair 10 ps over the flow's own extraction.
+repair_design -slew_margin 10 -verbose
+repair_timing -setup -setup_margin 5 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+detailed_placement
+check_placement -verbose
+report_slack "repaired"
 
 # Wires of every net on a new, resized or moved cell are destroyed, so the router takes them afresh.
 set touched {}
@@ -158,11 +153,16 @@ proc eco_route {reports} {
 }
 if {[dict size $touched] || $left} {
   for {set round 1} {1} {incr round} {
-    if {![catch {eco_route $reports} message]} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
-    if {![string match *DRT-1231* $message] || $round == 5 || ![llength $pins]} { error $message }
+    # The error that reaches Tcl carries only its code, so the router's own lines are kept to find the pin's name.
+    utl::teeStringBegin
+    set failed [catch {eco_route $reports} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![string match *DRT-1231* $message] || $round == 5 || ![llength $pins]} { error "ECO route, round $round: $message" }
     foreach {match pin} $pins {
-      set iterm [$block findITerm [string map {\\ {}} $pin]]
+      # The router prints the name as the database holds it, brackets escaped.
+      set iterm [$block findITerm $pin]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "DRT-1231 names pin $pin, which the database lacks" }
       set net [$iterm getNet]
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
