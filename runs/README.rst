@@ -98,8 +98,18 @@ The table gives each run's last stage and its figures at that stage, setup at SS
      - 1 after the router's 30th iteration; M6.W.2 in the kit's deck
      - 10,987
      - :doc:`f4_routed`
+   * - F5
+     - 48630dc (frozen)
+     - global route (detailed route running)
+     - 0.1
+     - 0
+     - 4.8
+     - 0
+     - not routed yet
+     - 11,146 (global route, RAMs excluded)
+     - :doc:`f5_grid_and_fixes`
 
 Up to P4, hold is read with ideal clocks before the clock tree, so it says little.
-F1 to F4 give their figures at the last stage reached (F4 from its sign-off run), with the global route's parasitics at global route and extracted ones after detailed routing.
+F1 to F5 give their figures at the last stage reached (F4 from its sign-off run), with the global route's parasitics at global route and extracted ones after detailed routing.
 P4 is the frozen RTL's placement, taken from the flow that CI runs, read with ``make flow-report``.
 runs/signoff.csv is written by ``signoff run --record`` (``make signoff``).

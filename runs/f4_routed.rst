@@ -2,7 +2,7 @@ First routed block (F4)
 =======================
 
 F4 took the frozen RTL (commit 48630dc) from synthesis through detailed routing with ``make signoff`` on 12 threads, at commit 48ad68f.
-Its ECO stage did not complete (three attempts at commits 78afaf9, eb2b53e and fc81018), so the routed database went through the final stage, the GDS and the full sign-off run without the ECO, at commit fc81018.
+Its ECO stage did not complete (three attempts at commits 78afaf9, eb2b53e and fc81018, and a fourth at ca8cb7b in the next session), so the routed database went through the final stage, the GDS and the full sign-off run without the ECO, at commit fc81018.
 Against F3 it changed the placement and routing settings only (commit 48ad68f): one site of padding on each side of every cell, a target density of 0.50, which the placer raised to 0.54 because the free area allows no less, and global-route adjustments of 0.50, 0.40, 0.25 and 0.15 on M2, M3, M4 and M5 to M7.
 The reason was run F2's router, whose first iteration left 28,117 violations, two thirds of them on M2 and M3 beside cell pins, in a logic band packed to 50-77% while the free core was about 37% full.
 
@@ -38,7 +38,7 @@ Times from ``build/flow/logs/times.txt`` (wall clock, 12 threads).
    * - detailed route
      - 8,328
      - 1 violation after 30 iterations, 33.7 GB peak
-   * - ECO stage, three attempts
+   * - ECO stage, four attempts
      - stopped by hand each time
      - see "ECO stage" below; no ECO database
    * - final stage on the routed database (no ECO), GDS
@@ -127,7 +127,31 @@ Since commit eb2b53e a separate OpenROAD session extracts the database and write
 The second attempt (commit eb2b53e), with that separate extraction, repaired timing (1 resize, 71 hold buffers), moved the pin and routed 1,440 nets again.
 Its router stood at 1,284 violations at 70% of its first pass when it logged DRT-1231 on ``u_accum.g_site[8].row[24]$_DFF_P_/D`` (a pin without access point), a net that the repair had not touched; it was stopped, since the stage would then have routed every net again.
 The third attempt, with the repair off (commit fc81018), moved only the pin, and its router logged DRT-1231 on the same pin at 60% of its first pass, 20 minutes in; it was stopped to leave the machine to the sign-off run.
-The repair is therefore not the cause of DRT-1231. The stage now recovers from it by routing only the named pins' nets again, but that recovery has not run yet.
+The repair is therefore not the cause of DRT-1231.
+
+A fourth attempt ran in the next session, inside ``make signoff`` on 12 threads, at commit ca8cb7b: the repair back on, and the recovery reading the pin's name from the router's own lines (the error that reaches Tcl carries only its code).
+Its repair, on the separately extracted SPEF:
+
+.. code-block:: text
+
+   [INFO FLW-0090] routed: setup WNS -7.8 ps, TNS -7.8 ps at the slow corner; hold WNS -8.0 ps, TNS -246.3 ps at the fast corner
+   [INFO RSZ-0034] Found 16 slew violations.
+   [INFO RSZ-0038] Inserted 15 buffers in 16 nets.
+   [INFO RSZ-0051] Resized 15 instances: 0 up, 0 up match, 0 down, 15 VT
+   [INFO RSZ-0046] Found 982 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 964 hold buffers.
+   [INFO FLW-0090] repaired: setup WNS 6.1 ps, TNS 0.0 ps at the slow corner; hold WNS 10.0 ps, TNS 0.0 ps at the fast corner
+   [INFO FLW-0091] 4431 nets to route again
+
+The hold margin of 10 ps over the flow's extraction took 964 buffers where 70 endpoints missed at sign-off, so the router had 4,431 nets to route again.
+It then went through three rounds:
+
+- Round 1 stopped on DRT-1231 at ``u_accum.g_site[8].row[24]$_DFF_P_/D`` 23 minutes into its first iteration, as in the earlier attempts. The recovery destroyed that net's wires (``net4377``) and started the router again.
+- Round 2 passed that point: 7,673 violations after its first iteration and 3,912 after the second. At the end of its third iteration it stopped on DRT-1231 at another pin, ``u_requant.write_pointer[1]$_SDFFE_PN0P_/SI``, after about 95 minutes.
+- Round 3 starts from the database again, so it repeated the first iteration (8,740 violations) and was stopped by hand during its second iteration, 2 hours 35 minutes into the stage, to leave the machine's memory to run F5's detailed routing (each router takes about 34 GB).
+
+So the recovery works as written, but each DRT-1231 throws away every iteration done so far, and a round costs 25 to 95 minutes at this size.
+Run F4 has no ECO database; run F5 (:doc:`f5_grid_and_fixes`) takes its place.
 
 Sign-off of the routed database
 -------------------------------
