@@ -43,10 +43,11 @@ remove_fillers
 global_route -start_incremental
 # Run F4's routed database missed setup by 7.8 ps (1 endpoint) and hold by 8.0 ps at the fast corner (70 endpoints),
 # and 63 pins broke the 0.32 ns slew limit at the slow corner, most of them scan-enable pins in u_requant. The slew
-# repair keeps a margin of 10% below the Liberty limit, and the hold repair 10 ps over the flow's own extraction.
+# repair keeps a margin of 10% below the Liberty limit, and the hold repair 5 ps over the flow's own extraction,
+# whose routed figures in run F4 matched sign-off's (-7.8 and -8.0 ps); a 10 ps margin took 964 hold buffers there.
 repair_design -slew_margin 10 -verbose
 repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 check_placement -verbose
 report_slack "repaired"
@@ -142,7 +143,8 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 
 # The router runs again when a net was touched or when the detailed-route stage left violations, which it then
 # works on from the routed wires. An ECO route can stop with DRT-1231 (a pin without access point) on a net that
-# was not touched; that net's wires are then destroyed too and the route runs again, at most five times.
+# was not touched; the wires of every net on that pin's cell are then destroyed too and the route runs again, at
+# most five times. Each round starts the router over (run F4: 25 to 95 minutes lost a round).
 set report [open $build/reports/detail_route_drc.rpt]
 set left [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
@@ -164,9 +166,15 @@ if {[dict size $touched] || $left} {
       # The router prints the name as the database holds it, brackets escaped.
       set iterm [$block findITerm $pin]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "DRT-1231 names pin $pin, which the database lacks" }
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      utl::warn FLW 94 "ECO route stopped with DRT-1231 on $pin; net [$net getName] is routed again"
+      # Every net on the pin's cell is routed again, so that the router may move what blocks the pin's access.
+      set nets {}
+      foreach other [[$iterm getInst] getITerms] {
+        set net [$other getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        lappend nets [$net getName]
+      }
+      utl::warn FLW 94 "ECO route stopped with DRT-1231 on $pin; nets [join $nets {, }] are routed again"
     }
   }
   set report [open $reports/eco_drc.rpt]
