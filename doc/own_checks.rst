@@ -185,9 +185,9 @@ From run F5 on, the stitch stage puts an AND gate with the scan enable in front 
 With the root gates alone held open, the synthesized netlist gives an idle ratio of 7.0% against 6.0%, so that fault is not a bad input for ``idle_ratio.py`` at this stage.
 The synthesized netlist has no clock tree, and the root gates will save more on the final netlist, whose tree lies below them.
 
-Not run yet
------------
+Runs on a final netlist
+-----------------------
 
-The flow had not written ``final.odb`` when these checks were run.
-So the final-netlist goals of ``make targets`` (``gated-flops-final``, ``vt-share``, ``four-state-final``, ``idle-ratio``, ``sustained-netlist``) and ``make scan-shift`` were run on the synthesized netlist or the stitched database instead, and the clock report on the clock tree stage alone, not after routing.
+The table's good inputs predate the first final database.
+Run F4's final database then went through every final-netlist goal of ``make targets``, ``make scan-shift`` and ``make clock-report`` (``runs/f4_routed.rst``): all passed but ``four-state-final`` (``scan_out[7:0]`` unknown) and ``idle-ratio``, which did not run until the renaming above; with it, the idle ratio of that netlist is 12.5%.
 Their bad inputs are the same edits, made on ``build/targets/final.v``, the netlist that ``make targets`` writes from the final database.
