@@ -151,7 +151,7 @@ close $report
 utl::info FLW 93 "detailed route left $left violations"
 proc eco_route {reports} {
   detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 \
-    -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
+    -droute_end_iter [expr {min($::env(DETAIL_ROUTE_ITERATIONS), 10)}]
 }
 if {[dict size $touched] || $left} {
   for {set round 1} {1} {incr round} {
