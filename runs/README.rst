@@ -100,12 +100,12 @@ The table gives each run's last stage and its figures at that stage, setup at SS
      - :doc:`f4_routed`
    * - F5
      - 48630dc (frozen)
-     - global route (detailed route running)
+     - global route (detailed route stopped in its seventh iteration)
      - 0.1
      - 0
      - 4.8
      - 0
-     - not routed yet
+     - 3 after the router's sixth iteration (stopped, no database)
      - 11,146 (global route, RAMs excluded)
      - :doc:`f5_grid_and_fixes`
 

@@ -113,8 +113,8 @@ Times from ``build/flow/logs/times.txt`` (wall clock, 12 threads; the stages up 
      - 1,131
      - no overflow, 806,884 um of wire; usage M2 43.4%, M3 41.2%, M4 30.2%, M5 15.0%, M6 19.5%, M7 1.1%
    * - detailed route
-     - running at the end of the session
-     -
+     - stopped by hand in its seventh iteration, 2 h 23 min in, at the session's end
+     - 3 violations after the fifth and sixth iterations, 32.9 GB peak; no database written
 
 Timing from the flow's own reports (setup at the slow corner, hold at the fast one, ps):
 
@@ -147,6 +147,62 @@ Timing from the flow's own reports (setup at the slow corner, hold at the fast o
      - 4.8
      - 0
 
+Detailed routing
+----------------
+
+The router's own counts, against F4's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - F5 violations
+     - F5 time (min)
+     - F4 violations
+   * - 1
+     - 21,762
+     - about 31
+     - 21,850
+   * - 2
+     - 2,580
+     - 46.5
+     - 2,564
+   * - 3
+     - 1,371
+     - 30.3
+     - 1,469
+   * - 4
+     - 62
+     - 18.0
+     - 45
+   * - 5
+     - 3
+     - 6.0
+     - 7
+   * - 6
+     - 3
+     - 4.0
+     - 7
+
+The three left after the sixth iteration, from the router's report at the fifth:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: net:VSS net:clknet_0_u_accum.g_site\[6\].row_clk
+           bbox = (99.7050, 150.6430) - (99.7200, 150.6770) on Layer M3
+   violation type: Short
+           srcs: net:VDD net:net7558
+           bbox = (153.8070, 127.6930) - (153.8100, 127.7270) on Layer M3
+   violation type: Short
+           srcs: net:_033456_ net:VDD
+           bbox = (29.6070, 139.5730) - (29.6100, 139.6070) on Layer M3
+
+All three meet the grid's M3 shapes, the pads of the M2-to-M5 stacks, which F5 did not change.
+The router was set to 30 iterations, and its stubborn-tile passes took 4 to 6 minutes each, so the 24 left would have taken about two hours more than the session had; it was stopped, and no routed database was written.
+Since commit 6302ece the router stops after ten iterations (``flow/detail_route.tcl``), and the ECO stage takes what is left.
+The first two iterations shared the machine with a CI run.
+
 Checks before the run
 ---------------------
 
@@ -159,4 +215,5 @@ Checks before the run
 Open
 ----
 
-Detailed routing, the ECO stage, the final stage, the GDS and the full sign-off run of F5, and with them every figure above that is only an estimate (drop, DRC) or a flow figure (timing).
+Detailed routing to its end (at most ten iterations now), the ECO stage, the final stage, the GDS and the full sign-off run of F5, and with them every figure above that is only an estimate (drop, DRC) or a flow figure (timing).
+The databases through global routing stand under their content keys; detailed routing must run again.
