@@ -48,7 +48,20 @@ global_route -start_incremental
 repair_design -slew_margin 10 -verbose
 repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin 5 -verbose
+# Only new and resized cells are legalized: every other cell is LOCKED for the placer and PLACED again after it,
+# so the placer moves no cell that the repair left alone, and no net on such a cell loses its wires. In run F4's
+# fourth attempt the placer moved enough neighbours of about 1,000 new and resized cells that 4,431 nets were routed again.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+utl::info FLW 97 "[llength $locked] unchanged cells locked for legalization"
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 report_slack "repaired"
 
