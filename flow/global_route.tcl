@@ -28,13 +28,14 @@ report_slack "routed"
 # Repair
 global_route -start_incremental
 # Margins over this stage's estimate, from run F5's routed database extracted against the same run's estimate here:
-# hold at the fast corner was 13.6 ps worse once routed (worst path -8.8 against +4.8 ps: the clock's insertion
-# 21 to 27 ps shorter and the data 9 ps faster on the RAM data-input paths), so the margin is 22 ps, which leaves the
-# ECO's 5 ps margin its own room; slew was up to 35% higher (_072393_/Y 290 ps estimated, 387 ps extracted, 26 pins
-# over the 320 ps limit), so slew is repaired 30% below the limit. The setup margin of 5 ps matches the ECO's.
+# slew was up to 35% higher once routed (_072393_/Y 290 ps estimated, 387 ps extracted, 25 pins over the 320 ps
+# limit at sign-off), so slew is repaired 30% below the limit, and the setup margin of 5 ps matches the ECO's.
+# Hold was 13.6 ps worse once routed (-8.8 against +4.8 ps), but a hold margin of 22 ps put 12,719 endpoints
+# under repair, and 200 iterations later the worst stood at +6.75 ps, so that run was stopped; the hold margin
+# stays at 5 ps, and the routed misses are left to the ECO stage.
 repair_design -slew_margin 30
 repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin 22 -verbose
+repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repaired.rpt
