@@ -100,16 +100,16 @@ The table gives each run's last stage and its figures at that stage, setup at SS
      - :doc:`f4_routed`
    * - F5
      - 48630dc (frozen)
-     - global route (detailed route stopped in its seventh iteration)
-     - 0.1
+     - final, without the ECO (sign-off run)
+     - 1.6
      - 0
-     - 4.8
+     - -8.8
      - 0
-     - 3 after the router's sixth iteration (stopped, no database)
-     - 11,146 (global route, RAMs excluded)
+     - 0 after the router's seventh iteration; the sign-off deck judged none in 90 windows
+     - 10,919
      - :doc:`f5_grid_and_fixes`
 
 Up to P4, hold is read with ideal clocks before the clock tree, so it says little.
-F1 to F5 give their figures at the last stage reached (F4 from its sign-off run), with the global route's parasitics at global route and extracted ones after detailed routing.
+F1 to F5 give their figures at the last stage reached (F4 and F5 from their sign-off runs), with the global route's parasitics at global route and extracted ones after detailed routing.
 P4 is the frozen RTL's placement, taken from the flow that CI runs, read with ``make flow-report``.
 runs/signoff.csv is written by ``signoff run --record`` (``make signoff``).
