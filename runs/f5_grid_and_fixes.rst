@@ -284,7 +284,10 @@ On the worst hold path the estimate gave the launching clock 283.9 ps and the RA
   The hold margin put 12,719 endpoints under repair, and 200 iterations later the worst stood at +6.75 ps on the way to 22 ps, so that run was stopped.
 - The hold margin is back at 5 ps, with the slew and setup margins kept, and the routed hold misses are left to the ECO stage.
 
-GR2_PLACEHOLDER
+Run with these margins (commit 9da581d) from F5's databases up to the clock tree, on 12 threads beside a CI run, the stage took 982 s and wrote its database without overflow.
+Slew repair inserted 188 buffers on 90 nets, setup repair resized 413 cells (+5.1 ps), and hold repair found 132 endpoints and inserted 107 buffers.
+After the incremental route the estimate read setup +5.1 ps and hold +1.2 ps, and the design area was 21,103 um2 (52% of the core).
+That database stands under its content key for the next detailed routing; it has not been routed, so whether its slew margin holds once routed is not known, and its hold, 3.6 ps below F5's at this stage, will leave the ECO more to repair.
 
 Checks before the run
 ---------------------
@@ -294,6 +297,7 @@ Checks before the run
 - ``scripts/scan_shift.py`` with the AND pass, on run F4's final netlist: ``scan_shift: PASS, 9 chains, 12903 flops``.
 - ``signoff run --early`` on F5's detailed placement (with the M7 grid of commit 214d258): lock, placement, exceptions, constrained and SDC pass.
 - ``.ci/run`` on a clean clone of commit b0f9d35 (the M7 grid), with an empty HOME: passed, in about 35 minutes with the machine shared.
+- After the run: ``.ci/run`` on a clean clone of commit 6abd36a, with an empty HOME: passed, in about 28 minutes beside the global-route run.
 
 Open
 ----
