@@ -241,7 +241,9 @@ Against F4:
 - ir and drc pass. The new grid mended the drop and rule M6.W.2, in the 90 windows that the deck ran on, and their rows have left ``signoff/pending``.
 - The clock pin at 120 ps of slew is gone (the buffer of its own from ``flow/cts.tcl``). In its place, port skew fails: u_requant's control registers (``read_pointer``, ``write_pointer``, ``out_tvalid``, ``stage_valid``, ``queue_count``, 21 sinks in all) are clocked about 80 ps after the reference register, at 0.535 ns.
   In OpenSTA on the final database with its SPEF at SS (a probe outside the flow), the wire from ``clkbuf_3_5_0_core_clk_regs`` (8 loads, 47.6 fF) to their leaf buffer ``clkbuf_leaf_57_core_clk_regs`` takes 51.1 ps, and it reaches the leaf's input with 174.2 ps of slew, so the leaf itself takes 49.8 ps for a 5.7 fF load. The tree's other stages on that path take 21 to 39 ps each, wire included.
-  The leaf sits at (56.2, 3.5) um in the die, beside the core's south edge and about 29 um from its driver at (40.5, 16.7) um; why that branch is so slow is not yet known, and no fix has been made.
+  The leaf sits at (224.6, 14.0) um in the die, east of the RAM row and near the ``out_*`` ports on the south edge, while its driver stands at (161.9, 67.0) um in the channel between the feature RAM of bank 3 and the first weight RAM, about 116 um away (Manhattan).
+  In the final stage's SPEF the resistance from that driver's output to its three leaves in the south-east (``clkbuf_leaf_55``, ``_56``, ``_57``) is 2.4, 2.8 and 3.3 kOhm, against 0.07 to 1.4 kOhm to its other five loads.
+  So the tree builder hung a far cluster of port registers on a level-3 buffer placed between the RAMs; no fix has been made yet.
 - Hold fails at the same size as F4's (-8.8 against -8.0 ps) but at other endpoints. 39 are feature RAM inputs, 21 weight RAM inputs, 20 ``u_gather`` ``channel_low`` flops, 10 ``u_site`` ``tile_coords`` flops and 5 in ``u_requant`` and ``u_array``.
   On the worst path, the global-route estimate gave the launching clock 283.9 ps and the RAM's clock 321.5 ps, and routed they are 256.6 and 300.7 ps. The data path got 9 ps faster as well.
 - Slew fails on 25 pins at SS, against 63. The worst, 399 ps, is on a net that the global-route estimate put at 295 ps.
