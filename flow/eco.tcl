@@ -42,6 +42,9 @@ source [file join [file dirname [info script]] vt_swap.tcl]
 vt_repair_slew 10 5
 vt_repair_paths max 5 5
 vt_repair_paths min 5 5
+# What the data-path swaps leave at RAM inputs, by the RAM's own clock buffer (flow/vt_swap.tcl says how); a probe
+# on run F7's final database took hold from -2.0 ps (two feature-RAM inputs) to +0.4 ps with four such swaps.
+vt_repair_ram_clocks 5 5
 report_slack "after Vt swaps"
 
 # Repair by buffers and sizing, for what the swaps left; these cells and their nets are routed again.

@@ -147,3 +147,75 @@ proc vt_repair_slew {slew_margin hold_margin {max_rounds 5}} {
   }
   return $swaps
 }
+
+# Worst slack of the check over a RAM's input or output data pins (the clock pin left out).
+proc vt_ram_slack {inst direction min_max clock_pin} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst -filter "direction == $direction"] {
+    if {[get_full_name $pin] eq $clock_pin} continue
+    set slack [get_property $pin slack_$min_max]
+    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# Hold at RAM inputs by the RAM's own clock buffer. The clock-tree stage hangs each RAM's clock pin on a buffer
+# that drives that pin alone (flow/cts.tcl, "RAM clock pins back on the tree"), so a faster flavour of that buffer
+# moves only that RAM's clock edge earlier: its inputs gain hold and lose setup, its outputs launch earlier and
+# gain setup but lose hold. Data-path swaps cannot go past RVT, and in run F7 two hold misses at a feature RAM's
+# data inputs (-2.0 and -1.7 ps) had nothing left to slow. The buffer of a RAM whose inputs sit under the hold
+# margin is made one flavour faster, and the swap is kept only if that RAM's worst input hold rises, its inputs
+# keep the setup margin, its outputs keep the hold margin, and the block's setup WNS stays at or above the lower
+# of the margin and its value before. Returns the number of swaps.
+proc vt_repair_ram_clocks {margin other_margin {max_rounds 3}} {
+  set swaps 0
+  set rams 0
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    set progress 0
+    set under 0
+    foreach db_inst [[ord::get_db_block] getInsts] {
+      if {![[$db_inst getMaster] isBlock]} continue
+      if {$round == 1} { incr rams }
+      set inst [get_cells [$db_inst getName]]
+      # The clock pin is the input on a clock net; its driver must drive nothing else.
+      set buffer ""
+      set clock_pin ""
+      foreach iterm [$db_inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set clock_pin "[get_full_name $inst]/[[$iterm getMTerm] getName]"
+        if {[llength [$net getITerms]] != 2} continue
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} { set buffer [get_cells [[$other getInst] getName]] }
+        }
+      }
+      if {$clock_pin eq ""} { error "RAM [$db_inst getName] has no input on a clock net" }
+      set before [vt_ram_slack $inst input min $clock_pin]
+      if {$before >= $margin} continue
+      incr under
+      if {$buffer eq "" || ![string match BUF* [get_property $buffer ref_name]]} {
+        utl::warn FLW 101 "[$db_inst getName]: input hold [format %.1f $before] ps, but its clock pin has no buffer of its own"
+        continue
+      }
+      set cell [get_property $buffer ref_name]
+      set other [vt_other $cell faster]
+      if {$other eq ""} continue
+      set setup_before [worst_slack -max -corner slow]
+      replace_cell $buffer [lindex [get_lib_cells */$other] 0]
+      if {[vt_ram_slack $inst input min $clock_pin] <= $before
+          || [vt_ram_slack $inst input max $clock_pin] < $other_margin
+          || [vt_ram_slack $inst output min $clock_pin] < $other_margin
+          || [worst_slack -max -corner slow] < min($setup_before, $other_margin)} {
+        replace_cell $buffer [lindex [get_lib_cells */$cell] 0]
+        continue
+      }
+      incr progress
+    }
+    if {!$rams} { error "no RAM found for the RAM clock swaps" }
+    utl::info FLW 100 [format "Vt swap, RAM clock round %d: %d of %d RAMs with inputs under %.1f ps of hold, %d clock buffers made faster" \
+      $round $under $rams $margin $progress]
+    incr swaps $progress
+    if {!$progress} break
+  }
+  return $swaps
+}
