@@ -120,16 +120,26 @@ The table gives each run's last stage and its figures at that stage, setup at SS
      - :doc:`f6_vt_swap_eco`
    * - F7
      - 48630dc (frozen)
-     - ECO (Vt swaps, flow's extraction); no final stage or sign-off run
+     - final, with the ECO's Vt swaps (sign-off run)
      - 8.1
      - 0
      - -2.0
      - 0
-     - 0 after the router's seventh iteration
-     - not read
+     - 0 after the router's seventh iteration; the sign-off deck judged none in 90 windows
+     - 10,945
      - :doc:`f7_port_branch`
+   * - F8
+     - 48630dc (frozen)
+     - final, with the ECO's Vt and RAM clock swaps (sign-off run: SIGNOFF PASS)
+     - 8.1
+     - 0
+     - 0.4
+     - 0
+     - F7's routed block; the sign-off deck judged none in 90 windows
+     - 10,945
+     - :doc:`f8_ram_clock_swap`
 
 Up to P4, hold is read with ideal clocks before the clock tree, so it says little.
-F1 to F7 give their figures at the last stage reached (F4, F5 and F7 from their sign-off runs, F6 from its ECO stage), with the global route's parasitics at global route and extracted ones after detailed routing.
+F1 to F8 give their figures at the last stage reached (F4, F5, F7 and F8 from their sign-off runs, F6 from its ECO stage), with the global route's parasitics at global route and extracted ones after detailed routing.
 P4 is the frozen RTL's placement, taken from the flow that CI runs, read with ``make flow-report``.
 runs/signoff.csv is written by ``signoff run --record`` (``make signoff``).

@@ -121,12 +121,64 @@ Stage times on 12 threads (``build/flow/logs/times.txt``); synthesis to detailed
 
   The first four iterations took 1.3 to 1.5 times as long as F6's, which ran on an earlier machine, with about as many violations. That points to the machine rather than the routing, but the machines were not compared otherwise.
 - ECO stage (log lines ``FLW-0089`` to ``FLW-0099``): extracted, the routed block read setup +8.1 ps at the slow corner and hold -8.6 ps at the fast one (-221.2 ps in all; F6: +2.7 and -9.6 ps). One pin was within 10% of its slew limit and its driver was not swapped. No endpoint was under the 5 ps setup margin. Hold swaps made 258, then 6, then 0 cells slower (262, 31 and 25 endpoints under 5 ps), and left setup +8.1 ps and hold -2.0 ps (-3.7 ps in all). Which endpoints remain was not read.
-- The session's landing limit came while the ECO stage was still running, before the final stage, the GDS and the sign-off run could finish. The routed database stands under its content key for the next ``make signoff``, if the build folder comes back.
+- The session's landing limit came while the ECO stage was still running. The next session found the build folder in place, and ``make signoff SIGNOFF_CORES=12`` (commit 386bafb, whose flow is a187953's with ``ECO_BUFFERS=0`` as the default) took the stages up to detailed routing from their content keys and ran the ECO stage again from the routed database: 452 s, with the same figures to the tenth of a picosecond. The final stage took 439 s and the GDS 27 s.
+- Which endpoints the swaps left: the final stage's hold report (``build/flow/reports/final_hold.rpt``) names two, ``u_gather.pin_data[72]`` and ``[73]`` to the write-data pins ``wd_in[72]`` and ``wd_in[73]`` of ``u_gather.g_bank[0].u_feature_bank/u_ram``, at -2.0 and -1.7 ps. Every cell on both paths was RVT already, four of them hold buffers from the global route's repair, and the RAM's clock pin arrives 45.6 ps after the launching flop's (295.1 against 249.5 ps at FF), with the RAM's 50 ps hold time.
+
+Sign-off run
+------------
+
+``signoff run signoff/cutter_sce.toml -j 12 --record`` (signoff 1.6d), in both modes and at SS, TT and FF, as ``make signoff`` runs it, on the final GDS of this run; 1,803 s. The tool's own lines:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 813 s
+           fail pending/*: nothing fails under the pending row cutter_sce:electrical: remove the row
+   OPEN  slack        34 of 36 items passed, 828 s
+           fail hold/func/FF: -0.001977 ns (at least 0), u_gather.pin_data[72]$_DFF_P_/QN to
+                u_gather.g_bank[0].u_feature_bank/u_ram/wd_in[72]; 2 of 26956 endpoints miss, by 0.003709 ns in all [open: ...]
+           fail hold/shift/FF: (the same two endpoints)
+   FAIL  clocks       16 of 17 items passed, 1386 s
+           fail pending/*: nothing fails under the pending row cutter_sce:clocks: remove the row
+   SIGNOFF FAIL cutter_sce (not signed off): 25 passed; failed: clocks, electrical; open: slack;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The other 25 checks passed: lock, size, structure, bench, design, coverage, crossings, equiv, grid, gatesim, placement, macros, mutants, lvs, parasitics, corners, power, rtl, exceptions, constrained, sdc, drc, ir, routing and goals.
+Items of the three checks above, from the run's ``report.json``:
+
+- Port skew, ``core_clk`` in ``func``: 37.3 ps at SS (``u_site.pin_valid`` at 493.6 ps against a mean of 456.3 ps), 28.4 ps at TT, 24.9 ps at FF, against 44.4 ps; no port register over, of 234. F5 read 81.5 ps at SS. ``ring_clk``: 4.5 ps. Clock-pin slew at TT 51.2 ps at most, against 60 ps.
+- Slew: no pin over 0.32 ns at any corner; the worst, 0.305 ns at SS on ``_072860_/A`` (F5: 25 pins over at SS, worst 0.399 ns). Capacitance: 14 fF at most, against 23.04 fF.
+- Setup +8.1 ps at SS (``u_probe.key_pending[15]`` to ``u_probe.g_bank[2].s2_tag[27]``), hold at SS and TT +10.5 and +8.0 ps, output hold at FF +97.7 ps in ``func``; hold at FF -2.0 ps on the two endpoints above, in both modes, the flow's own figure to the tenth of a picosecond.
+
+So the three pending rows of F5 no longer hold: clocks and electrical pass, and slack misses only these two endpoints.
+
+Own scripts on the final database
+---------------------------------
+
+Run by ``make signoff`` after the sign-off run, on the same final database and netlist:
+
+.. code-block:: text
+
+   scan_shift: PASS, 9 chains, 12903 flops
+   TARGET gated_flops 96.2% >=90% PASS
+   TARGET vt_share 6.6% <=28% PASS
+   TARGET placed_cells 61979 <=72000 PASS
+   TARGET utilization_floorplan 46.0% 44..48% PASS
+   TARGET utilization_place 48.5% 44..60% PASS
+   TARGET four_state_rtl 0 =0 PASS
+   TARGET four_state_netlist 0 =0 PASS
+   idle_ratio: load window 2063 to 33156 ns, standard cells 20.729 mW
+   idle_ratio: idle window 33333 to 36885 ns, standard cells 2.621 mW
+   TARGET idle_ratio 12.6% <=15% PASS
+   TARGET sustained_netlist 35014 <=42000 PASS
+
+``make clock-report CLOCK_STAGE=final`` at SS, extracted parasitics: ``core_clk`` 249.3 to 359.3 ps at 12,813 registers (109.9 ps of skew), mean 306.9 ps; port registers 266.3 to 359.3 ps, 52.4 ps over that mean; RAM clock pins 361.8 to 370.4 ps; clock-pin slew 25.9 ps at most; ``ring_clk`` 7.2 ps. At FF: registers 142.1 to 213.8 ps, port registers within 37.0 ps of the mean.
+The script's port registers are the 242 flops that any port but the clocks and ``scan_en`` reaches through logic, which takes in the scan chains' first and last flops: sign-off's ``shift`` mode counts 242 as well, under a limit of 0.5 ns, and its ``func`` mode 234. Which of the 242 sits at 359.3 ps was not read.
+
+The layout picture of this final stage is not kept: run F8's (``runs/images/f8_final.png``) shows the same routed block, in which only four cells changed flavour.
 
 Open
 ----
 
-- No sign-off run has judged F7: port skew, hold and slew at sign-off are still F5's figures in ``signoff/pending``.
-- ``make signoff`` has not yet run end to end. F7 ran it from an empty build folder through detailed routing.
-- ``u_requant.out_tdata``'s registers, behind the ``out_clk`` gate, are out of the branch rule's reach, and their estimate lies near the limit. The wider rule of the probe is not in the flow.
-- The own scripts (scan shift, clock report, targets) were not run on F7, since it has no final database.
+- Hold at FF, -2.0 and -1.7 ps at two write-data inputs of one feature RAM, left because every cell on their paths was RVT already and the ECO's buffer repair is off. Run F8 (``runs/f8_ram_clock_swap.rst``) adds a swap of that RAM's own clock buffer, and its sign-off run passes.
+- ``u_requant.out_tdata``'s registers are still out of the branch rule's reach; sign-off found no port register over the limit, the latest at 37.3 ps.
+- ``make signoff`` ran end to end over two sessions: from an empty build folder through detailed routing in the first, and from the routed database's content key in the second.
