@@ -77,7 +77,21 @@ top_supply_layer = "M9"
 macro_mw.fakeram_256x128 = 2.5
 macro_mw.fakeram7_256x34 = 1.2
 
-# sustained test at four array columns (the workload run prints FIGURE sustained_cycles)
+# sustained test: 42,000 cycles at four array columns (G = 8), scaling with the column groups
+# G = ceil(32 / ARRAY_COLUMNS); the workload run prints FIGURE sustained_cycles and FIGURE column_groups
 [[goal]]
-figure = "bench_sustained_cycles"
-max = 42000
+figure = "sustained_cycles_over_target"
+value = "bench_sustained_cycles * 8 / (42000 * bench_column_groups)"
+max = 1.0
+
+# outline fixed at RTL freeze by 46% utilization of the frozen netlist: the die may not grow past it
+[[goal]]
+figure = "die_area_um2"
+max = 42200
+
+# core about 1.4:1, wider than tall
+[[goal]]
+figure = "core_aspect"
+value = "core_width_um / core_height_um"
+min = 1.35
+max = 1.45
