@@ -47,8 +47,8 @@ The good inputs below are the outputs of the flow on commit 55fcf39, through sca
      - at most 15%
      - 6.0% on the synthesized netlist (0.812 mW against 13.469 mW)
    * - ``sustained_netlist.sh``
-     - cycles of the sustained test on a netlist, from signoff's gate-level log when it is newer than the netlist, else from its own run of the workload
-     - at most 42,000 cycles
+     - cycles of the sustained test on a netlist, from signoff's gate-level log when it is newer than the netlist, else from its own run of the workload; the log's ``FIGURE column_groups`` must equal ceil(32 / ``ARRAY_COLUMNS``) of the RTL package
+     - at most 42,000 x ``G`` / 8 cycles (42,000 at four columns, 57,750 at three)
      - 35,614 cycles on the synthesized netlist
    * - ``scan_shift.py`` with ``tb/scan``
      - each of the nine chains traced from ``scan_in`` to ``scan_out`` through the scan flops, then 256 random bits shifted through all of them at once in Icarus
@@ -135,6 +135,10 @@ The commands run from the project root with ``FLOW_HOME`` set, as ``make targets
      - gate-level logs with ``BENCH FAIL``, or without ``FIGURE sustained_cycles``
      - ``the workload fails in ...`` or ``no FIGURE sustained_cycles in ...``, then ``TARGET sustained_netlist - <=42000 FAIL``
      - ``make own-check-faults``
+   * - ``sustained_netlist.sh``
+     - a gate-level log of a workload run with 11 column groups, against a package at four columns
+     - ``FIGURE column_groups in ... is '11', the package gives 8``, then ``TARGET sustained_netlist - <=42000 FAIL``
+     - ``make own-check-faults``
    * - ``scan_shift.py``
      - stitched netlist with the scan inputs of two flops in different chains swapped
      - ``chain 3 is broken after 2317 flops: [('port', 'scan_out[6]')]`` and ``scan_shift: FAIL``
@@ -164,7 +168,7 @@ Fault run
 ---------
 
 ``make own-check-faults`` repeats most of the table in about a minute, without any flow output.
-It writes a small netlist of ``cutter_sce`` into ``build/own_check_faults`` (the full port list, nine chains of four scan flops behind one clock gate each, each chain's end through an AND with ``scan_en`` to its port, a buffer at each clock root), floorplans copies of it, and runs 36 cases.
+It writes a small netlist of ``cutter_sce`` into ``build/own_check_faults`` (the full port list, nine chains of four scan flops behind one clock gate each, each chain's end through an AND with ``scan_en`` to its port, a buffer at each clock root), floorplans copies of it, and runs 37 cases.
 Every check must pass on the good small netlist and fail on each fault with the line given for it, so a script that crashes on a fault, or fails it for another reason, is caught as well.
 The run writes into the same output folders as the checks, so it never runs beside ``make targets``.
 It is not part of ``make ci``.

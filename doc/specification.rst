@@ -796,6 +796,9 @@ Five columns do not fit the 256-row bank, so the usable range is 3 to 4.
 If the first synthesis calls for five columns, the planned size is corrected instead.
 At three columns ``G`` runs to 11, so the ring's ``G`` field is 4 bits.
 
+The reference model reads ``ARRAY_COLUMNS`` from ``rtl/cutter_pkg.sv``, the testbench cases are generated from the model, and the testbench imports the package, so a build at three columns needs only the package changed and the cases generated again.
+The workload run then prints ``FIGURE column_groups`` with ``G`` = ceil(32 / ``ARRAY_COLUMNS``), and the sign-off goal holds ``sustained_cycles`` x 8 / (42,000 x ``G``) to at most 1.
+
 Clocks and modes
 ----------------
 
@@ -1027,6 +1030,7 @@ Reference model
 ---------------
 
 ``model/cutter_model.py`` is the bit-exact reference model (Python 3.11, standard library only).
+It reads ``ARRAY_COLUMNS`` from the RTL package.
 It holds the folds, the table builder, the lookup as the engine does it (both slots, valid bit and coordinate compare), the requantizer and the layer, and it produces every load packet, site beat and output beat in the interface document's layouts.
 The testbench imports it for its expected values.
 ``python3 -m pytest tests/test_model.py`` runs its unit tests in about a second, and ``python3 model/placement_study.py`` prints the placement, bank-balance and cycle-estimate tables above.

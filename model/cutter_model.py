@@ -1,8 +1,9 @@
 """Bit-exact reference model of Cutter-SCE and the host's load, site and output formats."""
 
+import pathlib
+import re
 from operator import mul
 
-COLUMNS = 4
 CHANNELS = 32
 VOXELS = 512
 SLOTS = 1024
@@ -13,6 +14,24 @@ ACC_BITS = 26
 # Displacements are bounded per inserted key. A chunk whose walk runs past the
 # bound is reported as not placing, and the host moves or splits it.
 MAX_KICKS = 512
+
+PACKAGE = pathlib.Path(__file__).resolve().parents[1] / "rtl" / "cutter_pkg.sv"
+
+
+def package_columns(path=PACKAGE):
+    """ARRAY_COLUMNS as the RTL's package sets it."""
+    found = re.findall(r"^\s*localparam\s+int\s+ARRAY_COLUMNS\s*=\s*(\d+)\s*;", pathlib.Path(path).read_text(), re.M)
+    if len(found) != 1:
+        raise ValueError(f"{path}: no single ARRAY_COLUMNS setting")
+    columns = int(found[0])
+    if columns not in (3, 4):
+        raise ValueError(f"{path}: ARRAY_COLUMNS is {columns}, the usable range is 3 to 4")
+    return columns
+
+
+# The array's column count comes from the RTL package, so the model and the cases follow one build
+COLUMNS = package_columns()
+GROUPS_MAX = -(-CHANNELS // COLUMNS)
 
 # Hash folds, one tuple of (axis, bit) taps per output bit, low bit first
 HOME_FOLD = (

@@ -9,7 +9,8 @@ out=build/targets/netlist_sim
 kit=$FLOW_HOME/platforms/asap7
 mkdir -p "$out"
 
-bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# the bench takes the array size from the RTL package
+bench_files="rtl/cutter_pkg.sv $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')"
 key=$(cat "$netlist" scripts/netlist_sim.sh scripts/power_window.sv design.json $bench_files | sha256sum | cut -c1-16)
 if [ -x "$out/obj/Vpower_window" ] && [ "$(cat "$out/key" 2>/dev/null)" = "$key" ]; then
   echo "netlist_sim: $out is up to date"

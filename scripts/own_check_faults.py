@@ -316,10 +316,11 @@ def cases():
 
     # Gate-level logs of the workload
     logs = {}
-    for name, text in (("fast", "BENCH PASS\nFIGURE sustained_cycles 41000\n"),
-                       ("slow", "BENCH PASS\nFIGURE sustained_cycles 45000\n"),
-                       ("failing", "BENCH FAIL workload\nFIGURE sustained_cycles 41000\n"),
-                       ("no_figure", "BENCH PASS\n")):
+    for name, text in (("fast", "BENCH PASS\nFIGURE sustained_cycles 41000\nFIGURE column_groups 8\n"),
+                       ("slow", "BENCH PASS\nFIGURE sustained_cycles 45000\nFIGURE column_groups 8\n"),
+                       ("failing", "BENCH FAIL workload\nFIGURE sustained_cycles 41000\nFIGURE column_groups 8\n"),
+                       ("no_figure", "BENCH PASS\nFIGURE column_groups 8\n"),
+                       ("other_groups", "BENCH PASS\nFIGURE sustained_cycles 41000\nFIGURE column_groups 11\n")):
         logs[name] = OUT / f"signoff_{name}"
         gatesim_log(logs[name], text, good)
 
@@ -363,6 +364,8 @@ def cases():
         ("sustained_netlist", ["scripts/sustained_netlist.sh", good, logs["slow"]], False, r"TARGET sustained_netlist 45000 <=42000 FAIL"),
         ("sustained_netlist", ["scripts/sustained_netlist.sh", good, logs["failing"]], False, r"the workload fails in"),
         ("sustained_netlist", ["scripts/sustained_netlist.sh", good, logs["no_figure"]], False, r"no FIGURE sustained_cycles"),
+        ("sustained_netlist", ["scripts/sustained_netlist.sh", good, logs["other_groups"]], False,
+         r"FIGURE column_groups in .* is '11', the package gives 8"),
         ("sustained_netlist", ["scripts/sustained_netlist.sh", missing], False, r"with a netlist that exists"),
         ("idle_ratio", ["python3", "scripts/idle_ratio.py", missing], False, r"with a netlist that exists"),
         ("clock_report", clock_report("small_floorplan"), True, r"clock_report: PASS, 2 clocks"),

@@ -4,15 +4,20 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-limit=42000
 out=build/targets/sustained_netlist
 mkdir -p $out
 
 fail() {
   echo "sustained_netlist: $1"
-  echo "TARGET sustained_netlist - <=$limit FAIL"
+  echo "TARGET sustained_netlist - <=${limit:-42000} FAIL"
   exit 1
 }
+
+# 42,000 cycles at four columns (G = 8), scaled with the column groups G = ceil(32 / ARRAY_COLUMNS)
+columns=$(sed -n 's/^ *localparam int ARRAY_COLUMNS = \([0-9]*\);.*/\1/p' rtl/cutter_pkg.sv)
+[[ "$columns" =~ ^[34]$ ]] || fail "no ARRAY_COLUMNS of 3 or 4 in rtl/cutter_pkg.sv"
+groups=$(( (32 + columns - 1) / columns ))
+limit=$(( 42000 * groups / 8 ))
 
 [ $# -ge 1 ] && [ -r "$1" ] || fail "usage: sustained_netlist.sh NETLIST [SIGNOFF_OUT], with a netlist that exists"
 netlist=$1
@@ -39,6 +44,8 @@ for log in "${logs[@]}"; do
   grep -q '^BENCH PASS' "$log" && ! grep -q '^BENCH FAIL' "$log" || fail "the workload fails in $log"
   cycles=$(awk '$1 == "FIGURE" && $2 == "sustained_cycles" {value = $3} END {print value}' "$log")
   [[ "$cycles" =~ ^[0-9]+$ ]] || fail "no FIGURE sustained_cycles in $log"
+  run_groups=$(awk '$1 == "FIGURE" && $2 == "column_groups" {value = $3} END {print value}' "$log")
+  [ "$run_groups" = "$groups" ] || fail "FIGURE column_groups in $log is '$run_groups', the package gives $groups"
   echo "sustained_netlist: $cycles cycles in $log"
   [ "$cycles" -gt "$worst" ] && worst=$cycles
 done

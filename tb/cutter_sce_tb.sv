@@ -20,8 +20,9 @@ module cutter_sce_tb;
   localparam logic [31:0] STATUS_MASK = 32'h0003_0F03;
   localparam logic [31:0] ERROR_MASK = 32'h0000_0F00;
 
-  localparam int COLUMNS = 4;
-  localparam int GROUPS_MAX = 8;
+  // array size of the RTL build
+  localparam int COLUMNS = cutter_pkg::ARRAY_COLUMNS;
+  localparam int GROUPS_MAX = (32 + COLUMNS - 1) / COLUMNS;
   localparam logic [31:0] ID_VALUE = {16'h5CE0, 8'(GROUPS_MAX), 8'(COLUMNS)};
   localparam int WEIGHT_BEATS = 54 * COLUMNS + 1;
 
@@ -138,9 +139,9 @@ module cutter_sce_tb;
   initial begin
     #1us;
     if (test_name == "workload")
-      #149us;
+      #(149us * GROUPS_MAX / 8);
     else
-      #49us;
+      #(49us * GROUPS_MAX / 8);
     fatal("watchdog: the run did not finish in time");
   end
 
@@ -917,10 +918,13 @@ module cutter_sce_tb;
     for (int group = 1; group < case_groups[0]; group++)
       send_weights(0, group);
 
+    if (case_groups[0] != GROUPS_MAX)
+      fatal($sformatf("the workload has %0d column groups, the full layer %0d", case_groups[0], GROUPS_MAX));
     start_layer(0, SITES_BEFORE);
     wait_outputs(20000);
     sustained = last_out_cycle - ready_cycle;
     $display("FIGURE sustained_cycles %0d", sustained);
+    $display("FIGURE column_groups %0d", GROUPS_MAX);
     $display("FIGURE load_start_ns %0d", longint'(ready_ns));
     $display("FIGURE load_end_ns %0d", longint'(last_out_ns));
 
@@ -1333,7 +1337,8 @@ module cutter_sce_tb;
   task automatic test_errors();
     logic [31:0] value;
     longint sent;
-    logic [31:0] refused[5] = '{32'h0001_0000, 32'h0001_0201, 32'h0000_0001, 32'h0009_0001, 32'h010F_03FF};
+    logic [31:0] refused[5] = '{32'h0001_0000, 32'h0001_0201, 32'h0000_0001, {12'd0, 4'(GROUPS_MAX + 1), 16'h0001},
+                                32'h010F_03FF};
     read_case(0, "errors_base");
     read_case(1, "errors_other");
     read_case(2, "errors_tile");
@@ -1628,9 +1633,11 @@ module cutter_sce_tb;
     $display("FIGURE first_output_cycles %0d", first_out_cycle - ready_cycle);
   endtask
 
-  // cycles from the first site_tready to the last output beat of each pass, measured on RTL
-  localparam longint FETCH_LAST_TILE_PASS_CYCLES = 193;
-  localparam longint FETCH_LAST_TILE_CYCLES = 403;
+  // Cycles from the first site_tready to the last output beat of each pass, measured on RTL: 193 and 403 at
+  // four columns, 188 and 344 at three. A site's beat takes one cycle per column in the drain, and pass 1
+  // also waits for group 1's 54 x COLUMNS + 1 beats, which follow the start.
+  localparam longint FETCH_LAST_TILE_PASS_CYCLES = 173 + 5 * COLUMNS;
+  localparam longint FETCH_LAST_TILE_CYCLES = 167 + 59 * COLUMNS;
 
   task automatic test_fetch_last_tile();
     longint pass_cycles;

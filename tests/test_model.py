@@ -268,3 +268,19 @@ def test_site_and_output_beats():
     assert len(beats) == 33
     assert beats[0][1] == 0x828180
     assert beats[30][1] == 0x009F9E
+
+
+# Array columns
+
+def test_columns_from_package(tmp_path):
+    assert model.COLUMNS == model.package_columns() and model.COLUMNS in (3, 4)
+    assert model.GROUPS_MAX == {3: 11, 4: 8}[model.COLUMNS]
+    package = tmp_path / "cutter_pkg.sv"
+    package.write_text("package cutter_pkg;\n  // columns\n  localparam int ARRAY_COLUMNS = 3;\nendpackage\n")
+    assert model.package_columns(package) == 3
+    package.write_text("package cutter_pkg;\n  localparam int ARRAY_COLUMNS = 5;\nendpackage\n")
+    with pytest.raises(ValueError):
+        model.package_columns(package)
+    package.write_text("package cutter_pkg;\nendpackage\n")
+    with pytest.raises(ValueError):
+        model.package_columns(package)
