@@ -2,7 +2,7 @@
 package cutter_pkg;
 
   // array columns, usable range 3 to 4
-  localparam int ARRAY_COLUMNS = 4;
+  localparam int ARRAY_COLUMNS = 3;
 
   localparam int CHANNELS = 32;
   localparam int GROUPS_MAX = (CHANNELS + ARRAY_COLUMNS - 1) / ARRAY_COLUMNS;
