@@ -5,7 +5,8 @@ Before any design work, the plan was checked against the requirements by working
 Each finding below has a failing case that shows it, and the plan was changed for every finding except R14.
 Findings R17 to R22 came from a second reading of the plan and from the RTL's own checks, after the RTL was written. R17 to R19 and R22 needed changes to the RTL and the interface or the specification, and R20 and R21 were already handled by the RTL and only needed a directed test and a rule in the interface.
 Findings R23 to R27 came from a review of the weight fetch and control changes (R17 to R19 and R22), made the same way by working cases through the changed design, some of them in simulation. R23, R24 and R27 were fixed, R25 stands as a stated trade-off, and R26 is partly open.
-Ten findings are serious (R1, R3, R4, R6, R7, R8, R18, R20, R22 and R23).
+Findings R28 to R35 came from a reading of run F8's records, constraints, flow scripts and layout picture, and R36 to R38 from a review of the change to three array columns, made by working cases through the three-column RTL, the interface and the model, some of them in simulation.
+Twelve findings are serious (R1, R3, R4, R6, R7, R8, R18, R20, R22, R23, R28 and R29).
 
 The covering runs named here are runs of the top-level testbench and of the flow.
 The status column gives the last result, from the bench through ``signoff run --only bench`` on commit 96971c3 and from runs P2 and P3 of the flow (``runs/``), for R17 to R21 from the bench on the commit that added their directed tests, and for R1, R4, R5 and R22 from the bench on the commit that released an empty table ahead of a tile end, which followed the weight fetch change.
@@ -182,3 +183,63 @@ The status column gives the last result, from the bench through ``signoff run --
      - The interface gives cycle 258.
      - ``core_reset``, ``loads_in_layer``.
      - passes: every core reset in the bench is checked for ``load_tready`` low in cycles 1 to 257 and high in cycle 258; a scratch RTL whose clear skips a row fails it
+   * - R28
+     - serious
+     - The size decision compared 48,259 cycles at three columns with 42,000, the target at four columns. The requirement scales the target with the column groups, to 57,750 at three, so three columns met it, while four columns placed 61,979 cells against the planned 48,000 (run F8).
+     - ``ARRAY_COLUMNS`` = 3 (commit 0422d4e), taken from three candidates built through detailed placement; the specification's "Array columns and size" gives the derivation and the goal scales with ``FIGURE column_groups``.
+     - Runs P5 to P7 (``runs/``), ``workload`` with goal ``sustained_cycles_over_target``, on RTL and on the final netlist.
+     - P5 places 54,168 cells at -4.3 ps (one port path); 47,658 cycles against 57,750 on RTL; the final netlist is not built yet
+   * - R29
+     - serious
+     - The ECO stage cannot insert a cell. With buffer repair on, its router stopped with DRT-1231 at pins whose nets it had not been asked to route, in every attempt on runs F4 to F6, so only Vt swaps were used.
+     - The cause is traced in the ECO's run record, and the stage's buffer repair is on again once an ECO run routes its buffers.
+     - The ECO stage of the next routed run, with ``ECO_BUFFERS`` = 1.
+     - open
+   * - R30
+     - moderate
+     - Hold at FF passed sign-off by 0.4 ps (F8, ``u_gather.g_bank[3].channel_high[3]`` to ``channel_low[3]``), under the flow's own margin of 5 ps, because the ECO could only swap Vt.
+     - With R29 mended, every path at FF keeps 5 ps, or the paths that do not are listed with their reason.
+     - Sign-off of the next routed run.
+     - open
+   * - R31
+     - moderate
+     - ``core_clk`` spreads over 109.9 ps at SS (insertion 249.3 to 359.3 ps) on a core of 238 x 170 um, about 12% of the period. It spends setup margin and hides hold risk, although the port-register check passes.
+     - The clock report gives skew and insertion by branch type (free-running, gated, RAM, port), and the tree script cuts the spread that its structure causes.
+     - ``scripts/clock_report.tcl`` on the final database of the next routed run, against F8's.
+     - open
+   * - R32
+     - moderate
+     - The feature read registers of banks 2 and 3 were placed as far as the east edge, because the channels between the RAM pairs are soft-blocked, so the stage 7 to 8 wires ran well past the plan's 120 um. In runs P5 and P6 bank 2's read registers were among the worst setup endpoints.
+     - Each bank's read registers are held near their bank during placement.
+     - Wire lengths from bank to read register and from stage 7 to stage 8, before and after, in the next run's record.
+     - open
+   * - R33
+     - minor
+     - The floorplan sized the core from the synthesized area in every run, so any netlist change after the freeze would move the die.
+     - After the freeze the floorplan takes the frozen core and die as fixed figures and reports the utilization that they give. The locked limits hold the die to 42,200 um2 and the core to 1.35 to 1.45.
+     - ``make check-floorplan`` and sign-off's goals ``die_area_um2`` and ``core_aspect``.
+     - open
+   * - R34
+     - minor
+     - The floorplan check looked for scan chains on the database after detailed placement, where they are not stitched yet, so its chain item stood open in every CI run.
+     - CI checks what exists at detailed placement, and ``make signoff`` checks the chains on the stitched database.
+     - ``make ci`` and ``make signoff``.
+     - open
+   * - R36
+     - moderate
+     - The interface gave four-column values as this build's: ``C`` 4, ``GMAX`` 8, 217-beat weight packets and the settings row 216. A testbench written from it at three columns sends 217 beats, which set ``weight_length_error`` and leave the bank empty, and expects ``ID`` 0x5CE0_0804 where the engine reads 0x5CE0_0B03.
+     - The interface gives this build's values (``C`` 3, ``GMAX`` 11, 163 beats, row 162) and the other build's, told apart by ``ID[7:0]``.
+     - ``errors`` and ``layers`` at three columns; the testbench derives the ``ID`` value from its own column count.
+     - fixed in the interface; the bench passes at three columns
+   * - R37
+     - moderate
+     - The specification kept 42,000 cycles as the sustained target and four-column figures elsewhere (small tiles 44,039, ``fetch_last_tile`` 193 and 403). At three columns the workload takes 47,658 cycles, over 42,000 as written.
+     - The target reads 42,000 x ``G`` / 8 (57,750 at three columns), and the figures are given for both builds.
+     - ``workload`` with goal ``sustained_cycles_over_target``; ``probe_slots`` with ``fetch_last_tile`` (188 and 344 at three columns).
+     - fixed in the specification; passes on RTL
+   * - R38
+     - minor
+     - The interface said that the output byte of an absent channel (column 2 of group 10 at three columns) is zero. The engine computes that column like any other: with weights of 1, scale 1 and shift 0 loaded there, byte 2 of all 20 beats of group 10 read 0x7F or 0x80 (beat 200 read 0x007FB040 against 0x0000B040).
+     - None in the RTL, since masking would add logic for a host error. The interface says that the host sends zero weights and a zero scale for that column, so its byte is zero.
+     - Bit-exact runs with the model's packets, which send zeros there.
+     - fixed in the interface

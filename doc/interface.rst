@@ -5,7 +5,9 @@ Cutter-SCE is seen from outside through three AXI4-Stream ports on the core cloc
 This document gives everything that is visible at those ports and in the ring registers, so that a testbench can be written from it alone.
 The arithmetic that produces the output values is given in the specification (sections "Convolution", "Hash folds" and "Requantizer").
 
-In this document ``C`` is the number of array columns (``ARRAY_COLUMNS``, 4 in this build) and ``GMAX`` is ceil(32 / ``C``), 8 in this build.
+In this document ``C`` is the number of array columns (``ARRAY_COLUMNS``) and ``GMAX`` is ceil(32 / ``C``).
+This build has three columns, so ``C`` is 3 and ``GMAX`` is 11, and the ``ID`` register reads ``0x5CE0_0B03``.
+A build with four columns would have ``GMAX`` 8, 217-beat weight packets and ``ID`` ``0x5CE0_0804``, and a host can tell the two apart by ``ID[7:0]``.
 
 Ports
 -----
@@ -133,9 +135,10 @@ An entry is 34 bits, ``{valid, z, y, x, voxel[8:0]}`` from bit 33 down to bit 0.
 A weight bank holds one column group of ``C`` output channels.
 For offset ``k`` (0 to 26), input channel ``i`` (0 to 31) and column ``j`` (0 to ``C`` - 1), let ``n = C * i + j``.
 The weight byte sits in row ``2 * C * k + n / 16``, byte ``n mod 16``, as a signed 8-bit value.
-Row ``54 * C`` (216 in this build) holds the requantizer settings: for column ``j``, bytes ``4j`` and ``4j + 1`` hold the unsigned 16-bit scale (low byte first), byte ``4j + 2`` holds the shift in bits 5 to 0, and byte ``4j + 3`` is zero.
+Row ``54 * C`` (162 in this build) holds the requantizer settings: for column ``j``, bytes ``4j`` and ``4j + 1`` hold the unsigned 16-bit scale (low byte first), byte ``4j + 2`` holds the shift in bits 5 to 0, and byte ``4j + 3`` is zero.
 Column ``j`` of group ``g`` computes output channel ``C * g + j``.
-Where that channel does not exist (the last group when ``C`` does not divide 32), the host sends zero weights, and the output byte is zero.
+Where that channel does not exist (column 2 of group 10 in this build), the host sends zero weights and a zero scale for it, so its output byte is zero.
+The engine computes that column like any other and does not force the byte to zero.
 
 Offset ``k`` moves a site by ``dx = k mod 3 - 1``, ``dy = (k / 3) mod 3 - 1`` and ``dz = k / 9 - 1``, so ``x`` changes fastest and offset 13 is the site itself.
 
@@ -158,7 +161,7 @@ Load stream
      - one beat for each entry
    * - 2
      - weights
-     - exactly ``54 * C + 1`` beats (217)
+     - exactly ``54 * C + 1`` beats (163)
    * - 3
      - hash clear
      - one beat
@@ -255,6 +258,27 @@ Output stream
 Each pass sends one beat for each site, in the order in which the sites arrived, with ``out_tlast`` on the last site of each tile.
 Byte ``j`` of a beat (bits ``8j + 7`` to ``8j``) is output channel ``C * g + j`` of that site in pass ``g``, as a signed 8-bit value, for ``j < C``.
 Bytes from ``C`` up are zero.
+In this build a beat of pass ``g`` holds channels ``3g``, ``3g + 1`` and ``3g + 2`` in bytes 0 to 2 and zero in byte 3.
+
+.. list-table:: Output beat at three columns
+   :header-rows: 1
+
+   * - byte
+     - passes 0 to 9
+     - pass 10
+   * - 0 (bits 7 to 0)
+     - channel ``3g``
+     - channel 30
+   * - 1 (bits 15 to 8)
+     - channel ``3g + 1``
+     - channel 31
+   * - 2 (bits 23 to 16)
+     - channel ``3g + 2``
+     - zero, from the zero weights and scale that the host sends for the absent channel 32
+   * - 3 (bits 31 to 24)
+     - zero
+     - zero
+
 A layer sends ``G * N`` beats, pass by pass.
 The engine holds a beat while ``out_tready`` is low, and back pressure eventually stops the site stream.
 

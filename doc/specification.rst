@@ -2,7 +2,7 @@ Cutter-SCE specification
 ========================
 
 Cutter-SCE computes one submanifold 3x3x3 convolution layer at stride 1 over a chunk of up to 512 active voxels with 8-bit local coordinates, 32 INT8 input channels and 32 output channels.
-Features, hash entries and weights arrive on a 128-bit load stream, output sites arrive in tiles of up to 16 on the site stream, and requantized INT8 results leave on the output stream, four channels per beat.
+Features, hash entries and weights arrive on a 128-bit load stream, output sites arrive in tiles of up to 16 on the site stream, and requantized INT8 results leave on the output stream, one beat per site and column group of ``ARRAY_COLUMNS`` channels (three in this build).
 The engine keeps no precomputed kernel map.
 For every site and each of the 27 offsets it hashes the neighbour's coordinate, reads at most two slots of a 1,024-slot hash table, and feeds every neighbour it finds through a gather crossbar into an 8-row by ``ARRAY_COLUMNS``-column weight-stationary INT8 array.
 
@@ -86,7 +86,7 @@ Drain
 ~~~~~
 
 After offset 26 of a tile, the tile's sums move to the drain copy of the accumulator together with the group's scales and shifts.
-The requantizer works on one channel per cycle, so a tile of 16 sites at four columns drains in 64 cycles while the next tile accumulates, and it sends one output beat per site.
+The requantizer works on one channel per cycle, so a tile of 16 sites drains in 16 x ``ARRAY_COLUMNS`` cycles (48 at three columns) while the next tile accumulates, and it sends one output beat per site.
 It takes the scales from its accumulator copy and never from the weight bank, which may already be loading the next group.
 
 Load order check
@@ -688,11 +688,11 @@ The sustained test is defined as follows.
   It is a 16 x 8 surface patch in ``x`` and ``y`` at origin (40, 96, 20) that rises by one voxel in ``z`` between columns 7 and 8.
   In the two edge rows the step is filled (column 8 holds both heights) and column 15 is absent, so every row has 16 sites and forms one tile.
   The patch has 1,024 hits, 8.0 per site.
-* Layer: the full 32-to-32 layer, ``G`` = 8 at four columns, with random features and weights, because the run's activity also gives the full-load power.
+* Layer: the full 32-to-32 layer, ``G`` = 11 at three columns (8 at four), with random features and weights, because the run's activity also gives the full-load power.
 * Before start: features, hash entries and group 0's weights are loaded.
   Each later group is loaded during the pass before it, and ``out_tready`` stays high.
 * Count: core clock cycles from the first cycle in which ``site_tready`` is high after the start, up to and including the cycle in which the last output beat is transferred.
-* Target: at most 42,000 cycles, on RTL and on the final netlist.
+* Target: at most 42,000 x ``G`` / 8 cycles, on RTL and on the final netlist, which is 57,750 at three columns and 42,000 at four.
 
 A surface patch is the common lidar case and the hardest one here, because most of its offsets are empty.
 A tile of this chunk has 11 to 14 empty offsets, 98 per pass.
@@ -775,13 +775,14 @@ The estimate moves by about 400 cycles for each cycle of array lead, so the work
 Measured count
 ~~~~~~~~~~~~~~
 
-The testbench's ``workload`` run measures the sustained test on RTL at 35,014 cycles, 83% of the target and below the estimate, because the probe issues a key's second read in the same cycle as its home read whenever that bank is free and drops a second read that has waited once the home slot has settled the key.
+At three columns, the build's size, the ``workload`` run measures 47,658 cycles, 83% of the target of 57,750, of which 45,056 are array work (1,024 hits x 44 cycles).
+The figures below and the estimate above are for four columns, where the run measures 35,014 cycles, 83% of the target and below the estimate, because the probe issues a key's second read in the same cycle as its home read whenever that bank is free and drops a second read that has waited once the home slot has settled the key.
 Before the weight fetch started with an offset's keys it took 35,614 cycles.
 The estimate above still assumes the older 12-cycle weight lead, and is kept as the planning figure.
 
 Loading tables at least four cycles apart costs small tiles time, because each empty offset then takes four cycles instead of about two.
 In a scratch run the sustained chunk sent in tiles of four sites took about 44,300 cycles (40,640 before the change, 44,039 after R24), over the target, while tiles of 8, 12 and 16 sites stayed below it (36,804, 35,880 and 35,014).
-The requirement's sustained test uses tiles of 16 sites, so its target holds, and the bench's ``workload`` run prints the four-site figure (``small_tile_cycles``, 44,039 cycles) without a bound.
+The requirement's sustained test uses tiles of 16 sites, so its target holds, and the bench's ``workload`` run prints the four-site figure (``small_tile_cycles``, 44,039 cycles at four columns and 60,488 at three) without a bound.
 
 Without offset skip, every empty offset holds the array for the eight-cycle weight prefetch, and the same chunk needs about 45,400 cycles, over the target under either probe policy.
 With one tile buffer, the next tile's sites arrive only after the last offset has been probed, which costs about 1,100 cycles over the layer (39,700 or 42,000 in all).
@@ -790,7 +791,7 @@ Offset skip is therefore needed in every case, and the second tile buffer is nee
 Array columns
 ~~~~~~~~~~~~~
 
-``ARRAY_COLUMNS`` is a package parameter, planned at 4.
+``ARRAY_COLUMNS`` is a package parameter, planned at 4 and built at 3 (see "Array columns and size").
 A weight bank holds 54 x ``ARRAY_COLUMNS`` + 1 rows for one group, which is 163 rows at three columns, 217 at four and 271 at five.
 Five columns do not fit the 256-row bank, so the usable range is 3 to 4.
 If the first synthesis calls for five columns, the planned size is corrected instead.
@@ -900,7 +901,8 @@ First synthesis
 
 ORFS synthesis at the SS corner, with the settings of ``flow/config.mk`` (no Yosys ABC pass, an empty adder map, LVT first), gave 62,068 standard cells and 8,420 um2 of cells for the first RTL of four columns (run P2 in ``runs/``).
 After the RTL was pipelined for the clock (run P3) it gives 61,680 cells and 8,642 um2, 1.4 times the planned 41,000 to 44,000, and placement holds 60,761 cells against the estimate of 48,000.
-The count depends strongly on the synthesis settings: the same RTL mapped by ABC for delay gives about 48,000 cells, which is why the review finding R14 kept the ``cells`` setting as a ceiling.
+The count depends on the synthesis settings, which is why the review finding R14 kept the ``cells`` setting as a ceiling.
+An earlier estimate of about 48,000 cells for the same RTL mapped by ABC was not borne out: ABC's area script gave 63,574 cells and the kit's adder map 60,308 (runs P5 to P7).
 
 The outline follows from the synthesized areas.
 In run P3 cells and RAMs take 8,642 + 9,927 = 18,569 um2, so 46% utilization asks for a core of 40,370 um2.
@@ -911,41 +913,55 @@ A RAM of 84 um is half the core height, so the RAM row and the logic band above 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 48630dc, the last commit that changed ``rtl/``.
-Its synthesis with the settings of ``flow/config.mk`` gives 61,847 standard cells of 8,663 um2, and with the RAMs' 9,927 um2 that is 18,590 um2.
-At 46% utilization and 1.4:1, snapped to rows and sites, the core is 237.978 x 169.830 um (1.401:1), and the die, with eight rows on each side for the pins, is 242.298 x 174.150 um.
+The RTL is frozen at commit 0422d4e, which set ``ARRAY_COLUMNS`` to 3 (see "Array columns and size").
+Its synthesis with the settings of ``flow/config.mk`` (Yosys's pass list with ``-noabc``, an empty adder map, ABC's speed script, LVT first) gives 54,043 standard cells of 7,488 um2, and with the RAMs' 9,927 um2 that is 17,415 um2.
+At 46% utilization and 1.4:1, snapped to rows and sites, the core is 230.256 x 164.430 um (1.400:1), and the die, with eight rows on each side for the pins, is 234.576 x 168.750 um (39,585 um2).
+From the freeze on, the floorplan takes this core and die as fixed figures and reports the utilization that they give, so a later netlist change does not move the outline.
 The margin is eight rows because it must be a multiple of the M4 pitch, so that every RAM pin lies on an M4 track (run F1 in ``runs/``).
 A later RTL change needs a reason from a report, a review finding or a failing test, written in its commit message.
+
+The four-column RTL was frozen before at commit 48630dc (core 237.978 x 169.830 um, die 242.298 x 174.150 um) and signed off in run F8, and it stays buildable from that commit.
 
 Array columns and size
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``ARRAY_COLUMNS`` moves the size most, so it was weighed at the first synthesis.
-The units that scale with it were synthesized alone at three and at four columns with Yosys and ABC (SS libraries, RVT), from the same RTL.
+``ARRAY_COLUMNS`` moves the size most, and the requirement sets it within 3 to 4 to come nearest the planned 48,000 placed cells, with the cycle target scaling as 42,000 x ceil(32 / ``ARRAY_COLUMNS``) / 8.
+The first decision kept four columns because the sustained test took about 48,000 cycles at three columns, which it compared with the four-column figure of 42,000.
+At three columns the target is 57,750 cycles, so that comparison was wrong.
+
+We then built three candidates side by side through detailed placement with the flow as it stood (runs P5 to P7 in ``runs/``).
 
 .. list-table::
    :header-rows: 1
 
-   * - unit
-     - cells at 4 columns
-     - cells at 3 columns
-   * - ``cutter_array``
-     - 17,736
-     - 13,352
-   * - ``cutter_accum``
-     - 6,915
-     - 5,241
-   * - ``cutter_requant``
-     - 5,761
-     - 4,963
-   * - total
-     - 30,412
-     - 23,556
+   * - candidate
+     - placed cells
+     - setup WNS at SS, placed (ps)
+     - sustained cycles, target
+   * - four columns, present recipe (F8)
+     - 61,979
+     - +12.0
+     - 35,014 of 42,000
+   * - three columns, present recipe (P5)
+     - 54,168
+     - -4.3
+     - 47,658 of 57,750
+   * - four columns, kit adder map (P6)
+     - 61,221
+     - -98.0
+     - 35,014 of 42,000
+   * - three columns, kit adder map (P7)
+     - 52,984
+     - -51.9
+     - 47,658 of 57,750
 
-Three columns would save about 6,900 cells in that count, about 14% of the block, which would leave roughly 52,000 of the 60,761 placed cells of run P3.
-Neither size reaches the estimate of 48,000.
-Three columns would also cost 44 instead of 32 cycles per hit, and the sustained test took 48,259 cycles at three columns on RTL, over the specification's figure of 42,000 for the sustained test at four columns.
-We keep four columns: it meets the throughput target with 35,014 cycles, and the size above the estimate is reported as it is.
+The kit's full adder is slow at SS, so the adder map buys about 1,500 cells at the cost of the array's timing, and ABC's area script gave more cells, not fewer.
+We build three columns with the present recipe.
+That is 7,811 placed cells fewer than four columns and still 13% over the estimate, which is reported as it is.
+Its one miss at placement is the wire from the ``core_rst_n`` pin on the west edge to ``out_tvalid`` at the east edge, which met by 10.9 ps in F8's sign-off at four columns.
+
+At three columns an output beat carries three channels, a layer has up to 11 column groups and a weight group has 163 rows.
+The sustained test takes 47,658 cycles on RTL, 83% of its target, and the throughput goal holds ``bench_sustained_cycles * 8 / (42000 * bench_column_groups)`` at most 1.0, so the same goal serves either column count.
 
 Macros
 ~~~~~~
