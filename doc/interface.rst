@@ -190,6 +190,7 @@ A packet of these types that is still arriving when a layer starts is held in th
 A clear that is under way when a layer starts stops at its current row until the layer is done.
 Weight packets are accepted while a layer runs.
 The first beat of a weight packet is held until the bank that is not in use is empty.
+Once two beats of a weight packet have been taken, a cycle without a beat never lowers ``load_tready`` before the packet's last beat, so a pause of the source costs no cycle.
 
 The load stream is taken strictly in order, so a held beat also holds every packet behind it.
 The host must therefore follow two rules:
@@ -230,6 +231,7 @@ A site beat holds ``{8'b0, z, y, x}`` (bits 31 to 24 are ignored).
 ``site_tlast`` closes a tile of 1 to 16 sites.
 The host sends the chunk's ``N`` output sites once for each pass, in the same order each time, so a layer takes ``G * N`` site beats.
 ``site_tready`` is low while no layer runs, and rises within a few cycles after a layer starts.
+While both tile buffers are free, as at the start of a layer, the engine takes a site beat in every cycle in which one is offered until it holds two whole tiles, so a source without pauses sends the first two tiles of a layer in consecutive cycles.
 The layer's cycle count runs from the first cycle in which ``site_tready`` is high to the cycle in which the last output beat is accepted.
 After a layer has taken its ``G * N`` sites, ``site_tready`` stays low until the next layer starts.
 
@@ -421,6 +423,8 @@ Requests that meet
      - ignored
    * - start without loaded weights
      - the layer starts and pass 0 waits until its bank is full, which the next weight packet on the load stream fills
+   * - ring reset during the reset-seen handshake that follows a core reset
+     - a ring reset taken before the node has acknowledged the core reset cuts the handshake, which runs again afterwards, so ``core_reset_seen`` reads 1; a ring reset taken after the acknowledge leaves ``core_reset_seen`` at 0, as for a ring reset alone
    * - ring read of ``STATUS`` in the same cycle as a core event
      - either the old or the new value is returned; the order is free
    * - sites of the next pass while the current pass drains

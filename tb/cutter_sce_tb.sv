@@ -245,20 +245,27 @@ module cutter_sce_tb;
   longint load_mark = -1;
   longint load_mark_cycle = -1;
   longint clear_taken_cycle = -1000;
-  int held_beats = 0;
+  int weight_beats_taken = 0;
+  logic paused_with_ready = 1'b0;
 
   always @(posedge core_clk) begin : load_source
+    // Two beats into a weight packet, a cycle without a beat must not lower load_tready, so a pause
+    // of the source costs no cycle.
+    if (paused_with_ready && !load_tready && core_rst_n)
+      fail($sformatf("load_tready fell in a pause after beat %0d of a weight packet", weight_beats_taken));
+    paused_with_ready = weight_beats_taken >= 2 && load_tready && !load_tvalid && core_rst_n;
+
     if (load_tvalid && load_tready && core_rst_n) begin
       if (core_cycle - clear_taken_cycle < 256)
         fail($sformatf("load beat taken %0d cycles after a hash clear, which takes 256", core_cycle - clear_taken_cycle));
-      // the pin register may take the first beat of a held packet, and nothing after it
-      if (layer_active && load_tdest != 2'd2) begin
-        held_beats++;
-        if (held_beats > 1)
-          fail($sformatf("load beat of type %0d taken while a layer runs", load_tdest));
-      end
+      if (layer_active && load_tdest != 2'd2)
+        fail($sformatf("load beat of type %0d taken while a layer runs", load_tdest));
       if (load_tdest == 2'd3)
         clear_taken_cycle = core_cycle;
+      if (load_tdest == 2'd2 && !load_tlast)
+        weight_beats_taken++;
+      else
+        weight_beats_taken = 0;
       load_taken++;
       if (load_taken == load_mark)
         load_mark_cycle = core_cycle;
@@ -267,6 +274,8 @@ module cutter_sce_tb;
       // a beat offered at the edge that starts a core reset is lost, as any packet in flight
       void'(load_queue.pop_front());
     end
+    if (!core_rst_n)
+      weight_beats_taken = 0;
 
     if (load_flush) begin
       load_queue.delete();
@@ -326,12 +335,13 @@ module cutter_sce_tb;
   longint site_taken = 0;
   longint site_budget = 0;
   longint first_site_cycle = -1;
+  longint site_mark = -1;
+  longint site_mark_cycle = -1;
 
   always @(posedge core_clk) begin : site_source
     if (layer_pending && site_tready && core_rst_n) begin
       layer_pending = 1'b0;
       layer_active = 1'b1;
-      held_beats = 0;
       ready_cycle = core_cycle;
       ready_ns = $realtime;
     end
@@ -344,6 +354,8 @@ module cutter_sce_tb;
       if (first_site_cycle < 0)
         first_site_cycle = core_cycle;
       site_taken++;
+      if (site_taken == site_mark)
+        site_mark_cycle = core_cycle;
       void'(site_queue.pop_front());
     end else if (site_tvalid && site_tready) begin
       void'(site_queue.pop_front());
@@ -904,6 +916,26 @@ module cutter_sce_tb;
 
   // Tests
 
+  // With both tile buffers free, the engine takes sites in consecutive cycles until it holds two whole tiles.
+  int two_tile_sites = 0;
+
+  function automatic void mark_two_tiles(int slot);
+    int ends = 0;
+    two_tile_sites = 0;
+    while (ends < 2 && two_tile_sites < case_site_beats[slot]) begin
+      ends += int'(site_pool[case_site_base[slot] + two_tile_sites][24]);
+      two_tile_sites++;
+    end
+    site_mark = site_taken + two_tile_sites;
+    site_mark_cycle = -1;
+  endfunction
+
+  function automatic void check_two_tiles(int slot);
+    if (site_mark_cycle - first_site_cycle != two_tile_sites - 1)
+      fail($sformatf("case %s: its first two tiles (%0d sites) took %0d cycles to enter", case_name[slot],
+                     two_tile_sites, site_mark_cycle - first_site_cycle + 1));
+  endfunction
+
   task automatic test_workload();
     longint sustained;
     real idle_start_ns;
@@ -920,6 +952,7 @@ module cutter_sce_tb;
 
     if (case_groups[0] != GROUPS_MAX)
       fatal($sformatf("the workload has %0d column groups, the full layer %0d", case_groups[0], GROUPS_MAX));
+    mark_two_tiles(0);
     start_layer(0, SITES_BEFORE);
     wait_outputs(20000);
     sustained = last_out_cycle - ready_cycle;
@@ -936,6 +969,7 @@ module cutter_sce_tb;
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
 
     finish_layer(0, 0);
+    check_two_tiles(0);
     if (load_queue.size() != 0)
       fail("weights of later groups not all taken");
 
@@ -945,8 +979,10 @@ module cutter_sce_tb;
     wait_loads(5000);
     for (int group = 1; group < case_groups[1]; group++)
       send_weights(1, group);
+    mark_two_tiles(1);
     start_layer(1, SITES_BEFORE);
     finish_layer(1, 0);
+    check_two_tiles(1);
     $display("FIGURE small_tile_cycles %0d", last_out_cycle - ready_cycle);
   endtask
 
@@ -982,7 +1018,16 @@ module cutter_sce_tb;
     run_case(3);
   endtask
 
+  // Cycles from the first site_tready to the last output beat of each pass of late_handover, measured on RTL:
+  // 1,006 and 1,870 at four columns, 990 and 1,854 at three, where the last tile's 16 sites drain one cycle
+  // faster each. A tile end left with the empty offset 26 would hold its table until offset 25's hits are
+  // done, and the next tile's probe would then fall behind.
+  localparam longint LATE_HANDOVER_PASS_CYCLES = 942 + 16 * COLUMNS;
+  localparam longint LATE_HANDOVER_CYCLES = 1806 + 16 * COLUMNS;
+
   task automatic test_probe_banks();
+    longint pass_cycles;
+    longint layer_cycles;
     read_case(0, "bank_poles");
     read_case(1, "probe_dense");
     power_up();
@@ -996,6 +1041,23 @@ module cutter_sce_tb;
     // offset 26 finds nothing and hands the tile end to offset 25, whose last second read has waited
     read_case(2, "end_handover");
     run_case(2);
+
+    // offset 26 hands the tile end to offset 25 after the next tile's offset 0 has loaded
+    read_case(3, "late_handover");
+    send_chunk(3);
+    send_weights(3, 0);
+    wait_loads(5000);
+    send_weights(3, 1);
+    out_mark = out_taken + 32;
+    out_mark_cycle = -1;
+    start_layer(3, SITES_BEFORE);
+    finish_layer(3, 0);
+    pass_cycles = out_mark_cycle - ready_cycle;
+    layer_cycles = last_out_cycle - ready_cycle;
+    $display("late_handover: pass 0 ends after %0d cycles, the layer after %0d", pass_cycles, layer_cycles);
+    if (pass_cycles != LATE_HANDOVER_PASS_CYCLES || layer_cycles != LATE_HANDOVER_CYCLES)
+      fail($sformatf("late_handover: pass 0 and the layer took %0d and %0d cycles, expected %0d and %0d",
+                     pass_cycles, layer_cycles, LATE_HANDOVER_PASS_CYCLES, LATE_HANDOVER_CYCLES));
   endtask
 
   task automatic test_placement();
@@ -1200,6 +1262,37 @@ module cutter_sce_tb;
     ring_write(ADDRESS_STATUS, bit_of(CORE_RESET_SEEN));
     read_case(0, "errors_base");
     run_case(0);
+
+    test_ring_reset_in_handshake();
+  endtask
+
+  // A core reset that begins 4 ns after a ring edge R0 raises the core's reset report about ten core
+  // cycles later, so the ring samples it at R2, acknowledges it at R4, and sees it withdrawn at R5. A ring
+  // reset of one cycle sampled at edge R2 to R4 cuts the handshake, which then runs again, so STATUS shows
+  // core_reset_seen afterwards; one sampled at R5 or later comes after it and leaves the bit clear.
+  localparam int HANDSHAKE_FIRST_EDGE = 2;
+  localparam int HANDSHAKE_LAST_EDGE = 8;
+  localparam int HANDSHAKE_SEEN_LAST = 4;
+
+  task automatic test_ring_reset_in_handshake();
+    logic [31:0] value;
+    for (int edge_index = HANDSHAKE_FIRST_EDGE; edge_index <= HANDSHAKE_LAST_EDGE; edge_index++) begin
+      @(posedge ring_clk);
+      push_idle(edge_index - 2, 1'b1);
+      push_idle(1, 1'b0);
+      push_idle(4, 1'b1);
+      #4;
+      core_reset(4, 1'b0);
+      wait (ring_queue.size() == 0);
+      repeat (2) @(posedge ring_clk);
+      ring_read(ADDRESS_STATUS, value);
+      $display("ring reset at ring edge %0d of a core reset's handshake: STATUS %08h", edge_index, value & STATUS_MASK);
+      if (value[CORE_RESET_SEEN] != (edge_index <= HANDSHAKE_SEEN_LAST))
+        fail($sformatf("ring reset at ring edge %0d of a core reset's handshake: core_reset_seen %b, expected %b",
+                       edge_index, value[CORE_RESET_SEEN], edge_index <= HANDSHAKE_SEEN_LAST));
+      ring_write(ADDRESS_STATUS, bit_of(CORE_RESET_SEEN));
+      expect_register(ADDRESS_STATUS, 0, bit_of(CORE_RESET_SEEN), "core_reset_seen after write 1 to clear");
+    end
   endtask
 
   task automatic test_core_reset();

@@ -734,6 +734,24 @@ def end_handover():
     case.write()
 
 
+def late_handover():
+    """Two tiles of the same 16 sites, whose only neighbours are at offset 25.
+
+    The sites stand 4 apart in x, so the keys of each offset share one hash bank and take 16 cycles
+    of home reads. Offset 26 is empty and has its last results only after the next tile's offset 0
+    has loaded, while offset 25 still holds its 16 hits, so offset 26 hands the tile end to offset
+    25 and leaves its table to the next tile's probe.
+    """
+    sites = [model.pack(100 + 4 * i, 30, 40) for i in range(model.TILE)]
+    coords = [model.neighbour(site, 25) for site in sites]
+    case = plain_case("late_handover", 33, coords, sites + sites, 2, 0, tiles=[model.TILE, model.TILE])
+    for k in (25, 26, 0):
+        assert len({model.home_slot(model.neighbour(site, k)) & 3 for site in sites}) == 1
+    for row in model.hits(case.table, sites):
+        assert [k for k in range(model.OFFSETS) if row[k]] == [25]
+    case.write()
+
+
 def main():
     for old in OUT.glob("*.hex"):
         old.unlink()
@@ -754,6 +772,7 @@ def main():
     far_hits()
     fetch_last_tile()
     end_handover()
+    late_handover()
     reset_clear()
 
 
