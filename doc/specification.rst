@@ -529,15 +529,19 @@ For example, in a tile whose sites find neighbours only at offset 26, the empty 
 Latency check
 ~~~~~~~~~~~~~
 
-The assertion ``probe_to_array`` in ``cutter_probe`` follows every key from stage 1 to the edge at which the first quarter of its hit enters the array, and fails when that is later than stage 9.
-A key is exempt when it met a bank conflict or when its hit was queued behind other work:
+The assertion ``probe_to_array`` in ``cutter_probe`` follows every key from stage 1 to the edge at which the first quarter of its hit enters the array.
+A key that met no conflict must arrive by stage 9.
+A bank conflict may make it later, but only by what the conflict costs:
 
-* one of its hash reads waited for its bank (a home read that did not leave in the cycle after the load, or a deferred second read),
-* the weight bank was busy elsewhere when its offset's rows were due, either with a scale read from the load cycle to stage 3, or with the last rows of another offset whose first hit went to the gather in the load cycle or up to three cycles before,
-* at stage 4 its hit found work ahead of it: a busy gather slot, a stored or lower-bank hit of the same offset, or an older offset that is still probing, holds hits or carries a tile end.
+* one stage for every cycle its home read waited for its hash bank, and three for a deferred second read,
+* one stage for every cycle from the load to stage 3 in which the weight bank was busy elsewhere, with a scale read or with the rows that follow another offset's first hit,
+* when its hit reaches stage 4 after its offset has given up the weight fetch, ``READY_ROW`` + 1 stages (five at four columns, three at three) in place of the weight bank's, because the fetch starts again at row 0.
 
-Of the hits of one offset that reach stage 4 together, the check follows the one in the lowest bank, which is the hit that goes to the gather straight from the stage 4 register.
-Hits that had to be stored go in site order, so when the first hit is late, the stage in the message may be that of a later hit of the same offset.
+Section "Weight fetch" explains why only a key that met a conflict can find its offset without the fetch, so for any other key that is a failure.
+A hit that finds work ahead of it is queued rather than late and is not checked.
+That is a busy gather slot, a stored or lower-bank hit of its offset, or an older offset that is still probing, holds hits or carries a tile end, all seen at stage 4, and later another hit of its offset that the site order sends first.
+In the bench runs at four columns the check follows 870 keys: 489 arrive at stage 9, and 381 later, each exactly at its bound but two, which arrive three stages early.
+In the workload, 272 of its 592 checked keys are late, up to stage 16, mostly first hits whose offset had given up its fetch.
 The cover ``probe_to_array_reached`` counts the keys that were checked.
 For every hit, ``uncontended_quarter`` in ``cutter_gather`` checks the three stages from the feature bank pins to the array's south edge, and ``first_hit_rows`` in ``cutter_probe`` checks that no scale read falls among the rows that follow a first hit.
 

@@ -1004,18 +1004,38 @@ module cutter_probe
 
   // probe-to-array latency check
   // Each key is followed from stage 1 to the edge at which the first quarter
-  // of its hit enters the array, at most nine stages unless it met a bank
-  // conflict. That is a hash read that waited for its bank, or a weight bank
-  // busy when the offset's rows were due: a scale read between the load and
-  // stage 3, or the last rows of another offset whose first hit went to the
-  // gather up to three cycles before the load. A hit that finds work ahead
-  // of it at stage 4 is queued rather than late and is not checked: a busy
-  // gather slot, a stored or lower-bank hit of its offset, or an older
-  // offset that is still probing, holds hits or carries a tile end.
+  // of its hit enters the array. Nine stages are allowed, plus what its bank
+  // conflicts cost: every cycle its home read waited for its bank, three for
+  // a deferred second read, and every cycle from the load to stage 3 in which
+  // the weight bank was busy elsewhere (a scale read, or the rows of another
+  // offset's first hit). A hit that arrives when its offset no longer holds
+  // the weight fetch restarts it at row 0, which costs READY_ROW + 1 cycles in
+  // place of the weight bank's, and only a key that met a conflict may do so.
+  // A hit that finds work ahead of it is queued rather than late and is not
+  // checked: at stage 4 a busy gather slot, a stored or lower-bank hit of its
+  // offset, or an older offset that is still probing, holds hits or carries a
+  // tile end, and later another hit of its offset that goes first.
   localparam int PATH_STAGES = 9;
+  localparam int DEFER_STAGES = 3;
+
+  function automatic int restart_stages();
+    int lead;
+    restart_stages = 0;
+    for (int q = 0; q < 4; q++) begin
+      lead = (ARRAY_COLUMNS * (8 * q + 8) - 1) / 16 - q;
+      if (lead + 1 > restart_stages) begin
+        restart_stages = lead + 1;
+      end
+    end
+  endfunction
+
+  localparam int RESTART_STAGES = restart_stages();
 
   logic [4:0] table_stage [TABLES];
-  site_mask_t key_checked [TABLES];
+  logic [2:0] weight_delay [TABLES];
+  logic [4:0] key_delay [TABLES][SITES];
+  site_mask_t key_queued [TABLES];
+  site_mask_t key_restart [TABLES];
   logic [BANKS-1:0] in_line;
   logic scale_read;
   logic weight_busy;
@@ -1051,23 +1071,38 @@ module cutter_probe
     for (int t = 0; t < TABLES; t++) begin
       if (load && load_table == table_t'(t)) begin
         table_stage[t] <= 5'd1;
-        key_checked[t] <= weight_busy ? '0 : new_valid;
+        weight_delay[t] <= 3'(weight_busy);
+        key_queued[t] <= '0;
+        key_restart[t] <= '0;
+        for (int i = 0; i < SITES; i++) begin
+          key_delay[t][i] <= '0;
+        end
       end else begin
         if (table_stage[t] != '1) begin
           table_stage[t] <= table_stage[t] + 5'd1;
         end
-        if (scale_read && table_stage[t] < 5'd4) begin
-          key_checked[t] <= '0;
-        end else begin
-          if (key_table == table_t'(t)) begin
-            key_checked[t] <= key_checked[t] & ~(key_pending & ~home_taken);
+        if (weight_busy && table_stage[t] < 5'd4 && weight_delay[t] != '1) begin
+          weight_delay[t] <= weight_delay[t] + 3'd1;
+        end
+        for (int i = 0; i < SITES; i++) begin
+          if (key_table == table_t'(t) && key_pending[i] && !home_taken[i] && key_delay[t][i] != '1) begin
+            key_delay[t][i] <= key_delay[t][i] + 5'd1;
           end
-          for (int b = 0; b < BANKS; b++) begin
-            if (defer_request[b] && s3[b].table_index == table_t'(t)) begin
-              key_checked[t][s3[b].site] <= 1'b0;
+        end
+        // stored hits wait behind the one that goes, which the site order may put first
+        if (issue_hit && head_table == table_t'(t)) begin
+          key_queued[t] <= key_queued[t] | (table_hit[t] & ~(site_mask_t'(1) << issue_site));
+        end
+        for (int b = 0; b < BANKS; b++) begin
+          if (defer_request[b] && s3[b].table_index == table_t'(t)) begin
+            key_delay[t][s3[b].site] <= key_delay[t][s3[b].site] + 5'(DEFER_STAGES);
+          end
+          if (stage4_hit[b] && stage4_table[b] == table_t'(t)) begin
+            if (!in_line[b]) begin
+              key_queued[t][stage4_site[b]] <= 1'b1;
             end
-            if (stage4_hit[b] && !in_line[b] && stage4_table[b] == table_t'(t)) begin
-              key_checked[t][stage4_site[b]] <= 1'b0;
+            if (!table_started[t] && !(shadow_busy && shadow_table == table_t'(t))) begin
+              key_restart[t][stage4_site[b]] <= 1'b1;
             end
           end
         end
@@ -1079,10 +1114,15 @@ module cutter_probe
   logic flight_valid;
   logic flight_checked;
   logic [4:0] flight_stage;
+  logic [5:0] flight_limit;
   logic [3:0] flight_site;
+  logic [4:0] issue_delay;
+  logic issue_conflict;
   logic arrival;
 
   assign arrival = row_valid && !row_marker && row_quarter == 2'd0;
+  assign issue_delay = key_delay[head_table][issue_site];
+  assign issue_conflict = issue_delay != '0 || weight_delay[head_table] != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1090,7 +1130,7 @@ module cutter_probe
       flight_checked <= 1'b0;
     end else if (issue_hit) begin
       flight_valid <= 1'b1;
-      flight_checked <= key_checked[head_table][issue_site];
+      flight_checked <= !key_queued[head_table][issue_site];
     end else if (arrival) begin
       flight_valid <= 1'b0;
       flight_checked <= 1'b0;
@@ -1101,14 +1141,19 @@ module cutter_probe
     if (issue_hit) begin
       flight_stage <= table_stage[head_table] + 5'd1;
       flight_site <= issue_site;
+      if (key_restart[head_table][issue_site]) begin
+        flight_limit <= 6'(PATH_STAGES) + 6'(issue_delay) + (issue_conflict ? 6'(RESTART_STAGES) : 6'd0);
+      end else begin
+        flight_limit <= 6'(PATH_STAGES) + 6'(issue_delay) + 6'(weight_delay[head_table]);
+      end
     end else if (flight_stage != '1) begin
       flight_stage <= flight_stage + 5'd1;
     end
   end
 
   probe_to_array: assert property (@(posedge clk) disable iff (!rst_n)
-    !(arrival && flight_checked) || (flight_valid && row_site == flight_site && flight_stage < 5'(PATH_STAGES)))
-    else $error("key of site %0d entered the array at stage %0d", flight_site, flight_stage + 5'd1);
+    !(arrival && flight_checked) || (flight_valid && row_site == flight_site && 6'(flight_stage) < flight_limit))
+    else $error("key of site %0d entered the array at stage %0d, allowed %0d", flight_site, flight_stage + 5'd1, flight_limit);
 
   first_hit_rows: assert property (@(posedge clk) disable iff (!rst_n) !(fetch_locked && scale_read))
     else $error("scale read among the rows of a first hit");
