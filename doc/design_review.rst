@@ -187,4 +187,4 @@ The status column gives the last result, from the bench through ``signoff run --
      - Six mutants survived every bench run (28 of 30, 16 of 20 in control logic): the first stage of the reset-seen synchronizer without its ring reset, table 0's parity bit written at every table load, the load unit's first-beat flag stuck at 1, its weight-wait term without ``load_tvalid``, the weight fetch left running after its last row (R26), and the site unit's copy term stuck at 0. The latency check exempted every key that met a conflict, however late it arrived. Note that RTL assertions cannot catch a mutant, because the mutant runs use the netlist that Yosys reads without them.
      - No design change. The bench now checks the ports more closely: a pause of the source never lowers ``load_tready`` two beats into a weight packet, no feature, hash or clear beat is taken while a layer runs, the first two tiles of the workload enter in consecutive cycles, a ring reset at ring edges 2 to 8 of the reset-seen handshake leaves ``core_reset_seen`` set exactly up to edge 4, and the case ``late_handover`` takes exactly 942 + 16 x ``ARRAY_COLUMNS`` cycles for pass 0 and 1,806 + 16 x ``ARRAY_COLUMNS`` for the layer. The interface states the first three and the ring reset as rules. ``probe_to_array`` now allows a key only as many extra stages as its conflicts cost (specification, "Latency check"). The fetch mutant is equivalent at the ports. With the flag stuck, the fetch reads its offset's last row again in every cycle until the next fetch starts. ``fetch_ready`` and ``fetch_complete`` come from ``fetch_done``, which is set either way, so the probe sees no change. The extra reads rewrite the last shadow row with the same row of the same bank, which is not written while it is in use or full, and a bank that is emptied and loaded later can reach the shadow row only after its offset's first hit has taken that row. Every later first hit has a fetch of its own, whose rows reach the shadow registers after the extra reads and before its quarters need them, because the read path keeps its order. Only the RAM's enable and the shadow register's clock change, which costs power.
      - ``layers`` and ``streams`` (load pause), ``loads_in_layer`` (held beats), ``workload`` (two tiles), ``ring_reset`` (ring reset in the handshake), ``probe_banks`` with ``late_handover``; ``probe_to_array`` in every run; a scratch RTL copy with the fetch mutant, in which all 12 runs pass and the weight bank's own assertion never sees a write meet a read.
-     - each of the five mutants fails its run in a scratch bench of the mutated netlist (the table parity bit gives 1,010 and 1,882 cycles against 1,006 and 1,870); ``signoff --only mutants`` at commit 784653e: 30 of 30 and 19 of 20 caught, one proved equivalent, the fetch mutant the only survivor; ``probe_to_array`` passes in all 12 runs at four and at three columns, and fails on a scratch RTL whose fetch is ready one row late (stage 17 against 16 in the workload)
+     - each of the five mutants fails its run in a scratch bench of the mutated netlist (the table parity bit gives 1,010 and 1,882 cycles against 1,006 and 1,870); ``signoff --only mutants`` at commits 784653e and 052631b: 30 of 30 and 19 of 20 caught, one proved equivalent, the fetch mutant the only survivor; coverage at 052631b 99.85% of lines and 99.77% of branches; ``probe_to_array`` passes in all 12 runs at four and at three columns, and fails on a scratch RTL whose fetch is ready one row late (stage 17 against 16 in the workload)

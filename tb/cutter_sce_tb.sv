@@ -1048,7 +1048,7 @@ module cutter_sce_tb;
     send_weights(3, 0);
     wait_loads(5000);
     send_weights(3, 1);
-    out_mark = out_taken + 32;
+    out_mark = out_taken + case_sites[3];
     out_mark_cycle = -1;
     start_layer(3, SITES_BEFORE);
     finish_layer(3, 0);
