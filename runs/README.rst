@@ -58,6 +58,36 @@ The table gives each run's last stage and its figures at that stage, setup at SS
      - not routed
      - 9,614
      - this table (the CI flow on 4 threads)
+   * - P5
+     - three columns (0422d4e)
+     - detailed placement
+     - -4.3
+     - -0.004
+     - -12.6
+     - not routed
+     - not routed
+     - 8,369
+     - :doc:`p5_p7_size_candidates`
+   * - P6
+     - 48630dc, kit adder map
+     - detailed placement
+     - -98.0
+     - -1.697
+     - -14.1
+     - not routed
+     - not routed
+     - 9,266
+     - :doc:`p5_p7_size_candidates`
+   * - P7
+     - three columns, kit adder map
+     - detailed placement
+     - -51.9
+     - -0.066
+     - -13.4
+     - not routed
+     - not routed
+     - 7,989
+     - :doc:`p5_p7_size_candidates`
    * - F1
      - fc2ecb1
      - global route (detailed route stopped)
@@ -141,5 +171,6 @@ The table gives each run's last stage and its figures at that stage, setup at SS
 
 Up to P4, hold is read with ideal clocks before the clock tree, so it says little.
 F1 to F8 give their figures at the last stage reached (F4, F5, F7 and F8 from their sign-off runs, F6 from its ECO stage), with the global route's parasitics at global route and extracted ones after detailed routing.
-P4 is the frozen RTL's placement, taken from the flow that CI runs, read with ``make flow-report``.
+P4 is the four-column frozen RTL's placement, taken from the flow that CI runs, read with ``make flow-report``.
+P5 to P7 are the size candidates, each from its own build folder with ``make flow-report`` (P5 and P7 on 4 threads, P6 on 3).
 runs/signoff.csv is written by ``signoff run --record`` (``make signoff``).
