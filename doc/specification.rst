@@ -917,7 +917,8 @@ A RAM of 84 um is half the core height, so the RAM row and the logic band above 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 0422d4e, which set ``ARRAY_COLUMNS`` to 3 (see "Array columns and size").
+The RTL is frozen at commit 7a9e0d9, the last commit that changed ``rtl/``.
+It sets ``ARRAY_COLUMNS`` to 3 (commit 0422d4e, see "Array columns and size") and tightens the latency assertion in ``cutter_probe`` (commit 052631b, design review R35), which synthesis leaves out.
 Its synthesis with the settings of ``flow/config.mk`` (Yosys's pass list with ``-noabc``, an empty adder map, ABC's speed script, LVT first) gives 54,043 standard cells of 7,488 um2, and with the RAMs' 9,927 um2 that is 17,415 um2.
 At 46% utilization and 1.4:1, snapped to rows and sites, the core is 230.256 x 164.430 um (1.400:1), and the die, with eight rows on each side for the pins, is 234.576 x 168.750 um (39,585 um2).
 From the freeze on, the floorplan takes this core and die as fixed figures and reports the utilization that they give, so a later netlist change does not move the outline.
