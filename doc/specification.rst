@@ -919,8 +919,9 @@ RTL freeze
 
 The RTL is frozen at commit 7a9e0d9, the last commit that changed ``rtl/``.
 It sets ``ARRAY_COLUMNS`` to 3 (commit 0422d4e, see "Array columns and size") and tightens the latency assertion in ``cutter_probe`` (commit 052631b, design review R35), which synthesis leaves out.
-Its synthesis with the settings of ``flow/config.mk`` (Yosys's pass list with ``-noabc``, an empty adder map, ABC's speed script, LVT first) gives 54,043 standard cells of 7,488 um2, and with the RAMs' 9,927 um2 that is 17,415 um2.
-At 46% utilization and 1.4:1, snapped to rows and sites, the core is 230.256 x 164.430 um (1.400:1), and the die, with eight rows on each side for the pins, is 234.576 x 168.750 um (39,585 um2).
+Its synthesis with the settings of ``flow/config.mk`` (Yosys's pass list with ``-noabc``, an empty adder map, ABC's speed script, LVT first) gives 53,361 standard cells of 7,443 um2, and with the RAMs' 9,927 um2 that is 17,370 um2.
+At 46% utilization and 1.4:1, snapped to rows and sites, the core is 230.040 x 164.160 um (1.401:1), and the die, with eight rows on each side for the pins, is 234.360 x 168.480 um (39,485 um2).
+The same RTL before the assertion change synthesized to 54,043 cells (run P5), because ABC maps a netlist whose names and order differ slightly differently.
 From the freeze on, the floorplan takes this core and die as fixed figures and reports the utilization that they give, so a later netlist change does not move the outline.
 The margin is eight rows because it must be a multiple of the M4 pitch, so that every RAM pin lies on an M4 track (run F1 in ``runs/``).
 A later RTL change needs a reason from a report, a review finding or a failing test, written in its commit message.
