@@ -227,10 +227,10 @@ The status column gives the last result, from the bench through ``signoff run --
      - open
    * - R35
      - moderate
-     - Six mutants survived every bench run (28 of 30, 16 of 20 in control logic): the first stage of the reset-seen synchronizer without its ring reset, table 0's parity bit written at every table load, the load unit's first-beat flag stuck at 1, its weight-wait term without ``load_tvalid``, the weight fetch left running after its last row (R26), and the site unit's copy term stuck at 0. The latency check exempted every key that met a conflict, however late it arrived. Note that RTL assertions cannot catch a mutant, because the mutant runs use the netlist that Yosys reads without them.
-     - No design change. The bench now checks the ports more closely: a pause of the source never lowers ``load_tready`` two beats into a weight packet, no feature, hash or clear beat is taken while a layer runs, the first two tiles of the workload enter in consecutive cycles, a ring reset at ring edges 2 to 8 of the reset-seen handshake leaves ``core_reset_seen`` set exactly up to edge 4, and the case ``late_handover`` takes exactly 942 + 16 x ``ARRAY_COLUMNS`` cycles for pass 0 and 1,806 + 16 x ``ARRAY_COLUMNS`` for the layer. The interface states the first three and the ring reset as rules. ``probe_to_array`` now allows a key only as many extra stages as its conflicts cost (specification, "Latency check"). The fetch mutant is equivalent at the ports. With the flag stuck, the fetch reads its offset's last row again in every cycle until the next fetch starts. ``fetch_ready`` and ``fetch_complete`` come from ``fetch_done``, which is set either way, so the probe sees no change. The extra reads rewrite the last shadow row with the same row of the same bank, which is not written while it is in use or full, and a bank that is emptied and loaded later can reach the shadow row only after its offset's first hit has taken that row. Every later first hit has a fetch of its own, whose rows reach the shadow registers after the extra reads and before its quarters need them, because the read path keeps its order. Only the RAM's enable and the shadow register's clock change, which costs power.
-     - ``layers`` and ``streams`` (load pause), ``loads_in_layer`` (held beats), ``workload`` (two tiles), ``ring_reset`` (ring reset in the handshake), ``probe_banks`` with ``late_handover``; ``probe_to_array`` in every run; a scratch RTL copy with the fetch mutant, in which all 12 runs pass and the weight bank's own assertion never sees a write meet a read.
-     - each of the five mutants fails its run in a scratch bench of the mutated netlist (the table parity bit gives 1,010 and 1,882 cycles against 1,006 and 1,870); ``signoff --only mutants`` at commits 784653e and 052631b: 30 of 30 and 19 of 20 caught, one proved equivalent, the fetch mutant the only survivor; coverage at 052631b 99.85% of lines and 99.77% of branches; ``probe_to_array`` passes in all 12 runs at four and at three columns, and fails on a scratch RTL whose fetch is ready one row late (stage 17 against 16 in the workload)
+     - Six mutants survived every bench run (28 of 30, 16 of 20 in control logic): the first stage of the reset-seen synchronizer without its ring reset, table 0's parity bit written at every table load, the load unit's first-beat flag stuck at 1, its weight-wait term without ``load_tvalid``, the weight fetch left running after its last row (R26), and the site unit's copy term stuck at 0. The latency check exempted every key that met a conflict, however late it arrived. Note that RTL assertions cannot catch a mutant, because the mutant runs use the netlist that Yosys reads without them. At three columns (commit 7a9e0d9) the draw leaves two survivors, 30 of 30 and 18 of 20 caught: the fetch mutant and the array's root clock request with its adder-tree term (``stage_valid[STAGES-2:0] != '0``) stuck at 1.
+     - No design change. The bench now checks the ports more closely: a pause of the source never lowers ``load_tready`` two beats into a weight packet, no feature, hash or clear beat is taken while a layer runs, the first two tiles of the workload enter in consecutive cycles, a ring reset at ring edges 2 to 8 of the reset-seen handshake leaves ``core_reset_seen`` set exactly up to edge 4, and the case ``late_handover`` takes exactly 942 + 16 x ``ARRAY_COLUMNS`` cycles for pass 0 and 1,806 + 16 x ``ARRAY_COLUMNS`` for the layer. The interface states the first three and the ring reset as rules. ``probe_to_array`` now allows a key only as many extra stages as its conflicts cost (specification, "Latency check"). The fetch mutant is equivalent at the ports. With the flag stuck, the fetch reads its offset's last row again in every cycle until the next fetch starts. ``fetch_ready`` and ``fetch_complete`` come from ``fetch_done``, which is set either way, so the probe sees no change. The extra reads rewrite the last shadow row with the same row of the same bank, which is not written while it is in use or full, and a bank that is emptied and loaded later can reach the shadow row only after its offset's first hit has taken that row. Every later first hit has a fetch of its own, whose rows reach the shadow registers after the extra reads and before its quarters need them, because the read path keeps its order. Only the RAM's enable and the shadow register's clock change, which costs power. The argument holds at three columns unchanged, since it does not depend on the row count. The last row of an offset is row 5 there, and only quarter 3 reads it, as row 7 at four columns. The root request mutant is equivalent at the ports as well. The array registers ``want`` into ``root_enable``, which drives only the array's root clock gate, and no register of the array is clocked by the root directly. Every leaf gate below it is enabled by a register whose input ``want`` already holds one cycle earlier: ``row_valid`` is the gather's ``row_lookahead`` (its stage 7 valid) registered, ``shadow_write`` is the weight unit's ``shadow_lookahead`` (its RAM read tag) registered, ``input_valid`` is ``row_valid`` registered, and adder stage k is enabled by ``input_valid`` or by ``stage_valid[k-1]``, which is ``stage_valid[k-2]`` or ``input_valid`` registered. The swap and shadow-row gates are enabled only with ``row_valid`` or ``shadow_write``. All of these registers and ``root_enable`` clear on the same core reset, so the root is on in every cycle in which a leaf gate is enabled, for any inputs, and with ``scan_en`` high every gate is open anyway. Holding the root on in the other cycles therefore clocks no register, and only the root gate's output and the leaf gates' clock pins toggle, which costs power.
+     - ``layers`` and ``streams`` (load pause), ``loads_in_layer`` (held beats), ``workload`` (two tiles), ``ring_reset`` (ring reset in the handshake), ``probe_banks`` with ``late_handover``; ``probe_to_array`` in every run; a scratch RTL copy with the fetch mutant, in which all 12 runs pass and the weight bank's own assertion never sees a write meet a read. For the two survivors at three columns, a scratch lockstep bench in which the frozen RTL and a mutated copy run side by side under the testbench, with every output compared at every falling edge of both clocks and the weight register of every PE compared in every cycle with a row in the array, in all 12 runs.
+     - each of the five mutants fails its run in a scratch bench of the mutated netlist (the table parity bit gives 1,010 and 1,882 cycles against 1,006 and 1,870); ``signoff --only mutants`` at commits 784653e and 052631b: 30 of 30 and 19 of 20 caught, one proved equivalent, the fetch mutant the only survivor; coverage at 052631b 99.85% of lines and 99.77% of branches; ``probe_to_array`` passes in all 12 runs at four and at three columns, and fails on a scratch RTL whose fetch is ready one row late (stage 17 against 16 in the workload). At commit 7a9e0d9, ``signoff --only mutants`` catches 30 of 30 and 18 of 20, and the survivors are the fetch mutant and the root request mutant. In the lockstep bench neither changes an output or a PE weight in any of the 12 runs (115,434 core edges compared in the workload). The array's root is off in 4,106 to 24,856 cycles of each run, and the frozen RTL never enables a leaf gate in such a cycle. The fetch mutant makes 806 to 65,947 extra reads in a run, none of them in a cycle that writes the bank and none from a bank written after its fetch began, so the bench never reaches the case of a bank that is emptied and loaded again, and that part of its argument rests on the reasoning alone. A lockstep copy whose root request leaves out ``row_lookahead`` changes outputs in 9 of the 12 runs, so the comparison does see a root that opens late. On the branch that adds this argument, with the bench unchanged, ``signoff --only design,bench,coverage,mutants`` passes with 30 of 30 and 18 of 20, 99.85% of lines and 99.54% of branches.
    * - R36
      - moderate
      - The interface gave four-column values as this build's: ``C`` 4, ``GMAX`` 8, 217-beat weight packets and the settings row 216. A testbench written from it at three columns sends 217 beats, which set ``weight_length_error`` and leave the bank empty, and expects ``ID`` 0x5CE0_0804 where the engine reads 0x5CE0_0B03.
