@@ -12,7 +12,8 @@ help:
 	@echo "make ci           what CI runs (about 35 minutes)"
 	@echo "make targets      the own target scripts"
 	@echo "make synth floorplan pdn scan place   flow stages (flow/flow.mk)"
-	@echo "make signoff      every level to GDS, the full sign-off run and the own scripts (outside CI)"
+	@echo "make handoff      LEF, Liberty, SDC, scan table, netlist, SPEF and GDS of the final database"
+	@echo "make signoff      every level to GDS, the views, the full sign-off run and the own scripts (outside CI)"
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
@@ -24,6 +25,7 @@ mutants:
 	signoff run $(CONFIG) --only mutants -j $(JOBS) --out build/signoff/mutants
 
 -include flow/flow.mk
+-include flow/handoff.mk
 -include scripts/targets.mk
 
 # What CI runs: the model's tests, the function checks on RTL, and the flow through detailed placement
@@ -40,12 +42,12 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=build/flow/detail_place.odb
 	$(MAKE) --no-print-directory own-check-faults
 
-# The whole block from RTL to GDS, ECO included, then the full sign-off run, the scan shift simulation, the clock
-# report and the own target scripts. Each step runs even if an earlier check failed, and the goal fails if any did.
+# The whole block from RTL to GDS, ECO included, and its hand-off views, which sign-off compares with the committed
+# ones; then the full sign-off run, the scan shift simulation, the clock report and the own target scripts. Each step runs even if an earlier check failed, and the goal fails if any did.
 # Every step gets the same thread count, since each stage's key holds it: scan-shift at another count would rebuild.
 SIGNOFF_CORES ?= 12
 signoff:
-	$(MAKE) --no-print-directory gds NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory gds handoff NUM_CORES=$(SIGNOFF_CORES)
 	@status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/cutter_sce || status=1; \
 	$(MAKE) --no-print-directory scan-shift NUM_CORES=$(SIGNOFF_CORES) || status=1; \
