@@ -93,3 +93,20 @@ scheme = "qualified"
 from = ["u_ring.ring_layer_sites", "u_ring.ring_layer_groups", "u_ring.ring_layer_relu"]
 to = ["u_cdc.core_layer_sites", "u_cdc.core_layer_groups", "u_cdc.core_layer_relu"]
 reason = "the ring holds the layer shape stable while it requests a start, and the core copies it through a clock gate enabled by the synchronized request"
+
+# Hand-off views, committed in views/ and built by make handoff
+[[rebuilt]]
+committed = "views/cutter_sce.lef"
+built = "build/handoff/cutter_sce.lef"
+
+[[rebuilt]]
+committed = "views/cutter_sce_*.lib"
+built = "build/handoff/cutter_sce_*.lib"
+
+[[rebuilt]]
+committed = "views/cutter_sce_*.sdc"
+built = "build/handoff/cutter_sce_*.sdc"
+
+[[rebuilt]]
+committed = "views/cutter_sce_scan.txt"
+built = "build/handoff/cutter_sce_scan.txt"
