@@ -13,6 +13,7 @@ help:
 	@echo "make targets      the own target scripts"
 	@echo "make synth floorplan pdn scan place   flow stages (flow/flow.mk)"
 	@echo "make handoff      LEF, Liberty, SDC, scan table, netlist, SPEF and GDS of the final database"
+	@echo "make check-views  the Liberty views against the flat netlist, and a two-engine top"
 	@echo "make signoff      every level to GDS, the views, the full sign-off run and the own scripts (outside CI)"
 
 model-test:
@@ -43,7 +44,8 @@ ci:
 	$(MAKE) --no-print-directory own-check-faults
 
 # The whole block from RTL to GDS, ECO included, and its hand-off views, which sign-off compares with the committed
-# ones; then the full sign-off run, the scan shift simulation, the clock report and the own target scripts. Each step runs even if an earlier check failed, and the goal fails if any did.
+# ones; then the full sign-off run, the scan shift simulation, the clock report, the views check and the own
+# target scripts. Each step runs even if an earlier check failed, and the goal fails if any did.
 # Every step gets the same thread count, since each stage's key holds it: scan-shift at another count would rebuild.
 SIGNOFF_CORES ?= 12
 signoff:
@@ -52,6 +54,7 @@ signoff:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/cutter_sce || status=1; \
 	$(MAKE) --no-print-directory scan-shift NUM_CORES=$(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final NUM_CORES=$(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory check-views NUM_CORES=$(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
 	exit $$status
 

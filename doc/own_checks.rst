@@ -58,6 +58,10 @@ The good inputs below are the outputs of the flow on commit 55fcf39, through sca
      - clock insertion delay and skew of every register, of the port registers and of each RAM, at one corner; it fails when a clock port drives anything but buffers and inverters (no clock tree yet) or a clock reaches no register
      - reported (the port budgets and skew at port registers are checked by ``signoff``)
      - after the clock tree at the slow corner, core_clk 439.4 to 555.7 ps over 12,803 registers (116.3 ps skew), ring_clk 6.9 ps skew
+   * - ``check_views.py``
+     - the hand-off views of ``build/handoff``: each port arc of the Liberty views at SS and FF against the same arc of the flat netlist with its SPEF, two engines on a ring timed through the views, the LEF abstract's outline, pins and obstructions, and the scan table (section "Hand-off views")
+     - arcs within 1 ps or 1%, whichever is larger; no negative slack between two engines
+     - run F8's views: 806 arcs at each corner, 0.879 ps apart at most at SS and 0.874 ps at FF
 
 Bad inputs
 ----------
@@ -65,7 +69,7 @@ Bad inputs
 Every check was run on inputs that it must reject, and the table gives the line it printed.
 Each one exited non-zero.
 The commands run from the project root with ``FLOW_HOME`` set, as ``make targets`` sets it, and take their good inputs from a flow run in ``build/flow``.
-``scripts/own_check_faults.py FAULT INPUT OUTPUT`` writes a faulty copy of a netlist, and the faults are listed in the script.
+``scripts/own_check_faults.py FAULT INPUT OUTPUT`` writes a faulty copy of a netlist or a Liberty view, and the faults are listed in the script.
 
 .. list-table::
    :header-rows: 1
@@ -155,6 +159,18 @@ The commands run from the project root with ``FLOW_HOME`` set, as ``make targets
      - the resized database, before the clock tree
      - ``core_clk drives 527 cells directly (ICGx1 SDFHx1 SDFHx2 fakeram7_256x34 fakeram_256x128), so resize has no clock tree`` and ``clock_report: FAIL``
      - ``make clock-report CLOCK_STAGE=resize``
+   * - ``check_views.py``
+     - run F8's SS view with the clock-to-output delays of ``out_tvalid`` 5% longer
+     - ``SS: out_tvalid core_clk max fall is 687.42 ps in the view and 655.00 ps on the flat netlist, 32.43 ps apart, over 6.55`` and ``check_views: FAIL, 2 problems``
+     - ``scripts/own_check_faults.py liberty-slowed views/cutter_sce_ss.lib build/faults/slowed_ss.lib; python3 scripts/check_views.py --corner SS --lib-ss build/faults/slowed_ss.lib``
+   * - ``check_views.py``
+     - run F8's SS view without the pin ``load_tvalid``
+     - ``SS: Liberty pins and netlist ports differ: ['load_tvalid']``, ``engine at SS did not finish (check_views: the view has no pin load_tvalid)`` and ``check_views: FAIL``
+     - ``scripts/own_check_faults.py liberty-pin-missing views/cutter_sce_ss.lib build/faults/pin_missing_ss.lib; python3 scripts/check_views.py --corner SS --lib-ss build/faults/pin_missing_ss.lib``
+   * - ``check_views.py``
+     - the same two faults in the SS view of the small netlist
+     - ``out_tvalid core_clk max fall is 249.16 ps in the view and 237.29 ps on the flat netlist, 11.86 ps apart, over 2.37``, and ``Liberty pins and netlist ports differ: ['load_tvalid']``
+     - ``make own-check-faults``
    * - every script
      - a path that does not exist
      - ``cannot read ...``, or the usage line, then the FAIL line
@@ -163,11 +179,12 @@ The commands run from the project root with ``FLOW_HOME`` set, as ``make targets
 Fault run
 ---------
 
-``make own-check-faults`` repeats most of the table in about a minute, without any flow output.
-It writes a small netlist of ``cutter_sce`` into ``build/own_check_faults`` (the full port list, nine chains of four scan flops behind one clock gate each, each chain's end through an AND with ``scan_en`` to its port, a buffer at each clock root), floorplans copies of it, and runs 36 cases.
+``make own-check-faults`` repeats most of the table in about three minutes, without any flow output.
+It writes a small netlist of ``cutter_sce`` into ``build/own_check_faults`` (the full port list, nine chains of four scan flops behind one clock gate each, each chain's end through an AND with ``scan_en`` to its port, a buffer at each clock root), floorplans copies of it, and runs 40 cases.
+For ``check_views.py`` it also writes views of the small netlist: ``flow/handoff_model.tcl`` writes its Liberty views from a floorplanned copy with supply ports, and the SDC is written by the fault run itself, with one input transition for every port in place of the drivers, so the LEF and the scan table are left out there (``--timing-only``).
 Every check must pass on the good small netlist and fail on each fault with the line given for it, so a script that crashes on a fault, or fails it for another reason, is caught as well.
 The run writes into the same output folders as the checks, so it never runs beside ``make targets``.
-It is not part of ``make ci``.
+``make ci`` runs it last.
 
 Script changes
 --------------
@@ -184,6 +201,40 @@ From run F5 on, the stitch stage puts an AND gate with the scan enable in front 
 
 With the root gates alone held open, the synthesized netlist gives an idle ratio of 7.0% against 6.0%, so that fault is not a bad input for ``idle_ratio.py`` at this stage.
 The synthesized netlist has no clock tree, and the root gates will save more on the final netlist, whose tree lies below them.
+
+Hand-off views
+--------------
+
+``make check-views`` runs ``scripts/check_views.py`` on the views in ``build/handoff``.
+It reads the flat netlist with its SPEF in OpenSTA at SS and at FF, and a top with one ``cutter_sce`` instance of the Liberty view at the same corner (``tests/cases/views_tops.v``).
+Both sides take the clocks, case analysis and loads of the function mode's SDC, and each input gets the transition that the views were written with, which is the one its driver gives the port in the SDC.
+Every port then gets a zero delay against its own clock and no uncertainty, so the setup, hold and clock-to-output of each port and edge can be read from its slack, and the two sides are compared arc by arc.
+An arc timed on one side only is a failure, and so is any SPEF name that the netlist lacks.
+The check also reads the LEF abstract (outline, each signal pin on its edge and layer, VDD and VSS on M9 alone, obstructions over the outline on M1 to M8) and the scan table (nine chains whose lengths match the order), and it checks that the netlist, the LEF and both views have the same pins.
+
+The bound on an arc is 1 ps or 1% of the flat netlist's arc, whichever is larger.
+Both sides are timed by the same engine on the same parasitics, so an input's setup and hold differ only by the five decimals of the Liberty file.
+The 1 ps floor covers that rounding many times over, and an input arc more than 1 ps off is still caught.
+The outputs differ because the view lumps an output's wire at its driver, so it misses the delay that the external load adds through the wire's resistance.
+That is at most the wire's resistance times the 5 fF load of the budgets, and the largest output wire in run F8's layout has 339 ohm between its driver and its pin (``site_tready``, summed over its segments), which gives 1.7 ps.
+Every clock-to-output arc is over 236 ps (the shortest is ``ring_out_data[7]`` at FF), so 1% covers that term at both corners.
+On run F8's views the inputs agreed within 0.001 ps and the outputs within 0.879 ps at SS and 0.874 ps at FF (``site_tready``, a 669 ps and a 385 ps arc).
+
+A view holds the late clock to output only, as ``write_timing_model`` writes it, so outputs are compared with the flat netlist's late arrival.
+The early arrival is only reported.
+The kit gives each input pin a capacitance range, whose low end OpenSTA takes for early timing, and the early arrival came up to 26.4 ps sooner at SS and 13.7 ps sooner at FF (``load_tready``).
+
+The first runs of the check read the SPEF with '|' as its divider, as sign-off writes its own extraction, and timed the inputs through the views up to 28.6 ps from the flat netlist (``scan_in[7]`` hold at SS).
+OpenSTA had found 17,290 of the SPEF's names nowhere in the netlist, because a flattened name such as ``u_accum.g_site[0].u_drain_gate/u_icg`` is an escaped name with a '/' in the netlist, and the nets of the clock gates went without their wires.
+The hand-off SPEF now escapes that '/', and the check fails on any SPEF name that the netlist lacks.
+
+The second top, ``two_engines``, has two views on one ring, engine 0's ring output driving engine 1's ring input, with shared clocks and resets and each engine's streams and chains at top ports.
+The ports get the drivers of the SDC, the specification's uncertainty and no derates, and each budget counts from the engine's clock pin plus the mean clock arrival that the view gives, as the SDC's header tells the integrator.
+Every slack there must be positive, and the hold slack across the ring link must also cover the early clock to output above.
+On run F8's views the least setup slack was 83.8 ps at SS and the least hold slack 44.2 ps at FF, and across the ring link the hold slack was 367.1 ps at SS and 180.9 ps at FF.
+
+Not checked: the shift mode, which has no Liberty view, the scan ports, which have no arcs in the function mode, and the error that a top's own driver makes when it drives a view's pin as a lump where the block has a wire.
+The whole check takes about 3 minutes on run F8's views, with three OpenSTA sessions of two threads at a time.
 
 Runs on a final netlist
 -----------------------

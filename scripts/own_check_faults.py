@@ -9,13 +9,15 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 OUT = Path("build/own_check_faults")
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 LIB = "_ASAP7_75t_"
 
 
 # Small netlist
 # Nine chains of four scan flops behind one clock gate each, as in cutter_sce: chains 0 to 7 on core_clk and
 # chain 8 on ring_clk. Every flop has a synchronous reset, and its gate is open while reset is asserted. The
-# control outputs come from the first flop of a chain, so all of them are known after reset.
+# control outputs come from the first flop of a chain, so all of them are known after reset. Chain 8 takes
+# ring_in_valid and gives ring_out_valid, so two of these engines on a ring have a path between them.
 CHAIN_LENGTH = 4
 CONTROLS = {"load_tready": 0, "site_tready": 1, "out_tvalid": 2, "out_tlast": 3, "ring_out_valid": 8}
 PORTS = [("input", "core_clk", 1), ("input", "core_rst_n", 1), ("input", "load_tvalid", 1),
@@ -43,7 +45,7 @@ def small_netlist(scan=True, tree=True, extra_cells=0):
     for chain in range(9):
         clock, reset = ("core_clk", "core_rst_n") if chain < 8 else ("ring_clk", "ring_rst_n")
         clock = roots[clock]
-        data = f"load_tdata[{chain}]" if chain < 8 else "ring_in_data[0]"
+        data = f"load_tdata[{chain}]" if chain < 8 else "ring_in_valid"
         lines += [f"  wire enable_{chain}, gated_clk_{chain};",
                   f"  INVx1{LIB}R enable_{chain}_driver (.A({reset}), .Y(enable_{chain}));",
                   f"  ICGx1{LIB}R gate_{chain} (.CLK({clock}), .ENA(enable_{chain}), .SE(scan_en), "
@@ -243,10 +245,43 @@ def truncated(text):
     return text[:len(text) // 2]
 
 
+# Faults on a Liberty view of cutter_sce
+def liberty_group(text, kind, name):
+    """Start and end of the named group, its closing brace included."""
+    start = re.search(rf'^\s*{kind}\s*\(\s*"?{re.escape(name)}"?\s*\)\s*\{{', text, re.M)
+    if not start:
+        raise SystemExit(f"own_check_faults: the view has no {kind} {name}")
+    depth = 0
+    for index in range(start.end() - 1, len(text)):
+        depth += {"{": 1, "}": -1}.get(text[index], 0)
+        if depth == 0:
+            return start.start(), index + 1
+    raise SystemExit(f"own_check_faults: {kind} {name} is not closed")
+
+
+def liberty_slowed(text, pin="out_tvalid", factor=1.05):
+    """The clock-to-output delays of one output grow by 5%."""
+    start, end = liberty_group(text, "pin", pin)
+    group = text[start:end]
+    slowed = re.sub(r'(cell_(?:rise|fall)\s*\([^)]*\)\s*\{[^}]*?values\s*\(\s*")([^"]*)"',
+                    lambda match: match[1] + ",".join(f"{factor * float(value):.5f}" for value in match[2].split(",")) + '"',
+                    group)
+    if slowed == group:
+        raise SystemExit(f"own_check_faults: pin {pin} has no delay table")
+    return text[:start] + slowed + text[end:]
+
+
+def liberty_pin_missing(text, pin="load_tvalid"):
+    """One input pin of the view is left out."""
+    start, end = liberty_group(text, "pin", pin)
+    return text[:start] + text[end:]
+
+
 FAULTS = {"gates-bypassed": gates_bypassed, "enables-tied": enables_tied, "root-gates-open": root_gates_open,
           "free-running": free_running, "slvt": slvt,
           "output-unknown": output_unknown, "scan-swapped": scan_swapped, "scan-cut": scan_cut,
-          "scan-enable-low": scan_enable_low, "scan-out-misgated": scan_out_misgated, "truncated": truncated}
+          "scan-enable-low": scan_enable_low, "scan-out-misgated": scan_out_misgated, "truncated": truncated,
+          "liberty-slowed": liberty_slowed, "liberty-pin-missing": liberty_pin_missing}
 
 
 # Small databases
@@ -261,19 +296,108 @@ foreach inst [[ord::get_db_block] getInsts] {
   $inst setLocation [$core xMin] [$core yMin]
   $inst setPlacementStatus PLACED
 }
+if {$env(FAULT_SUPPLIES)} {
+  foreach {name type} {VDD POWER VSS GROUND} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSpecial
+    $net setSigType $type
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setIoType INOUT
+    $bterm setSigType $type
+  }
+}
 write_db $env(FAULT_DB)
 """
 
 
-def database(netlist, utilization, path):
+def database(netlist, utilization, path, supplies=False):
     script = OUT / "floorplan.tcl"
     script.write_text(FLOORPLAN)
     path.unlink(missing_ok=True)
-    env = dict(os.environ, FAULT_NETLIST=str(netlist), FAULT_UTILIZATION=str(utilization), FAULT_DB=str(path))
+    env = dict(os.environ, FAULT_NETLIST=str(netlist), FAULT_UTILIZATION=str(utilization), FAULT_DB=str(path),
+               FAULT_SUPPLIES=str(int(supplies)))
     run = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1", str(script)],
                          env=env, capture_output=True, text=True)
     if run.returncode or not path.exists():
         raise SystemExit(f"own_check_faults: cannot floorplan {netlist}:\n{run.stdout[-2000:]}{run.stderr[-2000:]}")
+
+
+# Views of the small netlist
+# flow/handoff_model.tcl writes the Liberty views from a small database with supply ports, whose parasitics
+# are one capacitance, since OpenSTA reads no SPEF without a net.
+# Every input gets one transition, in place of the driver whose transition the flow measures for each port,
+# and the port budgets count from a register of each clock, which all sit at the same clock arrival here.
+# An input's early budget is 60 ps, since the small netlist has no hold buffers at its ports.
+EMPTY_SPEF = """*SPEF "ieee 1481-1999"
+*DESIGN "cutter_sce"
+*DATE ""
+*VENDOR "own_check_faults"
+*PROGRAM "own_check_faults"
+*VERSION "1"
+*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER []
+*T_UNIT 1 NS
+*C_UNIT 1 PF
+*R_UNIT 1 OHM
+*L_UNIT 1 HENRY
+
+*D_NET enable_0 0.0001
+*CONN
+*I enable_0_driver:Y O
+*I gate_0:ENA I
+*CAP
+1 enable_0_driver:Y 0.0001
+*END
+"""
+
+
+def small_views(netlist):
+    flow = OUT / "views_flow"
+    views = OUT / "views"
+    (views / "work").mkdir(parents=True, exist_ok=True)
+    flow.mkdir(parents=True, exist_ok=True)
+    database(netlist, 46, flow / "final.odb", supplies=True)
+    (flow / "final.spef").write_text(EMPTY_SPEF)
+    for corner in ("ss", "ff"):
+        (views / f"cutter_sce_{corner}.spef").write_text(EMPTY_SPEF)
+    (views / "cutter_sce.v").write_text(netlist.read_text())
+
+    clocks = ["create_clock -name core_clk -period 888.9000 [get_ports {core_clk}]",
+              "create_clock -name ring_clk -period 10000.0000 [get_ports {ring_clk}]",
+              "set_propagated_clock [get_clocks {core_clk}]", "set_propagated_clock [get_clocks {ring_clk}]",
+              "set_case_analysis 0 [get_ports {scan_en}]"]
+    inputs, budgets = [], []
+    for direction, name, width in PORTS:
+        for port in ([f"{name}[{bit}]" for bit in range(width)] if width > 1 else [name]):
+            if name in ("core_clk", "ring_clk", "scan_en"):
+                inputs.append(port)
+                continue
+            ring = name.startswith("ring_") or port in ("scan_in[8]", "scan_out[8]")
+            clock, budget = ("ring_clk", 3500) if ring else ("core_clk", 400 if name.startswith("site_") else 440)
+            reference = "flop_state_8_0/CLK" if ring else "flop_state_0_0/CLK"
+            for bound, value in (("min", 60 if direction == "input" else 0), ("max", budget)):
+                budgets.append(f"set_{direction}_delay {value:.4f} -clock [get_clocks {{{clock}}}] -{bound} -add_delay "
+                               f"-reference_pin [get_pins {{{reference}}}] [get_ports {{{port}}}]")
+            if direction == "input":
+                inputs.append(port)
+    transitions = [f"set_input_transition 10.0000 [get_ports {{{port}}}]" for port in inputs]
+    (views / "cutter_sce_func.sdc").write_text("\n".join(clocks + transitions + budgets) + "\n")
+    for corner in ("SS", "FF"):
+        (views / "work" / f"views_{corner}.sdc").write_text("\n".join(clocks + transitions) + "\n")
+
+    for corner in ("slow", "fast"):
+        command = ["make", "--no-print-directory", "-f", str(FLOW_HOME / "Makefile"), f"DESIGN_CONFIG={ROOT / 'flow/config.mk'}",
+                   f"WORK_HOME={(OUT / 'orfs').resolve()}", f"FLOW_BUILD={flow.resolve()}", "NUM_CORES=1", "run",
+                   f"RUN_SCRIPT={ROOT / 'flow/handoff_model.tcl'}", f"RUN_LOG_NAME_STEM=views_{corner}",
+                   f"HANDOFF_DIR={views.resolve()}", f"HANDOFF_CORNER={corner}"]
+        run = subprocess.run(command, capture_output=True, text=True)
+        if run.returncode:
+            raise SystemExit(f"own_check_faults: no {corner} view of {netlist}:\n{run.stdout[-2000:]}{run.stderr[-2000:]}")
+    for fault in ("liberty-slowed", "liberty-pin-missing"):
+        (OUT / f"views_{fault}.lib").write_text(FAULTS[fault]((views / "cutter_sce_ss.lib").read_text()))
+    return views
 
 
 def gatesim_log(folder, text, netlist):
@@ -314,6 +438,8 @@ def cases():
     no_tree_db = OUT / "small_no_tree.odb"
     database(no_tree, 46, no_tree_db)
 
+    views = small_views(good)
+
     # Gate-level logs of the workload
     logs = {}
     for name, text in (("fast", "BENCH PASS\nFIGURE sustained_cycles 41000\n"),
@@ -331,6 +457,7 @@ def cases():
                 f"CLOCK_STAGE={stage}", "NUM_CORES=1"]
 
     scan_shift = ["python3", "scripts/scan_shift.py"]
+    check_views = ["python3", "scripts/check_views.py", "--timing-only", "--out", OUT / "check_views"]
     return [
         ("gated_flops", tcl("gated_flops", good), True, r"TARGET gated_flops 100\.0% >=90% PASS"),
         ("gated_flops", tcl("gated_flops", faulty["gates-bypassed"]), False, r"TARGET gated_flops 0\.0% >=90% FAIL"),
@@ -368,6 +495,12 @@ def cases():
         ("clock_report", clock_report("small_floorplan"), True, r"clock_report: PASS, 2 clocks"),
         ("clock_report", clock_report("small_no_tree"), False, r"core_clk drives \d+ cells directly"),
         ("clock_report", clock_report("missing"), False, r"clock_report: cannot read"),
+        ("check_views", check_views + [views], True, r"check_views: PASS"),
+        ("check_views", check_views + [views, "--corner", "SS", "--lib-ss", OUT / "views_liberty-slowed.lib"], False,
+         r"out_tvalid core_clk max (rise|fall) is .* apart, over"),
+        ("check_views", check_views + [views, "--corner", "SS", "--lib-ss", OUT / "views_liberty-pin-missing.lib"], False,
+         r"Liberty pins and netlist ports differ: \['load_tvalid'\]"),
+        ("check_views", check_views + [OUT / "no_views"], False, r"check_views: cannot read"),
     ]
 
 

@@ -67,7 +67,12 @@ $(final_netlist): $(FINAL_ODB)
 	scripts/write_netlist.tcl $< $@
 	touch -r $< $@
 
-# Every own check on bad inputs that it must reject, made from a small netlist of cutter_sce (about a minute).
+# The hand-off views against the flat netlist and its parasitics, and two engines on a ring through the views
+.PHONY: check-views
+check-views: handoff
+	python3 scripts/check_views.py $(HANDOFF_DIR)
+
+# Every own check on bad inputs that it must reject, made from a small netlist of cutter_sce (about three minutes).
 # It shares the checks' output folders, so it never runs beside 'make targets'.
 .PHONY: own-check-faults
 own-check-faults:

@@ -1,0 +1,161 @@
+// Tops around the cutter_sce Liberty view for scripts/check_views.tcl
+
+// One engine, every port passed through under its own name
+module one_engine (
+  input core_clk,
+  input core_rst_n,
+  input load_tvalid,
+  input load_tlast,
+  input [1:0] load_tdest,
+  input [127:0] load_tdata,
+  output load_tready,
+  input site_tvalid,
+  input site_tlast,
+  input [31:0] site_tdata,
+  output site_tready,
+  output out_tvalid,
+  output out_tlast,
+  output [31:0] out_tdata,
+  input out_tready,
+  input ring_clk,
+  input ring_rst_n,
+  input ring_in_valid,
+  input [7:0] ring_in_data,
+  output ring_out_valid,
+  output [7:0] ring_out_data,
+  input scan_en,
+  input [8:0] scan_in,
+  output [8:0] scan_out
+);
+
+  cutter_sce u_engine (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .load_tvalid(load_tvalid),
+    .load_tlast(load_tlast),
+    .load_tdest(load_tdest),
+    .load_tdata(load_tdata),
+    .load_tready(load_tready),
+    .site_tvalid(site_tvalid),
+    .site_tlast(site_tlast),
+    .site_tdata(site_tdata),
+    .site_tready(site_tready),
+    .out_tvalid(out_tvalid),
+    .out_tlast(out_tlast),
+    .out_tdata(out_tdata),
+    .out_tready(out_tready),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+endmodule
+
+// Two engines on one ring: engine 0's ring output drives engine 1's ring input directly, as between neighbours
+// on the die. Clocks, resets and the scan enable are shared, and each engine has its own streams and chains.
+module two_engines (
+  input core_clk,
+  input core_rst_n,
+  input ring_clk,
+  input ring_rst_n,
+  input scan_en,
+  input e0_load_tvalid,
+  input e0_load_tlast,
+  input [1:0] e0_load_tdest,
+  input [127:0] e0_load_tdata,
+  output e0_load_tready,
+  input e0_site_tvalid,
+  input e0_site_tlast,
+  input [31:0] e0_site_tdata,
+  output e0_site_tready,
+  output e0_out_tvalid,
+  output e0_out_tlast,
+  output [31:0] e0_out_tdata,
+  input e0_out_tready,
+  input [8:0] e0_scan_in,
+  output [8:0] e0_scan_out,
+  input e1_load_tvalid,
+  input e1_load_tlast,
+  input [1:0] e1_load_tdest,
+  input [127:0] e1_load_tdata,
+  output e1_load_tready,
+  input e1_site_tvalid,
+  input e1_site_tlast,
+  input [31:0] e1_site_tdata,
+  output e1_site_tready,
+  output e1_out_tvalid,
+  output e1_out_tlast,
+  output [31:0] e1_out_tdata,
+  input e1_out_tready,
+  input [8:0] e1_scan_in,
+  output [8:0] e1_scan_out,
+  input ring_in_valid,
+  input [7:0] ring_in_data,
+  output ring_out_valid,
+  output [7:0] ring_out_data
+);
+
+  wire link_valid;
+  wire [7:0] link_data;
+
+  cutter_sce u_engine0 (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .load_tvalid(e0_load_tvalid),
+    .load_tlast(e0_load_tlast),
+    .load_tdest(e0_load_tdest),
+    .load_tdata(e0_load_tdata),
+    .load_tready(e0_load_tready),
+    .site_tvalid(e0_site_tvalid),
+    .site_tlast(e0_site_tlast),
+    .site_tdata(e0_site_tdata),
+    .site_tready(e0_site_tready),
+    .out_tvalid(e0_out_tvalid),
+    .out_tlast(e0_out_tlast),
+    .out_tdata(e0_out_tdata),
+    .out_tready(e0_out_tready),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(link_valid),
+    .ring_out_data(link_data),
+    .scan_en(scan_en),
+    .scan_in(e0_scan_in),
+    .scan_out(e0_scan_out)
+  );
+
+  cutter_sce u_engine1 (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .load_tvalid(e1_load_tvalid),
+    .load_tlast(e1_load_tlast),
+    .load_tdest(e1_load_tdest),
+    .load_tdata(e1_load_tdata),
+    .load_tready(e1_load_tready),
+    .site_tvalid(e1_site_tvalid),
+    .site_tlast(e1_site_tlast),
+    .site_tdata(e1_site_tdata),
+    .site_tready(e1_site_tready),
+    .out_tvalid(e1_out_tvalid),
+    .out_tlast(e1_out_tlast),
+    .out_tdata(e1_out_tdata),
+    .out_tready(e1_out_tready),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(link_valid),
+    .ring_in_data(link_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .scan_in(e1_scan_in),
+    .scan_out(e1_scan_out)
+  );
+
+endmodule
