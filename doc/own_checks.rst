@@ -225,8 +225,8 @@ The early arrival is only reported.
 The kit gives each input pin a capacitance range, whose low end OpenSTA takes for early timing, and the early arrival came up to 26.4 ps sooner at SS and 13.7 ps sooner at FF (``load_tready``).
 
 The first runs of the check read the SPEF with '|' as its divider, as sign-off writes its own extraction, and timed the inputs through the views up to 28.6 ps from the flat netlist (``scan_in[7]`` hold at SS).
-OpenSTA had found 17,290 of the SPEF's names nowhere in the netlist, because a flattened name such as ``u_accum.g_site[0].u_drain_gate/u_icg`` is an escaped name with a '/' in the netlist, and the nets of the clock gates went without their wires.
-The hand-off SPEF now escapes that '/', and the check fails on any SPEF name that the netlist lacks.
+OpenSTA had found 17,290 of the SPEF's names nowhere in the netlist, those of flattened names that hold a '/', such as ``u_accum.g_site[0].u_drain_gate/u_icg``, so the nets of the clock gates went without their wires.
+The hand-off SPEF keeps the final stage's divider '/', with which every name is found, and the check fails on any SPEF name that the netlist lacks.
 
 The second top, ``two_engines``, has two views on one ring, engine 0's ring output driving engine 1's ring input, with shared clocks and resets and each engine's streams and chains at top ports.
 The ports get the drivers of the SDC, the specification's uncertainty and no derates, and each budget counts from the engine's clock pin plus the mean clock arrival that the view gives, as the SDC's header tells the integrator.

@@ -14,10 +14,9 @@ handoff_wait = wait $$$(1) || { tail -n 20 $(HANDOFF_DIR)/logs/$(2).log; exit 1;
 HANDOFF_LARGE := cutter_sce.v cutter_sce_ss.spef cutter_sce_ff.spef cutter_sce.gds
 
 # The two modes' sessions run side by side, then the two corners' Liberty sessions.
-# ASAP7 has one extraction rule set, so both corners' SPEF are the final stage's extraction. Its header loses
-# the date. A flattened name such as u_accum.g_site[0].u_drain_gate/u_icg holds a '/' that is no level of
-# hierarchy, and the netlist writes it as an escaped name, so its SPEF name gets the '/' escaped too. Without
-# that, OpenSTA finds 17,290 SPEF names nowhere in the netlist, with either '/' or '|' as the divider.
+# ASAP7 has one extraction rule set, so both corners' SPEF are the final stage's extraction, whose header loses
+# its date. The divider stays '/': with '|', as sign-off writes its own extraction, OpenSTA found 17,290 names
+# nowhere in the netlist, those of flattened names that hold a '/' (u_accum.g_site[0].u_drain_gate/u_icg).
 $(FLOW_BUILD)/keys/handoff.$(FLOW_KEY_handoff): | $(FLOW_BUILD)/keys/gds.$(FLOW_KEY_gds)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/work
@@ -31,10 +30,8 @@ $(FLOW_BUILD)/keys/handoff.$(FLOW_KEY_handoff): | $(FLOW_BUILD)/keys/gds.$(FLOW_
 	  cat $(FLOW_BUILD)/final.v; } > $(HANDOFF_DIR)/cutter_sce.v
 	for corner in SS FF; do \
 	  spef=$(HANDOFF_DIR)/cutter_sce_$${corner,,}.spef; \
-	  awk -v header="// cutter_sce parasitics at $$corner (ASAP7's one rule set): extracted by flow/final.tcl, names escaped by flow/handoff.mk" \
-	    'NR == 1 { print header } /^\*DATE / { print "*DATE \"\""; next } /^\*NAME_MAP/ { names = 1 } \
-	     names && /^\*(PORTS|D_NET|R_NET)/ { names = 0 } names && /^\*[0-9]+ / { gsub(/\//, "\\/", $$2) } { print }' \
-	    $(FLOW_BUILD)/final.spef > $$spef; \
+	  { echo "// cutter_sce parasitics at $$corner (ASAP7's one rule set): extracted by flow/final.tcl, copied by flow/handoff.mk"; \
+	    sed -e '1,12s/^\*DATE .*/*DATE ""/' $(FLOW_BUILD)/final.spef; } > $$spef; \
 	  [ "$$(head -n 13 $$spef | grep -c -x -e '\*DATE ""' -e '\*DIVIDER /')" = 2 ] \
 	    || { echo "handoff: the header of $$spef is not as written"; exit 1; }; \
 	done
