@@ -153,7 +153,7 @@ if {$mode ne "func"} {
 
 # Constraints of the Liberty views
 # write_timing_model counts an input's driving cell into every arc of that input, so a clock port's driver
-# would land in every arc of the model (about 25 ps here) and a data port's driver in its setup and hold,
+# would land in every arc of the model and a data port's driver in its setup and hold,
 # where the integrator's own timing counts the real driver again. Each driver is replaced by the transition
 # that it gives the port at the view's corner, which keeps every delay inside the block as signed off.
 # Port delays, loads and derates are set aside by write_timing_model itself, so they are left out.
