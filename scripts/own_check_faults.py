@@ -12,6 +12,9 @@ OUT = Path("build/own_check_faults")
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 LIB = "_ASAP7_75t_"
 
+sys.path.insert(0, str(ROOT / "model"))
+from cutter_model import package_columns  # noqa: E402
+
 
 # Small netlist
 # Nine chains of four scan flops behind one clock gate each, as in cutter_sce: chains 0 to 7 on core_clk and
@@ -440,13 +443,18 @@ def cases():
 
     views = small_views(good)
 
-    # Gate-level logs of the workload
+    # Gate-level logs of the workload, around the cycle limit of the package's column count
+    groups = -(-32 // package_columns())
+    other_groups = 8 if groups != 8 else 11
+    limit = 42000 * groups // 8
+    fast = limit - 1000
+    slow = limit + 3000
     logs = {}
-    for name, text in (("fast", "BENCH PASS\nFIGURE sustained_cycles 41000\nFIGURE column_groups 8\n"),
-                       ("slow", "BENCH PASS\nFIGURE sustained_cycles 45000\nFIGURE column_groups 8\n"),
-                       ("failing", "BENCH FAIL workload\nFIGURE sustained_cycles 41000\nFIGURE column_groups 8\n"),
-                       ("no_figure", "BENCH PASS\nFIGURE column_groups 8\n"),
-                       ("other_groups", "BENCH PASS\nFIGURE sustained_cycles 41000\nFIGURE column_groups 11\n")):
+    for name, text in (("fast", f"BENCH PASS\nFIGURE sustained_cycles {fast}\nFIGURE column_groups {groups}\n"),
+                       ("slow", f"BENCH PASS\nFIGURE sustained_cycles {slow}\nFIGURE column_groups {groups}\n"),
+                       ("failing", f"BENCH FAIL workload\nFIGURE sustained_cycles {fast}\nFIGURE column_groups {groups}\n"),
+                       ("no_figure", f"BENCH PASS\nFIGURE column_groups {groups}\n"),
+                       ("other_groups", f"BENCH PASS\nFIGURE sustained_cycles {fast}\nFIGURE column_groups {other_groups}\n")):
         logs[name] = OUT / f"signoff_{name}"
         gatesim_log(logs[name], text, good)
 
@@ -487,12 +495,12 @@ def cases():
         ("scan_shift", scan_shift + [faulty["scan-out-misgated"]], False, r"chain 0 is broken"),
         ("scan_shift", scan_shift + [unscanned], False, r"the netlist has no scan flop"),
         ("scan_shift", scan_shift + [missing], False, r"scan_shift: cannot read"),
-        ("sustained_netlist", ["scripts/sustained_netlist.sh", good, logs["fast"]], True, r"TARGET sustained_netlist 41000 <=42000 PASS"),
-        ("sustained_netlist", ["scripts/sustained_netlist.sh", good, logs["slow"]], False, r"TARGET sustained_netlist 45000 <=42000 FAIL"),
+        ("sustained_netlist", ["scripts/sustained_netlist.sh", good, logs["fast"]], True, rf"TARGET sustained_netlist {fast} <={limit} PASS"),
+        ("sustained_netlist", ["scripts/sustained_netlist.sh", good, logs["slow"]], False, rf"TARGET sustained_netlist {slow} <={limit} FAIL"),
         ("sustained_netlist", ["scripts/sustained_netlist.sh", good, logs["failing"]], False, r"the workload fails in"),
         ("sustained_netlist", ["scripts/sustained_netlist.sh", good, logs["no_figure"]], False, r"no FIGURE sustained_cycles"),
         ("sustained_netlist", ["scripts/sustained_netlist.sh", good, logs["other_groups"]], False,
-         r"FIGURE column_groups in .* is '11', the package gives 8"),
+         rf"FIGURE column_groups in .* is '{other_groups}', the package gives {groups}"),
         ("sustained_netlist", ["scripts/sustained_netlist.sh", missing], False, r"with a netlist that exists"),
         ("idle_ratio", ["python3", "scripts/idle_ratio.py", missing], False, r"with a netlist that exists"),
         ("clock_report", clock_report("small_floorplan"), True, r"clock_report: PASS, 2 clocks"),
