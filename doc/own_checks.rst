@@ -155,6 +155,10 @@ The commands run from the project root with ``FLOW_HOME`` set, as ``make targets
      - the resized database, before the clock tree
      - ``core_clk drives 527 cells directly (ICGx1 SDFHx1 SDFHx2 fakeram7_256x34 fakeram_256x128), so resize has no clock tree`` and ``clock_report: FAIL``
      - ``make clock-report CLOCK_STAGE=resize``
+   * - ``check_floorplan.tcl``
+     - a floorplan of run F8's synthesized netlist with a core 240.030 um wide against the frozen 237.978 um
+     - ``FAIL outline: core 240.030 x 169.830 um, die 244.350 x 174.150 um, frozen core 237.978 x 169.830 um with eight rows around it``
+     - the floorplan stage with ``FROZEN_CORE_WIDTH=240.03`` on make's command line, then ``make check-floorplan``
    * - every script
      - a path that does not exist
      - ``cannot read ...``, or the usage line, then the FAIL line

@@ -912,6 +912,8 @@ The RTL is frozen at commit 48630dc, the last commit that changed ``rtl/``.
 Its synthesis with the settings of ``flow/config.mk`` gives 61,847 standard cells of 8,663 um2, and with the RAMs' 9,927 um2 that is 18,590 um2.
 At 46% utilization and 1.4:1, snapped to rows and sites, the core is 237.978 x 169.830 um (1.401:1), and the die, with eight rows on each side for the pins, is 242.298 x 174.150 um.
 The margin is eight rows because it must be a multiple of the M4 pitch, so that every RAM pin lies on an M4 track (run F1 in ``runs/``).
+The frozen core stands in ``flow/config.mk`` (``FROZEN_CORE_WIDTH`` and ``FROZEN_CORE_HEIGHT``), and the floorplan keeps it, with the same margin, for any later netlist and logs the utilization that the netlist gives in it.
+The floorplan check still holds that utilization and the aspect ratio to the targets above, and the outline to the frozen figures.
 A later RTL change needs a reason from a report, a review finding or a failing test, written in its commit message.
 
 Array columns and size

@@ -31,8 +31,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
+# The core outline frozen with the RTL, in um; the die adds eight rows on each side. Left empty, the floorplan
+# sizes the core from the synthesized netlist at TARGET_UTILIZATION and CORE_WIDTH_OVER_HEIGHT.
 export TARGET_UTILIZATION = 46
 export CORE_WIDTH_OVER_HEIGHT = 1.4
+export FROZEN_CORE_WIDTH = 237.978
+export FROZEN_CORE_HEIGHT = 169.830
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MIN_ROUTING_LAYER = M2

@@ -8,16 +8,33 @@ lassign [cell_areas $block] cells cell_area macro_area
 utl::info FLW 10 [format "synthesized: %.0f um2 of cells, %.0f um2 of RAMs" $cell_area $macro_area]
 
 # Outline
-# The core is sized once from the netlist, at the target utilization and aspect ratio, and snapped to rows and sites.
+# Until RTL freeze the core is sized from the netlist, at the target utilization and aspect ratio, and snapped to
+# rows and sites. From the freeze on it keeps the frozen figures, so that a later netlist change moves no pin or
+# RAM, and the utilization is whatever the netlist gives in them.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} break
 }
 set site_width [micron [$site getWidth]]
 set row_height [micron [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / ($::env(TARGET_UTILIZATION) / 100.0)}]
-set core_height [expr {round(sqrt($core_area / $::env(CORE_WIDTH_OVER_HEIGHT)) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+if {[info exists ::env(FROZEN_CORE_WIDTH)] && $::env(FROZEN_CORE_WIDTH) ne ""} {
+  set core_width $::env(FROZEN_CORE_WIDTH)
+  set core_height $::env(FROZEN_CORE_HEIGHT)
+  foreach {size pitch} [list $core_width $site_width $core_height $row_height] {
+    if {abs($size / $pitch - round($size / $pitch)) > 1e-6} {
+      error [format "the frozen core size %.3f um is not a multiple of %.3f um" $size $pitch]
+    }
+  }
+  set outline frozen
+} else {
+  set core_area [expr {($cell_area + $macro_area) / ($::env(TARGET_UTILIZATION) / 100.0)}]
+  set core_height [expr {round(sqrt($core_area / $::env(CORE_WIDTH_OVER_HEIGHT)) / $row_height) * $row_height}]
+  set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+  set outline "sized from the netlist"
+}
+utl::info FLW 14 [format "core %s: %.1f%% utilization of cells and RAMs, target %s%%, width over height %.3f" $outline \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $::env(TARGET_UTILIZATION) \
+  [expr {$core_width / $core_height}]]
 
 # The ring of eight rows between die and core holds the pins and keeps the straps clear of them.
 # Its width is also a multiple of the M4 pitch: the RAM pins are M4 squares whose centres lie 12 nm above

@@ -34,8 +34,9 @@ proc um {dbu} {
 }
 
 # Utilization
-# The outline is sized at the target from the synthesized netlist, and taps, port buffers and repair add up to
-# ten points by the end of placement, so the placed figure must lie between two points under and ten over.
+# The outline is sized at the target from the synthesized netlist, or frozen at that size, and taps, port buffers
+# and repair add up to ten points by the end of placement, so the placed figure must lie between two points under
+# and ten over.
 set target [dict get $settings TARGET_UTILIZATION]
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -60,6 +61,27 @@ if {abs($ratio - $aspect) <= 0.05} {
   pass aspect_ratio $detail
 } else {
   fail aspect_ratio $detail
+}
+
+# Frozen outline
+# From RTL freeze the core keeps the figures in flow/config.mk, and the die adds eight rows on each side.
+set die [$block getDieArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+if {[dict exists $settings FROZEN_CORE_WIDTH] && [dict get $settings FROZEN_CORE_WIDTH] ne ""} {
+  set width [expr {round([dict get $settings FROZEN_CORE_WIDTH] * $unit)}]
+  set height [expr {round([dict get $settings FROZEN_CORE_HEIGHT] * $unit)}]
+  set margin [expr {8 * $row_height}]
+  set detail [format "core %.3f x %.3f um, die %.3f x %.3f um, frozen core %s x %s um with eight rows around it" \
+    [um [$core dx]] [um [$core dy]] [um [$die dx]] [um [$die dy]] \
+    [dict get $settings FROZEN_CORE_WIDTH] [dict get $settings FROZEN_CORE_HEIGHT]]
+  if {[$core dx] == $width && [$core dy] == $height && [$core xMin] - [$die xMin] == $margin && [$core yMin] - [$die yMin] == $margin
+      && [$die xMax] - [$core xMax] == $margin && [$die yMax] - [$core yMax] == $margin} {
+    pass outline $detail
+  } else {
+    fail outline $detail
+  }
+} else {
+  puts "SKIP outline: flow/config.mk holds no frozen core, so the floorplan sized it from the netlist"
 }
 
 # RAMs
