@@ -37,11 +37,12 @@ ci:
 	tail -n 20 build/ci_flow.log; \
 	if [ $$function -ne 0 ] || [ $$placed -ne 0 ]; then echo "CI: function checks exit $$function, flow exit $$placed"; exit 1; fi
 	signoff run $(CONFIG) --early build/flow/detail_place.odb -j $(CI_CORES) --out build/signoff/ci_early
-	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=build/flow/detail_place.odb
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=build/flow/detail_place.odb CHECK_SCAN=unstitched
 	$(MAKE) --no-print-directory own-check-faults
 
 # The whole block from RTL to GDS, ECO included, then the full sign-off run, the scan shift simulation, the clock
-# report and the own target scripts. Each step runs even if an earlier check failed, and the goal fails if any did.
+# report, the floorplan and scan check on the final database, whose chains are stitched, and the own target
+# scripts. Each step runs even if an earlier check failed, and the goal fails if any did.
 # Every step gets the same thread count, since each stage's key holds it: scan-shift at another count would rebuild.
 SIGNOFF_CORES ?= 12
 signoff:
@@ -50,6 +51,7 @@ signoff:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/cutter_sce || status=1; \
 	$(MAKE) --no-print-directory scan-shift NUM_CORES=$(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final NUM_CORES=$(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=build/flow/final.odb CHECK_SCAN=stitched || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
 	exit $$status
 

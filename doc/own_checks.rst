@@ -58,6 +58,10 @@ The good inputs below are the outputs of the flow on commit 55fcf39, through sca
      - clock insertion delay and skew of every register, of the port registers and of each RAM, at one corner; it fails when a clock port drives anything but buffers and inverters (no clock tree yet) or a clock reaches no register
      - reported (the port budgets and skew at port registers are checked by ``signoff``)
      - after the clock tree at the slow corner, core_clk 439.4 to 555.7 ps over 12,803 registers (116.3 ps skew), ring_clk 6.9 ps skew
+   * - ``check_floorplan.tcl``
+     - on a placed or routed database: utilization (fill and decap left out), aspect ratio, the frozen outline, the RAM row and orientations, RAM pins on M4 tracks, keep-outs, pin sides, scan flops with their enables on the ``scan_en`` tree and the scan ports, the chains (``CHECK_SCAN=unstitched``: every scan input still open; ``stitched``: nine whole chains holding every scan flop) and the routing layers
+     - the specification's floorplan and scan targets
+     - all passed on run F8's detailed placement database (``unstitched``, as CI runs it) and final database (``stitched``, as ``make signoff`` runs it)
 
 Bad inputs
 ----------
@@ -156,9 +160,25 @@ The commands run from the project root with ``FLOW_HOME`` set, as ``make targets
      - ``core_clk drives 527 cells directly (ICGx1 SDFHx1 SDFHx2 fakeram7_256x34 fakeram_256x128), so resize has no clock tree`` and ``clock_report: FAIL``
      - ``make clock-report CLOCK_STAGE=resize``
    * - ``check_floorplan.tcl``
+     - run F8's detailed placement database checked as stitched
+     - ``FAIL chains: 0 of 9 chains whole, 0 of 12903 flops on them, 12903 scan inputs open``
+     - ``make check-floorplan CHECK_SCAN=stitched``
+   * - ``check_floorplan.tcl``
+     - run F8's final database checked as unstitched
+     - ``FAIL chains: 12903 of 12903 scan inputs connected before the stitch stage; scan_in[0] already has loads; ...``
+     - ``make check-floorplan CHECK_ODB=build/flow/final.odb CHECK_SCAN=unstitched``
+   * - ``check_floorplan.tcl``
+     - run F8's stitched database with the scan input of one flop of chain 0 cut
+     - ``FAIL chains: 8 of 9 chains whole, 11302 of 12903 flops on them, 1 scan inputs open; chain 0 after 1209 flops``
+     - a copy of ``build/flow/stitch.odb`` edited by odb
+   * - ``check_floorplan.tcl``
      - a floorplan of run F8's synthesized netlist with a core 240.030 um wide against the frozen 237.978 um
      - ``FAIL outline: core 240.030 x 169.830 um, die 244.350 x 174.150 um, frozen core 237.978 x 169.830 um with eight rows around it``
      - the floorplan stage with ``FROZEN_CORE_WIDTH=240.03`` on make's command line, then ``make check-floorplan``
+   * - ``check_floorplan.tcl``
+     - no ``CHECK_SCAN``
+     - ``FAIL chains: CHECK_SCAN must be stitched or unstitched, not ''``
+     - ``CHECK_ODB=build/flow/detail_place.odb openroad -exit -no_init scripts/check_floorplan.tcl``
    * - every script
      - a path that does not exist
      - ``cannot read ...``, or the usage line, then the FAIL line
@@ -185,6 +205,8 @@ Two scripts accepted a bad input and were changed, and a third was made to name 
 Two later changes follow the flow.
 From run F5 on, the stitch stage puts an AND gate with the scan enable in front of each ``scan_out`` port, so that the port is 0 outside shift; ``scan_shift.py`` passes an AND gate whose other input lies on the scan-enable tree (the port and its buffers) and no other, and the small netlist of the fault run has those gates.
 ``idle_ratio.py`` did not run on run F4's final netlist, since OpenSTA's SAIF reader stops (error 169) on a flattened name with a slash, such as ``u_accum.g_site[0].u_drain_gate/u_icg``. It now simulates and analyses a copy of the netlist in which those names' slashes become underscores (880 names on that netlist), and fails if a renamed name would clash with another. On run F4's final netlist it then read ``TARGET idle_ratio 12.5% <=15% PASS`` (2.595 mW against 20.697 mW).
+
+``check_floorplan.tcl`` had only ever run before the stitch stage, so its chain trace had not met the AND gate in front of each ``scan_out``, nor its layer walk a routed wire, nor its enable trace the scan-enable tree of about thirty buffers that the stitch stage's repair builds. On F8's final database the first two broke every chain and stopped the script. The trace now passes an AND gate whose other input hangs on the ``scan_en`` tree, the layer walk reads each wire with odb's wire decoder, and the enable trace follows up to a hundred buffers.
 
 With the root gates alone held open, the synthesized netlist gives an idle ratio of 7.0% against 6.0%, so that fault is not a bad input for ``idle_ratio.py`` at this stage.
 The synthesized netlist has no clock tree, and the root gates will save more on the final netlist, whose tree lies below them.

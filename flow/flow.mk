@@ -92,9 +92,11 @@ flow-report: place
 	klayout -zz -r $(FLOW_ROOT)/flow/image.py -rd dump_file=$(FLOW_BUILD)/reports/detail_place_outline.txt \
 	  -rd png_file=$(FLOW_BUILD)/reports/detail_place.png
 
+# The chains are stitched after the clock tree, so a database before the stitch stage is checked as unstitched.
 CHECK_ODB ?= $(FLOW_BUILD)/detail_place.odb
+CHECK_SCAN ?= unstitched
 check-floorplan:
-	CHECK_ODB=$(CHECK_ODB) openroad -exit -no_init -threads 1 -no_splash $(FLOW_ROOT)/scripts/check_floorplan.tcl
+	CHECK_ODB=$(CHECK_ODB) CHECK_SCAN=$(CHECK_SCAN) openroad -exit -no_init -threads 1 -no_splash $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
 # GDS: the final DEF merged with the kit's cell layouts
 # The kit ships no layout for the fakeram macros, so they stay empty cells (GDS_ALLOW_EMPTY). The DEF's 1,000 units

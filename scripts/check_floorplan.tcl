@@ -1,5 +1,7 @@
 # Holds a placed database and the flow's settings to the floorplan and scan targets.
-# Run from the project root: CHECK_ODB=build/flow/detail_place.odb openroad -exit -no_init scripts/check_floorplan.tcl
+# Run from the project root: CHECK_ODB=build/flow/detail_place.odb CHECK_SCAN=unstitched openroad -exit -no_init scripts/check_floorplan.tcl
+# CHECK_SCAN says what the database must hold: swapped scan flops with open scan inputs before the stitch stage
+# (unstitched), or whole chains from it on (stitched).
 
 # Flow settings
 set root [file normalize [file join [file dirname [info script]] ..]]
@@ -36,13 +38,14 @@ proc um {dbu} {
 # Utilization
 # The outline is sized at the target from the synthesized netlist, or frozen at that size, and taps, port buffers
 # and repair add up to ten points by the end of placement, so the placed figure must lie between two points under
-# and ten over.
+# and ten over. Fill and decap cells, which only a routed database holds, are left out.
 set target [dict get $settings TARGET_UTILIZATION]
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
@@ -260,8 +263,83 @@ if {[llength $misplaced]} {
   pass pin_sides "$signal_pins pins on their interface's edge, core_clk at the north centre"
 }
 
-# Scan chains
-# A chain runs from scan_in[i] to scan_out[i] through SI and QN, with only buffers and inverters between flops.
+# Scan
+# Every flop is a scan flop whose enable hangs on the scan_en tree, and each chain has its ports. Before the stitch
+# stage every scan input is still open; from it on, a chain runs from scan_in[i] to scan_out[i] through SI and QN,
+# with only buffers and inverters between flops.
+set chain_count 9
+set scan_mode [expr {[info exists ::env(CHECK_SCAN)] ? $::env(CHECK_SCAN) : ""}]
+# Whether a net hangs on a port through buffers and inverters alone; the repair after stitching builds the
+# scan_en tree about thirty buffers deep.
+proc driven_from_port {net port} {
+  global on_port
+  set path {}
+  set result 0
+  for {set depth 0} {$net ne "NULL" && $depth < 100} {incr depth} {
+    if {[info exists on_port($port,$net)]} {
+      set result $on_port($port,$net)
+      break
+    }
+    lappend path $net
+    if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] $port] >= 0} {
+      set result 1
+      break
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input isInputSignal]} { set next [$input getNet] }
+        }
+      }
+    }
+    set net $next
+  }
+  foreach seen $path { set on_port($port,$seen) $result }
+  return $result
+}
+set scan_flops 0
+set open_inputs 0
+set plain {}
+set loose_enables {}
+set enable_port [$block findBTerm scan_en]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+  if {[$inst findITerm SI] eq "NULL"} {
+    if {[$inst findITerm CLK] ne "NULL"} { lappend plain [$inst getName] }
+    continue
+  }
+  incr scan_flops
+  if {[[$inst findITerm SI] getNet] eq "NULL"} { incr open_inputs }
+  if {![driven_from_port [[$inst findITerm SE] getNet] scan_en]} { lappend loose_enables [$inst getName] }
+}
+set problems {}
+if {$scan_flops == 0} { lappend problems "no scan flops" }
+if {[llength $plain]} { lappend problems "[llength $plain] flops without a scan input, such as [lindex $plain 0]" }
+if {[llength $loose_enables]} { lappend problems "[llength $loose_enables] scan enables off the scan_en tree, such as [lindex $loose_enables 0]" }
+if {$enable_port eq "NULL" || [$enable_port getIoType] ne "INPUT"} { lappend problems "no scan_en input" }
+for {set index 0} {$index < $chain_count} {incr index} {
+  foreach {port direction} [list "scan_in\[$index\]" INPUT "scan_out\[$index\]" OUTPUT] {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne $direction} { lappend problems "no [string tolower $direction] $port" }
+  }
+}
+if {[llength $problems]} {
+  fail scan_flops [join $problems "; "]
+} else {
+  pass scan_flops "$scan_flops scan flops, every enable on the scan_en tree, $chain_count scan_in and scan_out ports"
+}
+
+# The stitch stage puts an AND with the scan enable in front of each scan_out port, so that it is 0 outside shift.
+proc scan_out_gate {inst through} {
+  if {![string match AND2* [[$inst getMaster] getName]]} { return 0 }
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && $input ne $through && [driven_from_port [$input getNet] scan_en]} { return 1 }
+  }
+  return 0
+}
+
 proc next_hops {net} {
   set hops {}
   foreach bterm [$net getBTerms] {
@@ -273,7 +351,7 @@ proc next_hops {net} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SI"} {
       lappend hops [list flop $inst]
-    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [scan_out_gate $inst $iterm]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend hops {*}[next_hops [$output getNet]]
@@ -283,20 +361,32 @@ proc next_hops {net} {
   }
   return $hops
 }
-set scan_flops 0
-set open_inputs 0
-foreach inst [$block getInsts] {
-  set scan_input [$inst findITerm SI]
-  if {$scan_input eq "NULL"} continue
-  incr scan_flops
-  if {[$scan_input getNet] eq "NULL"} { incr open_inputs }
-}
-set chain_count 9
-if {$scan_flops == 0} {
-  fail chains "no scan flops"
-} elseif {$open_inputs > 0} {
-  fail chains "not stitched yet ($open_inputs of $scan_flops scan inputs open)"
-} else {
+if {$scan_mode eq "unstitched"} {
+  # The stitch stage takes each scan_in port without loads and each scan_out port behind a buffer.
+  set problems {}
+  if {$open_inputs != $scan_flops} {
+    lappend problems "[expr {$scan_flops - $open_inputs}] of $scan_flops scan inputs connected before the stitch stage"
+  }
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set input [$block findBTerm "scan_in\[$index\]"]
+    if {$input ne "NULL" && [$input getNet] ne "NULL" && [llength [[$input getNet] getITerms]]} {
+      lappend problems "scan_in\[$index\] already has loads"
+    }
+    set output [$block findBTerm "scan_out\[$index\]"]
+    set buffered 0
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+      }
+    }
+    if {!$buffered} { lappend problems "scan_out\[$index\] has no port buffer" }
+  }
+  if {[llength $problems]} {
+    fail chains [join $problems "; "]
+  } else {
+    puts "PASS chains: not stitched yet as expected before the stitch stage, all $scan_flops scan inputs open, ports ready; the chains are checked on the final database"
+  }
+} elseif {$scan_mode eq "stitched"} {
   set chains 0
   set visited 0
   set broken {}
@@ -316,11 +406,13 @@ if {$scan_flops == 0} {
       lappend broken "chain $index after $length flops"
     }
   }
-  if {$chains == $chain_count && $visited == $scan_flops} {
+  if {$chains == $chain_count && $visited == $scan_flops && $open_inputs == 0} {
     pass chains "$chains chains hold all $scan_flops scan flops"
   } else {
-    fail chains "$chains of $chain_count chains whole, $visited of $scan_flops flops on them; [join $broken {, }]"
+    fail chains "$chains of $chain_count chains whole, $visited of $scan_flops flops on them, $open_inputs scan inputs open; [join $broken {, }]"
   }
+} else {
+  fail chains "CHECK_SCAN must be stitched or unstitched, not '$scan_mode'"
 }
 
 # Routing layers
@@ -330,13 +422,24 @@ set layer_problems {}
 if {[$block getMaxRoutingLayer] > [$signal_top getRoutingLevel]} {
   lappend layer_problems "signal routing reaches level [$block getMaxRoutingLayer]"
 }
+# A routed database's wires are read path by path, with the top layer of each via.
+set decoder [odb::dbWireDecoder]
+set routed_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > [$signal_top getRoutingLevel]} {
+  incr routed_nets
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$step in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set layer [$decoder getLayer]
+    } elseif {$step == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } else {
+      continue
+    }
+    if {[$layer getRoutingLevel] > [$signal_top getRoutingLevel]} {
       lappend layer_problems "[$net getName] on [$layer getName]"
       break
     }
@@ -370,7 +473,7 @@ foreach name {VDD VSS} {
 if {[llength $layer_problems]} {
   fail routing_layers [join [lrange $layer_problems 0 9] "; "]
 } else {
-  pass routing_layers "signals up to [$signal_top getName], supply mesh on [join $supply_layers { and }] with its pins on [dict get $settings MAX_SUPPLY_LAYER]"
+  pass routing_layers "signals up to [$signal_top getName] ($routed_nets nets routed), supply mesh on [join $supply_layers { and }] with its pins on [dict get $settings MAX_SUPPLY_LAYER]"
 }
 
 # A miss listed in signoff/pending as floorplan_ITEM is printed but lets the run pass.
