@@ -924,6 +924,8 @@ At 46% utilization and 1.4:1, snapped to rows and sites, the core is 230.040 x 1
 The same RTL before the assertion change synthesized to 54,043 cells (run P5), because ABC maps a netlist whose names and order differ slightly differently.
 From the freeze on, the floorplan takes this core and die as fixed figures and reports the utilization that they give, so a later netlist change does not move the outline.
 The margin is eight rows because it must be a multiple of the M4 pitch, so that every RAM pin lies on an M4 track (run F1 in ``runs/``).
+The frozen core stands in ``flow/config.mk`` (``FROZEN_CORE_WIDTH`` and ``FROZEN_CORE_HEIGHT``), and the floorplan keeps it, with the same margin, for any later netlist and logs the utilization that the netlist gives in it.
+The floorplan check still holds that utilization and the aspect ratio to the targets above, and the outline to the frozen figures.
 A later RTL change needs a reason from a report, a review finding or a failing test, written in its commit message.
 
 The four-column RTL was frozen before at commit 48630dc (core 237.978 x 169.830 um, die 242.298 x 174.150 um) and signed off in run F8, and it stays buildable from that commit.
