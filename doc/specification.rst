@@ -974,6 +974,8 @@ The logic fills the band above the RAM row.
 The load, site and probe units sit at the west end beside their pins and the hash banks.
 The gather crossbar and the array sit over the feature pairs in the centre, and the accumulators, requantizer and output registers sit at the east end next to the weight pair and the output pins.
 The bank read registers stand in the channels, and the clock root and root gates sit below the ``core_clk`` pin at the north centre.
+Global placement would leave the channels empty, so the flow sets each read register in the channel row of its read pin, and the crossbar registers (stage 8) in a column just above the RAM row midway between the feature channels.
+The RAMs' read pins lie in their lower 37 um, so the stage 8 wire of the lowest pins is about 120 um in this floorplan (run T2 in ``runs/``).
 The centre above the feature channels is the congestion point, where 512 bits of feature read data and 128 bits of weights meet the array and cross the hash crossbar's return paths.
 
 The block has 244 pins.

@@ -138,8 +138,19 @@ The table gives each run's last stage and its figures at that stage, setup at SS
      - F7's routed block; the sign-off deck judged none in 90 windows
      - 10,945
      - :doc:`f8_ram_clock_swap`
+   * - T2
+     - 48630dc (frozen)
+     - detailed placement, from F8's scan database (read registers held beside their banks)
+     - -62.3
+     - -0.070
+     - -14.4
+     - not routed
+     - not routed
+     - 9,691
+     - :doc:`t2_read_registers`
 
 Up to P4, hold is read with ideal clocks before the clock tree, so it says little.
 F1 to F8 give their figures at the last stage reached (F4, F5, F7 and F8 from their sign-off runs, F6 from its ECO stage), with the global route's parasitics at global route and extracted ones after detailed routing.
 P4 is the frozen RTL's placement, taken from the flow that CI runs, read with ``make flow-report``.
+The T runs are trials of single flow changes from one of F8's databases on 3 threads, each beside a rerun of the same stages with the scripts before the change.
 runs/signoff.csv is written by ``signoff run --record`` (``make signoff``).
