@@ -183,6 +183,5 @@ Up to P4, hold is read with ideal clocks before the clock tree, so it says littl
 F1 to F8 give their figures at the last stage reached (F4, F5, F7 and F8 from their sign-off runs, F6 from its ECO stage), with the global route's parasitics at global route and extracted ones after detailed routing.
 P4 is the four-column frozen RTL's placement, taken from the flow that CI runs, read with ``make flow-report``.
 P5 to P7 are the size candidates, each from its own build folder with ``make flow-report`` (P5 and P7 on 4 threads, P6 on 3).
-P4 is the frozen RTL's placement, taken from the flow that CI runs, read with ``make flow-report``.
 The T runs are trials of single flow changes from one of F8's databases on 3 threads, each beside a rerun of the same stages with the scripts before the change.
 runs/signoff.csv is written by ``signoff run --record`` (``make signoff``).
