@@ -55,9 +55,9 @@ The good inputs below are the outputs of the flow on commit 55fcf39, through sca
      - every chain whole, holding every scan flop, and no bit wrong
      - 9 chains, 12,891 flops, no bit wrong on the stitched database
    * - ``clock_report.tcl``
-     - clock insertion delay and skew of every register, of the port registers and of each RAM, at one corner; it fails when a clock port drives anything but buffers and inverters (no clock tree yet) or a clock reaches no register
+     - clock insertion delay and skew of every register, of the free-running and the gated ones, of the port registers, of the RAMs together and of each RAM, at one corner, with extracted parasitics once the design is routed; it fails when a clock port drives anything but buffers and inverters (no clock tree yet), when a clock net has no parasitics in the timer, or when a clock reaches no register
      - reported (the port budgets and skew at port registers are checked by ``signoff``)
-     - after the clock tree at the slow corner, core_clk 439.4 to 555.7 ps over 12,803 registers (116.3 ps skew), ring_clk 6.9 ps skew
+     - after the clock tree at the slow corner, core_clk 439.4 to 555.7 ps over 12,803 registers (116.3 ps skew), ring_clk 6.9 ps skew; run F8's final database at the slow corner, core_clk 389.3 to 498.8 ps (109.5 ps skew), port registers within 37.3 ps of the mean
    * - ``check_floorplan.tcl``
      - on a placed or routed database: utilization (fill and decap left out), aspect ratio, the frozen outline, the RAM row and orientations, RAM pins on M4 tracks, keep-outs, pin sides, scan flops with their enables on the ``scan_en`` tree and the scan ports, the chains (``CHECK_SCAN=unstitched``: every scan input still open; ``stitched``: nine whole chains holding every scan flop) and the routing layers
      - the specification's floorplan and scan targets
@@ -159,6 +159,10 @@ The commands run from the project root with ``FLOW_HOME`` set, as ``make targets
      - the resized database, before the clock tree
      - ``core_clk drives 527 cells directly (ICGx1 SDFHx1 SDFHx2 fakeram7_256x34 fakeram_256x128), so resize has no clock tree`` and ``clock_report: FAIL``
      - ``make clock-report CLOCK_STAGE=resize``
+   * - ``clock_report.tcl``
+     - run F8's final database, with the script's read of its own extraction left out (as the script read every routed database before the change below)
+     - ``clock_report: 2192 clock nets without parasitics in final, such as clknet_0_accum_clk`` and ``clock_report: FAIL``
+     - a copy of the script without its ``read_spef``, run on ``build/flow/final.odb`` at the slow corner as ``make clock-report`` runs it
    * - ``check_floorplan.tcl``
      - run F8's detailed placement database checked as stitched
      - ``FAIL chains: 0 of 9 chains whole, 0 of 12903 flops on them, 12903 scan inputs open``
@@ -205,6 +209,9 @@ Two scripts accepted a bad input and were changed, and a third was made to name 
 Two later changes follow the flow.
 From run F5 on, the stitch stage puts an AND gate with the scan enable in front of each ``scan_out`` port, so that the port is 0 outside shift; ``scan_shift.py`` passes an AND gate whose other input lies on the scan-enable tree (the port and its buffers) and no other, and the small netlist of the fault run has those gates.
 ``idle_ratio.py`` did not run on run F4's final netlist, since OpenSTA's SAIF reader stops (error 169) on a flattened name with a slash, such as ``u_accum.g_site[0].u_drain_gate/u_icg``. It now simulates and analyses a copy of the netlist in which those names' slashes become underscores (880 names on that netlist), and fails if a renamed name would clash with another. On run F4's final netlist it then read ``TARGET idle_ratio 12.5% <=15% PASS`` (2.595 mW against 20.697 mW).
+
+``clock_report.tcl`` extracted the routed wires but never handed the result to the timer, so every routed figure it gave (runs F4 to F8) came from the cells alone: F8's final database read 249.3 to 359.3 ps and port registers within 52.4 ps of the mean that way, against 389.3 to 498.8 ps and 37.3 ps (sign-off's port skew to the tenth of a picosecond) once the extraction is written and read back.
+It now does that, and fails when any clock net is left without parasitics.
 
 ``check_floorplan.tcl`` had only ever run before the stitch stage, so its chain trace had not met the AND gate in front of each ``scan_out``, nor its layer walk a routed wire, nor its enable trace the scan-enable tree of about thirty buffers that the stitch stage's repair builds. On F8's final database the first two broke every chain and stopped the script. The trace now passes an AND gate whose other input hangs on the ``scan_en`` tree, the layer walk reads each wire with odb's wire decoder, and the enable trace follows up to a hundred buffers.
 

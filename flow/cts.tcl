@@ -5,8 +5,10 @@ set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Root gates
-# The top's root gates stand in one row just below the core_clk pin, so their branches start where the
-# free-running tree starts. The legalizer moves them by a few sites at most.
+# The top's root gates are set in one row just below the core_clk pin. The tree builder then moves every clock
+# gate to the centre of its loads, these too (104 to 116 um in run F8). Held in place through the tree in a trial
+# from F8's detailed placement, they left u_load's port registers about 50 ps after the mean before any balancing,
+# so the move stands.
 set gates [lmap inst [$block getInsts] {
   if {[regexp {^u_\w+_root_gate/} [$inst getName]]} { set inst } else continue
 }]
@@ -212,6 +214,7 @@ proc clock_latency_mid {pin} {
   expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
 }
 proc tree_driver {iterm} {
+  if {$iterm eq "NULL"} { return NULL }
   set net [$iterm getNet]
   if {$net eq "NULL"} { return NULL }
   foreach pin [$net getITerms] {
@@ -406,6 +409,196 @@ foreach pin $ram_pins {
   incr index
 }
 global_connect
+
+# Balance
+# The steps above leave whole branches early. The tree builder sizes its delay chains on its own estimate, and in
+# run F8's final database the registers behind the array's input gate and the gather channel gates sat 30 to 40 ps
+# before the mean on average (67 ps at most), while u_site's fill gates sat 25 to 33 ps after it. The target is the
+# late arrival at the slow corner under which 95% of the registers lie. Every group of registers on one clock net,
+# and every RAM pin, that sits earlier gets tree buffers in front of it, as high in the tree as all the groups below
+# can take them, so that a whole branch is delayed at its gate rather than at each leaf; a branch that sits later
+# moves up its delay line. Three rounds correct what the buffers' own wires add.
+proc net_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} { return $pin }
+  }
+  return NULL
+}
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set pin [$inst findITerm $name]
+    if {$pin ne "NULL"} { return $pin }
+  }
+  return NULL
+}
+set tree_master [[ord::get_db] findMaster $tree_buffer]
+set balance_index 0
+set step ""
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set groups {}
+  set registers {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      set iterm [$inst findITerm clk]
+    } elseif {[$inst findITerm SI] ne "NULL"} {
+      set iterm [$inst findITerm CLK]
+    } else {
+      continue
+    }
+    set value [get_property $pin arrival_max_rise]
+    dict lappend groups [$iterm getNet] $value
+    if {![[$inst getMaster] isBlock]} { lappend registers $value }
+  }
+  set sorted [lsort -real $registers]
+  if {$round == 1} {
+    set target [lindex $sorted [expr {int(0.95 * [llength $sorted])}]]
+  }
+
+  # The delay of one inserted buffer: first that of the tree builder's delay buffers, then that of the last round's.
+  set delays {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match [expr {$round == 1 ? "delaybuf*" : "balance_buffer_*"}] $name]} continue
+    lappend delays [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+  }
+  if {[llength $delays]} {
+    set step [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  } elseif {$step eq ""} {
+    error "no delay buffer in the tree to size the balance buffers on"
+  }
+
+  # What each clock net can take: the least that any group below it needs, and the least that any is late by.
+  set need {}
+  set late {}
+  set parent {}
+  set wants {}
+  dict for {net values} $groups {
+    set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $target}]
+    set want [expr {max(0.0, -$offset)}]
+    dict set wants $net $want
+    while {$net ne "NULL"} {
+      if {![dict exists $need $net] || [dict get $need $net] > $want} { dict set need $net $want }
+      if {![dict exists $late $net] || [dict get $late $net] > $offset} { dict set late $net $offset }
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} break
+      set input [clock_input [$driver getInst]]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      dict set parent $net [$input getNet]
+      set net [$input getNet]
+    }
+  }
+
+  # Late branches
+  # A branch later than the target by more than half a delay buffer's delay moves up the delay line that feeds
+  # it, one buffer at a time while it stays that late, and a delay buffer left without loads goes. The tree
+  # builder taps its lines at several points, so the chain step above can seldom take a buffer out whole: on
+  # run T2's placement u_probe's and u_gather's pin gates sat 86 ps late behind a line of eleven.
+  set moves {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(delaybuf|balance_buffer)} [$inst getName]]} continue
+    foreach pin [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$pin isInputSignal]} continue
+      set branch NULL
+      foreach item [[$pin getInst] getITerms] {
+        if {[$item isOutputSignal]} { set branch [$item getNet] }
+      }
+      if {$branch eq "NULL" || ![dict exists $late $branch]} continue
+      set excess [dict get $late $branch]
+      set driver $inst
+      set destination ""
+      while {[regexp {^(delaybuf|balance_buffer)} [$driver getName]]} {
+        set name [$driver getName]
+        set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+        if {$excess <= $delay / 2} break
+        set excess [expr {$excess - $delay}]
+        set destination [[$driver findITerm A] getNet]
+        set up [net_driver $destination]
+        if {$up eq "NULL"} break
+        set driver [$up getInst]
+      }
+      if {$destination ne ""} { lappend moves [list $pin $destination] }
+    }
+  }
+  foreach move $moves {
+    lassign $move pin destination
+    $pin disconnect
+    $pin connect $destination
+  }
+  set removed 0
+  set idle 1
+  while {$idle} {
+    set idle 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(delaybuf|balance_buffer)} [$inst getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {[llength [lmap pin [$output getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]]} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set idle 1
+    }
+  }
+
+  set inserted 0
+  dict for {net want} $need {
+    if {![dict exists $parent $net]} continue
+    set extra [expr {$want - [dict get $need [dict get $parent $net]]}]
+    set count [expr {int(round($extra / $step))}]
+    if {$count < 1} continue
+    set inst [[net_driver $net] getInst]
+    set input [clock_input $inst]
+    set source [$input getNet]
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [odb::dbInst_create $block $tree_master balance_buffer_$balance_index]
+      set wire [odb::dbNet_create $block balance_clock_$balance_index]
+      $wire setSigType CLOCK
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $wire
+      set source $wire
+      incr balance_index
+      incr inserted
+    }
+    $input disconnect
+    $input connect $source
+  }
+
+  # Registers on a net that also feeds tree buffers or gates take what they need beyond the net's share through
+  # buffers of their own.
+  dict for {net want} $wants {
+    set count [expr {int(round(($want - [dict get $need $net]) / $step))}]
+    if {$count < 1} continue
+    set members [lmap pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {[$pin isInputSignal] && ([$inst findITerm SI] ne "NULL" || [[$inst getMaster] isBlock])} { set pin } else continue
+    }]
+    lassign [[lindex $members 0] getAvgXY] found x y
+    set source $net
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [odb::dbInst_create $block $tree_master balance_buffer_$balance_index]
+      set wire [odb::dbNet_create $block balance_clock_$balance_index]
+      $wire setSigType CLOCK
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $wire
+      set source $wire
+      incr balance_index
+      incr inserted
+    }
+    foreach pin $members {
+      $pin disconnect
+      $pin connect $source
+    }
+  }
+  global_connect
+  utl::info FLW 56 [format "balance round %d: target %.1f ps, registers %.1f to %.1f ps, %d branches moved up, %d delay buffers taken out, %d buffers of %.1f ps inserted" \
+    $round $target [lindex $sorted 0] [lindex $sorted end] [llength $moves] $removed $inserted $step]
+}
 
 detailed_placement
 check_placement -verbose

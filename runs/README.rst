@@ -138,6 +138,16 @@ The table gives each run's last stage and its figures at that stage, setup at SS
      - F7's routed block; the sign-off deck judged none in 90 windows
      - 10,945
      - :doc:`f8_ram_clock_swap`
+   * - T1
+     - 48630dc (frozen)
+     - repair after the clock tree, from F8's detailed placement database (tree balance)
+     - -8.2
+     - -0.016
+     - 8.3
+     - not routed
+     - not routed
+     - 11,024
+     - :doc:`t1_tree_balance`
    * - T2
      - 48630dc (frozen)
      - detailed placement, from F8's scan database (read registers held beside their banks)
@@ -152,5 +162,5 @@ The table gives each run's last stage and its figures at that stage, setup at SS
 Up to P4, hold is read with ideal clocks before the clock tree, so it says little.
 F1 to F8 give their figures at the last stage reached (F4, F5, F7 and F8 from their sign-off runs, F6 from its ECO stage), with the global route's parasitics at global route and extracted ones after detailed routing.
 P4 is the frozen RTL's placement, taken from the flow that CI runs, read with ``make flow-report``.
-The T runs are trials of single flow changes from one of F8's databases on 3 threads, each beside a rerun of the same stages with the scripts before the change.
+The T runs are trials of single flow changes from one of F8's databases on 3 threads, each beside a rerun of the same stages with the scripts before the change, read on placement parasitics.
 runs/signoff.csv is written by ``signoff run --record`` (``make signoff``).

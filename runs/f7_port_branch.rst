@@ -172,6 +172,7 @@ Run by ``make signoff`` after the sign-off run, on the same final database and n
    TARGET sustained_netlist 35014 <=42000 PASS
 
 ``make clock-report CLOCK_STAGE=final`` at SS, extracted parasitics: ``core_clk`` 249.3 to 359.3 ps at 12,813 registers (109.9 ps of skew), mean 306.9 ps; port registers 266.3 to 359.3 ps, 52.4 ps over that mean; RAM clock pins 361.8 to 370.4 ps; clock-pin slew 25.9 ps at most; ``ring_clk`` 7.2 ps. At FF: registers 142.1 to 213.8 ps, port registers within 37.0 ps of the mean.
+These clock-report figures came from the cells alone: the script extracted the routed wires but did not hand them to the timer (``doc/own_checks.rst``). Read again with the extraction in the timer, F8's final database gives ``core_clk`` 389.3 to 498.8 ps at SS (109.5 ps of skew, mean 456.3 ps), port registers within 37.3 ps of the mean and RAM clock pins 476.2 to 503.2 ps, and at FF 216.6 to 312.1 ps with port registers within 24.9 ps, the same port skew as sign-off's (``runs/t1_tree_balance.rst``).
 The script's port registers are the 242 flops that any port but the clocks and ``scan_en`` reaches through logic, which takes in the scan chains' first and last flops: sign-off's ``shift`` mode counts 242 as well, under a limit of 0.5 ns, and its ``func`` mode 234. Which of the 242 sits at 359.3 ps was not read.
 
 The layout picture of this final stage is not kept: run F8's (``runs/images/f8_final.png``) shows the same routed block, in which only four cells changed flavour.

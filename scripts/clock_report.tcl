@@ -1,4 +1,4 @@
-# Clock insertion delay and skew of a stage at one corner: all registers, port registers and RAMs
+# Clock insertion delay and skew of a stage at one corner: all registers, free-running and gated ones, port registers and RAMs
 # Run through flow.mk (make -f flow/flow.mk clock-report CLOCK_STAGE=post_cts), which runs it once for each corner.
 
 set corner $::env(CLOCK_CORNER)
@@ -57,10 +57,32 @@ foreach net [$block getNets] {
     break
   }
 }
+# extract_parasitics alone leaves the timer without them, so every arrival would come from the cells alone
+# (run F8's final database read 249 to 359 ps that way, against 389 to 499 ps extracted). The extraction is
+# written out and read back, and a clock net that the timer still sees without parasitics stops the report.
 if {$routed} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(FLOW_BUILD)/reports/${stage}_clock_$corner.spef
+  file mkdir [file dirname $spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } else {
   estimate_parasitics -placement
+}
+utl::redirectStringBegin
+report_parasitic_annotation -report_unannotated
+set said [utl::redirectStringEnd]
+set bare {}
+foreach line [split $said \n] {
+  if {![regexp {^\s*(\S+/\S+)\s*$} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { lappend bare [$net getName] }
+}
+if {[llength $bare]} {
+  fail "[llength $bare] clock nets without parasitics in $stage, such as [lindex $bare 0]"
 }
 
 # Port registers
@@ -119,13 +141,46 @@ proc summary {values} {
   return [list [lindex $sorted 0] $mean [lindex $sorted end]]
 }
 
+# Branch type
+# A register is gated when a clock gate stands anywhere on its clock path, and free-running when only buffers
+# and inverters do.
+proc gated {net} {
+  global gated_net
+  set key [$net getName]
+  if {[info exists gated_net($key)]} { return $gated_net($key) }
+  set result 0
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} continue
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set result 1
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set result [gated [$input getNet]] }
+      }
+    }
+  }
+  set gated_net($key) $result
+  return $result
+}
+
+proc group_line {clock group values mean} {
+  lassign [summary $values] low group_mean high
+  set off [expr {max($high - $mean, $mean - $low)}]
+  return [format "%-10s %-16s %6d %8.1f %8.1f %8.1f %8.1f %10.1f" $clock $group [llength $values] \
+    $low $group_mean $high [expr {$high - $low}] $off]
+}
+
 set lines {}
 lappend lines "Clock latency and skew of $stage at the $corner corner, in ps ([expr {$routed ? "extracted" : "placement"}] parasitics)"
+lappend lines "Each group gives its latency range and skew, and how far its registers sit from the mean of all registers."
 lappend lines ""
 lappend lines [format "%-10s %-16s %6s %8s %8s %8s %8s %10s" clock group count min mean max skew "off mean"]
 foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   set period [get_property [get_clocks $clock] period]
   set all {}
+  set branches [dict create free-running {} gated {}]
   set ports {}
   set rams {}
   set slew 0.0
@@ -141,18 +196,27 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
       continue
     }
     lappend all $value
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend branches [expr {[gated $net] ? "gated" : "free-running"}] $value
     if {[dict exists $port_flops $name]} { lappend ports $value }
   }
   if {![llength $all]} {
     fail "$clock reaches no register in $stage"
   }
   lassign [summary $all] low mean high
-  lappend lines [format "%-10s %-16s %6d %8.1f %8.1f %8.1f %8.1f %10s" $clock registers [llength $all] $low $mean $high [expr {$high - $low}] ""]
+  lappend lines [format "%-10s %-16s %6d %8.1f %8.1f %8.1f %8.1f %10.1f" $clock registers [llength $all] $low $mean $high \
+    [expr {$high - $low}] [expr {max($high - $mean, $mean - $low)}]]
+  dict for {branch values} $branches {
+    if {[llength $values]} { lappend lines [group_line $clock $branch $values $mean] }
+  }
+  set off 0.0
   if {[llength $ports]} {
+    lappend lines [group_line $clock "port registers" $ports $mean]
     lassign [summary $ports] port_low port_mean port_high
     set off [expr {max($port_high - $mean, $mean - $port_low)}]
-    lappend lines [format "%-10s %-16s %6d %8.1f %8.1f %8.1f %8.1f %10.1f" $clock "port registers" [llength $ports] \
-      $port_low $port_mean $port_high [expr {$port_high - $port_low}] $off]
+  }
+  if {[llength $rams]} {
+    lappend lines [group_line $clock RAMs [lmap ram $rams { lindex $ram 1 }] $mean]
   }
   foreach ram $rams {
     lassign $ram name value
@@ -160,7 +224,7 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     lappend lines "           $name"
   }
   lappend lines [format "%-10s period %.1f ps, port registers within %.1f ps of the mean (%.1f%%), clock pins slew %.1f ps at most" \
-    $clock $period [expr {[llength $ports] ? $off : 0}] [expr {[llength $ports] ? 100.0 * $off / $period : 0}] $slew]
+    $clock $period $off [expr {100.0 * $off / $period}] $slew]
 }
 
 set reports $::env(FLOW_BUILD)/reports
