@@ -188,7 +188,7 @@ The status column gives the last result, from the bench through ``signoff run --
      - The size decision compared 48,259 cycles at three columns with 42,000, the target at four columns. The requirement scales the target with the column groups, to 57,750 at three, so three columns met it, while four columns placed 61,979 cells against the planned 48,000 (run F8).
      - ``ARRAY_COLUMNS`` = 3 (commit 0422d4e), taken from three candidates built through detailed placement; the specification's "Array columns and size" gives the derivation and the goal scales with ``FIGURE column_groups``.
      - Runs P5 to P7 (``runs/``), ``workload`` with goal ``sustained_cycles_over_target``, on RTL and on the final netlist.
-     - P5 places 54,168 cells at -4.3 ps (one port path); 47,658 cycles against 57,750 on RTL; the final netlist is not built yet
+     - P5 placed 54,168 cells at -4.3 ps (one port path); the frozen RTL in F9 places 53,543 cells at +5.2 ps and reaches global routing at +3.8 ps; 47,658 cycles against 57,750 on RTL; the final netlist is not built yet
    * - R29
      - serious
      - The ECO stage cannot insert a cell. With buffer repair on, its router stopped with DRT-1231 at pins whose nets it had not been asked to route, in every attempt on runs F4 to F6, so only Vt swaps were used.
@@ -206,25 +206,25 @@ The status column gives the last result, from the bench through ``signoff run --
      - ``core_clk`` spreads over 109.9 ps at SS (insertion 249.3 to 359.3 ps) on a core of 238 x 170 um, about 12% of the period. It spends setup margin and hides hold risk, although the port-register check passes.
      - The clock report gives skew and insertion by branch type (free-running, gated, RAM, port), and the tree script cuts the spread that its structure causes.
      - ``scripts/clock_report.tcl`` on the final database of the next routed run, against F8's.
-     - open
+     - T1 from F8's placement: 126.5 to 67.3 ps at SS at the tree stage, port registers within 13.1 ps of the mean; F9 after the tree 466.1 to 531.7 ps (placement parasitics); the clock report now reads the extracted wires, and F8's final database reads 109.5 ps; F9 not routed yet
    * - R32
      - moderate
      - The feature read registers of banks 2 and 3 were placed as far as the east edge, because the channels between the RAM pairs are soft-blocked, so the stage 7 to 8 wires ran well past the plan's 120 um. In runs P5 and P6 bank 2's read registers were among the worst setup endpoints.
      - Each bank's read registers are held near their bank during placement.
      - Wire lengths from bank to read register and from stage 7 to stage 8, before and after, in the next run's record.
-     - open
+     - T2 from F8's scan database: stage 7 to 8 at most 119.8 to 122.2 um by bank, 8 of 512 wires over 120 um (F8: up to 304 um, 176 over); F9 the same at global placement; not routed yet
    * - R33
      - minor
      - The floorplan sized the core from the synthesized area in every run, so any netlist change after the freeze would move the die.
      - After the freeze the floorplan takes the frozen core and die as fixed figures and reports the utilization that they give. The locked limits hold the die to 42,200 um2 and the core to 1.35 to 1.45.
      - ``make check-floorplan`` and sign-off's goals ``die_area_um2`` and ``core_aspect``.
-     - open
+     - F9's floorplan keeps 230.040 x 164.160 um at 46.0%; the floorplan check fails a core 2 um wider than the frozen one
    * - R34
      - minor
      - The floorplan check looked for scan chains on the database after detailed placement, where they are not stitched yet, so its chain item stood open in every CI run.
      - CI checks what exists at detailed placement, and ``make signoff`` checks the chains on the stitched database.
      - ``make ci`` and ``make signoff``.
-     - open
+     - CI's check passes on its placed database (clean clone of 33bfb9b); the stitched check passed on F8's final database and fails on a cut chain
    * - R35
      - moderate
      - Six mutants survived every bench run (28 of 30, 16 of 20 in control logic): the first stage of the reset-seen synchronizer without its ring reset, table 0's parity bit written at every table load, the load unit's first-beat flag stuck at 1, its weight-wait term without ``load_tvalid``, the weight fetch left running after its last row (R26), and the site unit's copy term stuck at 0. The latency check exempted every key that met a conflict, however late it arrived. Note that RTL assertions cannot catch a mutant, because the mutant runs use the netlist that Yosys reads without them. At three columns (commit 7a9e0d9) the draw leaves two survivors, 30 of 30 and 18 of 20 caught: the fetch mutant and the array's root clock request with its adder-tree term (``stage_valid[STAGES-2:0] != '0``) stuck at 1.
