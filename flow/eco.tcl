@@ -169,44 +169,230 @@ foreach bterm [$block getBTerms] {
   }
 }
 utl::info FLW 96 "$pins_moved pins moved clear of non-default-rule pins"
+
+# Pins the router would stop on (DRT-1231)
+# The router splits the die into tiles of 7 GCells. In each tile it finds a pin through any wire end or via of
+# the pin's net that lands on the pin's shapes, then looks for the pin's access points inside that tile, and stops
+# with DRT-1231 if it finds none there. Only pins with a shape on a routing layer can be met away from their access
+# points; in ASAP7 these are the D and SI pins of the scan flops, whose M2 bar runs up to 30 nm past the outermost
+# access point. Where a tile edge cuts that bar and the net's wire ends on the far side, the router stops. The
+# router's first pass uses tiles that start at GCell 0; its later passes shift them by 2 and 5 GCells, and runs F5
+# and F6 stopped in the third pass at two such pins, u_accum.g_site[13].row[37]$_DFF_P_/SI and
+# u_array.g_row[6].g_column[0].u_pe.product_high[8]$_DFF_P_/D, whose bars a tile edge of that pass cuts 2 and 10 nm
+# from the end, every access point on the other side. The nets of such pins lose their wires before each call, so
+# the router takes them afresh from the access points.
+proc wire_points {net layer} {
+  set points {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set current NULL
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set current [$decoder getLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT} {
+      set point [$decoder getPoint]
+      if {$current eq $layer} { lappend points $point }
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint_ext] 0 1]
+      if {$current eq $layer} { lappend points $point }
+    } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      set bottom [$via getBottomLayer]
+      set top [$via getTopLayer]
+      if {$bottom eq $layer || $top eq $layer} { lappend points $point }
+      set current [expr {$current eq $bottom ? $top : $bottom}]
+    }
+  }
+  return $points
+}
+# Tiles of the router's first pass that hold a coordinate, edges included
+proc first_pass_tiles {lines coordinate} {
+  set index [lsearch -sorted -integer -bisect $lines $coordinate]
+  if {$index < 0} { set index 0 }
+  set tiles [list [expr {$index / 7}]]
+  if {[lindex $lines $index] == $coordinate && $index % 7 == 0 && $index > 0} { lappend tiles [expr {$index / 7 - 1}] }
+  return $tiles
+}
+proc in_tile {lines_x lines_y point tile} {
+  expr {[lindex $tile 0] in [first_pass_tiles $lines_x [lindex $point 0]] && [lindex $tile 1] in [first_pass_tiles $lines_y [lindex $point 1]]}
+}
+# Access points of every unique placement of a cell, in the cell's corner coordinates; a pin's own are those that
+# fall on its shapes. The database holds those that detailed routing computed, and a cell swapped to another
+# threshold voltage since then has the same layout, so its points are looked up under the name without flavour.
+proc layout_key {mterm} {
+  return "[regsub {_(SL|L|R)$} [[$mterm getMaster] getName] {}]/[$mterm getName]"
+}
+proc first_pass_stops {block skip} {
+  set grid [$block getGCellGrid]
+  set lines_x [$grid getGridX]
+  set lines_y [$grid getGridY]
+  set bars {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] ne "CORE"} continue
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2} { dict set bars $mterm $layer }
+          }
+        }
+      }
+    }
+  }
+  set access_points {}
+  foreach access [$block getAccessPoints] {
+    set mpin [$access getMPin]
+    if {$mpin eq "NULL" || ![dict exists $bars [$mpin getMTerm]]} continue
+    dict lappend access_points [layout_key [$mpin getMTerm]] [$access getPoint]
+  }
+  set stops {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {![dict exists $bars $mterm]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $skip [$net getName]]} continue
+      set layer [dict get $bars $mterm]
+      if {![dict exists $access_points [layout_key $mterm]]} { error "[$inst getName]/[$mterm getName] has no access point" }
+      set box [$inst getBBox]
+      set all_shapes {}
+      set shapes {}
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry shape_layer rect
+        set shape [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        lappend all_shapes $shape
+        if {$shape_layer eq $layer} { lappend shapes $shape }
+      }
+      set own {}
+      foreach point [lsort -unique [dict get $access_points [layout_key $mterm]]] {
+        set x [expr {[$box xMin] + [lindex $point 0]}]
+        set y [expr {[$box yMin] + [lindex $point 1]}]
+        foreach shape $all_shapes {
+          lassign $shape x1 y1 x2 y2
+          if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} { lappend own [list $x $y]; break }
+        }
+      }
+      foreach point [wire_points $net $layer] {
+        lassign $point x y
+        set on_pin 0
+        foreach shape $shapes {
+          lassign $shape x1 y1 x2 y2
+          if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} { set on_pin 1 }
+        }
+        if {!$on_pin} continue
+        foreach tx [first_pass_tiles $lines_x $x] {
+          foreach ty [first_pass_tiles $lines_y $y] {
+            set served 0
+            foreach access_point $own {
+              if {[in_tile $lines_x $lines_y $access_point [list $tx $ty]]} { set served 1; break }
+            }
+            if {!$served} { dict set stops [$inst getName]/[$mterm getName] [list $net $point $own] }
+          }
+        }
+      }
+    }
+  }
+  return $stops
+}
+proc clear_stops {block skip} {
+  set nets {}
+  dict for {pin stop} [first_pass_stops $block $skip] {
+    lassign $stop net point own
+    utl::info FLW 102 "[$net getName] routed again: its wire meets [string map {\\ {}} $pin] at ($point), in a tile without its access points ([join $own {, }])"
+    dict set nets [$net getName] $net
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  return $nets
+}
+
+# The router's markers, one per violation, with the nets each names
+proc drc_markers {file} {
+  set report [open $file]
+  set text [read $report]
+  close $report
+  set markers {}
+  foreach section [lrange [split [regsub -all -line {^\s*violation type:} $text "\x01"] "\x01"] 1 end] {
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $section] { lappend nets $name }
+    lappend markers $nets
+  }
+  return $markers
+}
+
+# Nets the detailed-route stage left in a violation are routed again with the ECO's own.
+set left 0
+foreach nets [drc_markers $build/reports/detail_route_drc.rpt] {
+  incr left
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    dict set touched $name $net
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+utl::info FLW 93 "detailed route left $left violations"
+set touched [dict merge $touched [clear_stops $block $touched]]
 utl::info FLW 91 "[dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# The router runs again when a net was touched or when the detailed-route stage left violations, which it then
-# works on from the routed wires. An ECO route can stop with DRT-1231 (a pin without access point) on a net that
-# was not touched; that pin's net then loses its wires too and the route runs again, at most five times. Each round
-# starts the router over (run F4: 25 to 95 minutes lost a round). Run F5's recovery also destroyed the other nets
-# of the pin's cell, clock nets among them; only the named pin's net is destroyed now.
-set report [open $build/reports/detail_route_drc.rpt]
-set left [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-utl::info FLW 93 "detailed route left $left violations"
+# Route
+# The router reads the routed database back with violations of its own count that detailed routing's last pass did
+# not report: its check of a 40 x 30 um window of run F8's routed database found 40. Its search-and-repair passes
+# rip up and route again every net near one, across the whole die, which took 33 to 41 minutes a pass in run F6 for
+# 38 nets of its own, and the DRT-1231 stops came in those passes. So each call runs the first pass only, which routes
+# the nets without wires and leaves every other wire as it is. Signal nets named in a violation together with a net
+# that the call routed lose their wires and are routed in the next call, at most three calls. A DRT-1231 stop that
+# the check above did not foresee costs that pin's net its wires, as before.
 proc eco_route {reports} {
-  detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 \
-    -droute_end_iter [expr {min($::env(DETAIL_ROUTE_ITERATIONS), 10)}]
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter 1
 }
-if {[dict size $touched] || $left} {
-  for {set round 1} {1} {incr round} {
-    # The error that reaches Tcl carries only its code, so the router's own lines are kept to find the pin's name.
-    utl::teeStringBegin
-    set failed [catch {eco_route $reports} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
+set routing $touched
+for {set round 1} {[dict size $routing]} {incr round} {
+  if {$round > 3} { error "ECO route: violations on its own nets after three calls" }
+  if {$round > 1} {
+    set routing [dict merge $routing [clear_stops $block {}]]
+  }
+  # The error that reaches Tcl carries only its code, so the router's own lines are kept to find the pin's name.
+  utl::teeStringBegin
+  set failed [catch {eco_route $reports} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {![string match *DRT-1231* $message] || $round == 5 || ![llength $pins]} { error "ECO route, round $round: $message" }
+    if {![string match *DRT-1231* $message] || ![llength $pins]} { error "ECO route, round $round: $message" }
     foreach {match pin} $pins {
       # The router prints the name as the database holds it, brackets escaped.
       set iterm [$block findITerm $pin]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "DRT-1231 names pin $pin, which the database lacks" }
       set net [$iterm getNet]
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      set nets [list [$net getName]]
-      utl::warn FLW 94 "ECO route stopped with DRT-1231 on $pin; net [join $nets {, }] is routed again"
+      dict set routing [$net getName] $net
+      utl::warn FLW 94 "ECO route stopped with DRT-1231 on $pin; net [$net getName] is routed again"
+    }
+    continue
+  }
+  set markers [drc_markers $reports/eco_drc.rpt]
+  set again {}
+  set own 0
+  foreach nets $markers {
+    set mine 0
+    foreach name $nets { if {[dict exists $routing $name]} { set mine 1 } }
+    if {!$mine} continue
+    incr own
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      dict set again $name $net
     }
   }
-  set report [open $reports/eco_drc.rpt]
-  utl::info FLW 92 "ECO route: [regexp -all -line {^\s*violation type:} [read $report]] violations"
-  close $report
+  utl::info FLW 92 "ECO route, call $round: [llength $markers] violations, $own of them on the [dict size $routing] nets it routed"
+  dict for {name net} $again {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  if {$own && ![dict size $again]} { error "ECO route: $own violations on its own nets, none on a signal net to route again" }
+  set routing $again
 }
 
 # Fill
