@@ -171,16 +171,17 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 96 "$pins_moved pins moved clear of non-default-rule pins"
 
 # Pins the router would stop on (DRT-1231)
-# The router splits the die into tiles of 7 GCells. In each tile it finds a pin through any wire end or via of
-# the pin's net that lands on the pin's shapes, then looks for the pin's access points inside that tile, and stops
-# with DRT-1231 if it finds none there. Only pins with a shape on a routing layer can be met away from their access
-# points; in ASAP7 these are the D and SI pins of the scan flops, whose M2 bar runs up to 30 nm past the outermost
-# access point. Where a tile edge cuts that bar and the net's wire ends on the far side, the router stops. The
-# router's first pass uses tiles that start at GCell 0; its later passes shift them by 2 and 5 GCells, and runs F5
-# and F6 stopped in the third pass at two such pins, u_accum.g_site[13].row[37]$_DFF_P_/SI and
-# u_array.g_row[6].g_column[0].u_pe.product_high[8]$_DFF_P_/D, whose bars a tile edge of that pass cuts 2 and 10 nm
-# from the end, every access point on the other side. The nets of such pins lose their wires before each call, so
-# the router takes them afresh from the access points.
+# The router cuts the die into tiles of 7 GCells. In each tile it finds the pins of a routed net through the net's
+# wire ends and vias that land on a pin's shapes, takes the access points of each such pin that lie in the same
+# tile, and stops with DRT-1231 if there are none. Only a pin with a shape on a routing layer can be met away from
+# its access points; in ASAP7 these are mainly the scan flops' D and SI pins, whose M2 bar runs up to 31 nm past the
+# outermost access point. Detailed routing leaves wires split exactly on the tile edges of its passes, and where such
+# an edge crosses a bar, a path of the pin's net starts or ends on the bar on the far side of the edge. Any later
+# pass with the same tiling stops there. The router's first three passes start their tiles at GCell 0, -2 and -5.
+# F8's routed database holds 0, 6 and 16 such pins for them; runs F5 and F6 stopped at the start of the third pass
+# at u_accum.g_site[13].row[37]$_DFF_P_/SI and u_array.g_row[6].g_column[0].u_pe.product_high[8]$_DFF_P_/D, whose
+# bars a tile edge of that pass cuts 2 and 10 nm from the end. Before each router call the nets of such pins for the
+# first pass's tiles lose their wires, so the router takes them afresh from the access points.
 proc wire_points {net layer} {
   set points {}
   set decoder [odb::dbWireDecoder]
@@ -299,7 +300,9 @@ proc first_pass_stops {block skip} {
 }
 proc clear_stops {block skip} {
   set nets {}
-  dict for {pin stop} [first_pass_stops $block $skip] {
+  set stops [first_pass_stops $block $skip]
+  utl::info FLW 103 "first-pass check: [dict size $stops] pins would stop the router"
+  dict for {pin stop} $stops {
     lassign $stop net point own
     utl::info FLW 102 "[$net getName] routed again: its wire meets [string map {\\ {}} $pin] at ($point), in a tile without its access points ([join $own {, }])"
     dict set nets [$net getName] $net
@@ -339,15 +342,15 @@ utl::info FLW 91 "[dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # Route
-# The router reads the routed database back with violations of its own count that detailed routing's last pass did
-# not report: its check of a 40 x 30 um window of run F8's routed database found 40. Its search-and-repair passes
-# rip up and route again every net near one, across the whole die, which took 33 to 41 minutes a pass in run F6 for
-# 38 nets of its own, and the DRT-1231 stops came in those passes. So each call runs the first pass only, which routes
-# the nets without wires and leaves every other wire as it is. Signal nets named in a violation together with a net
-# that the call routed lose their wires and are routed in the next call, at most three calls. A DRT-1231 stop that
-# the check above did not foresee costs that pin's net its wires, as before.
+# Each call runs the router's first pass only (-droute_end_iter counts from 0), which in a routed database runs in
+# the router's incremental mode and routes the nets without wires. Later passes tile the die differently and would meet
+# the pins that detailed routing's own passes left split on their tile edges (above); they also work on the
+# violations that the router counts in the routed database as read back, across the whole die (1,066 and 1,041 after
+# the first pass of runs F6 and F8's ECO), which took 33 to 41 minutes a pass in F6. Signal nets named in a violation
+# together with a net that the call routed lose their wires and are routed in the next call, at most three calls.
+# A DRT-1231 stop that the check did not foresee costs that pin's net its wires and another call.
 proc eco_route {reports} {
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter 1
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter 0
 }
 set routing $touched
 for {set round 1} {[dict size $routing]} {incr round} {

@@ -48,8 +48,8 @@ $(FLOW_BUILD)/keys/synth.$(FLOW_KEY_synth):
 # further scripts that a stage sources, so that they count in its key.
 FLOW_SOURCES_eco := $(FLOW_ROOT)/flow/vt_swap.tcl
 # The ECO stage keeps to its Vt swaps, which move no wire: its router stopped with DRT-1231 in every attempt with
-# buffer repair (runs F4 to F6). ECO_BUFFERS=1 adds the buffer repairs and with them the router; the setting counts
-# in the stage's key.
+# buffer repair (runs F4 to F6), and the stage's way round that (flow/eco.tcl) has not yet routed a whole ECO.
+# ECO_BUFFERS=1 adds the buffer repairs and with them the router; the setting counts in the stage's key.
 ECO_BUFFERS ?= 0
 export ECO_BUFFERS
 FLOW_OPTIONS_eco := buffers=$(ECO_BUFFERS)
