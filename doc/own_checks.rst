@@ -191,3 +191,12 @@ Runs on a final netlist
 The table's good inputs predate the first final database.
 Run F4's final database then went through every final-netlist goal of ``make targets``, ``make scan-shift`` and ``make clock-report`` (``runs/f4_routed.rst``): all passed but ``four-state-final`` (``scan_out[7:0]`` unknown) and ``idle-ratio``, which did not run until the renaming above; with it, the idle ratio of that netlist is 12.5%.
 Their bad inputs are the same edits, made on ``build/targets/final.v``, the netlist that ``make targets`` writes from the final database.
+
+Checks inside the flow
+----------------------
+
+The ECO stage checks, before each router call, for pins that would stop the router's first pass with DRT-1231: a pin with a routing-layer shape whose net's wire lands on that shape inside a tile of 7 GCells that holds none of the pin's access points (``flow/eco.tcl``, ``FLW-0102`` and ``FLW-0103``).
+It destroys the nets of the pins it finds rather than failing, so that the router takes them afresh.
+On run F8's routed database it finds no pin for the first pass's tiling.
+The same code with the tiles started 2 and 5 GCells further on, the tilings of the router's second and third passes, finds 6 and 16 pins, among them ``u_accum.drain_sites[0]$_DFF_P_/D`` and ``u_accum.drain_scales[14]$_DFF_P_/SI``, whose wires the decoder shows split exactly on such a tile edge over the pin's M2 bar (``runs/f8_eco_buffers.rst``).
+That run was a probe with a copy of the procedures, not a script of the repository, and no database with a first-pass stop has been built to test the stage itself.

@@ -138,6 +138,16 @@ The table gives each run's last stage and its figures at that stage, setup at SS
      - F7's routed block; the sign-off deck judged none in 90 windows
      - 10,945
      - :doc:`f8_ram_clock_swap`
+   * - F8 ECO
+     - 48630dc (frozen)
+     - ECO with buffers on F8's routed block (4 threads), stopped from outside in the router's second pass
+     - 8.1 (estimate before routing)
+     - 0
+     - 5.0 (estimate before routing)
+     - 0
+     - 1,041 by the router after its first pass (no DRT-1231); no report written
+     - not read
+     - :doc:`f8_eco_buffers`
 
 Up to P4, hold is read with ideal clocks before the clock tree, so it says little.
 F1 to F8 give their figures at the last stage reached (F4, F5, F7 and F8 from their sign-off runs, F6 from its ECO stage), with the global route's parasitics at global route and extracted ones after detailed routing.
