@@ -194,7 +194,7 @@ The status column gives the last result, from the bench through ``signoff run --
      - The ECO stage cannot insert a cell. With buffer repair on, its router stopped with DRT-1231 at pins whose nets it had not been asked to route, in every attempt on runs F4 to F6, so only Vt swaps were used.
      - The cause is traced in the ECO's run record, and the stage's buffer repair is on again once an ECO run routes its buffers.
      - The ECO stage of the next routed run, with ``ECO_BUFFERS`` = 1.
-     - open
+     - cause found (scan-flop D and SI pins whose M2 bar a tile edge of a later router pass cuts, where detailed routing left a wire split on that edge; ``runs/f8_eco_buffers.rst``); the stage now clears such pins and routes one pass at a time, but no ECO with buffers has run to its end, so ``ECO_BUFFERS`` stays 0
    * - R30
      - moderate
      - Hold at FF passed sign-off by 0.4 ps (F8, ``u_gather.g_bank[3].channel_high[3]`` to ``channel_low[3]``), under the flow's own margin of 5 ps, because the ECO could only swap Vt.
