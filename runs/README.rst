@@ -170,12 +170,12 @@ The table gives each run's last stage and its figures at that stage, setup at SS
      - :doc:`f8_ram_clock_swap`
    * - F9
      - 7a9e0d9 (frozen, three columns)
-     - global route
+     - global route (detailed route stopped in its sixth iteration)
      - 3.8
      - 0
      - -1.5
      - 0
-     - not routed
+     - 7 after the router's fifth iteration
      - 8,329 at detailed placement
      - :doc:`f9_three_columns`
    * - T1

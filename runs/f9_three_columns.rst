@@ -32,5 +32,21 @@ The detailed placement meets the bar of 0 ps that the size candidates were held 
 What was not run
 ----------------
 
-Detailed routing, the ECO, the final stage, the GDS, the hand-off views and the sign-off run of F9 are not run yet.
+Detailed routing started at the global route's database on 12 threads and took up to 27.9 GB.
+It was stopped in its sixth iteration when the session ended, after 2 h 25 min, so it wrote no database, and it runs again from its start in the next session.
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 17154.
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 2221.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [INFO DRT-0199]   Number of violations = 1158.
+   [INFO DRT-0195] Start 3rd optimization iteration.
+   [INFO DRT-0199]   Number of violations = 24.
+   [INFO DRT-0199]   Number of violations = 7.
+
+The first iteration left fewer violations than F4's (21,850) and took about 40 minutes, against 37 to 55 for F6 and F7.
+The ECO, the final stage, the GDS, the hand-off views and the sign-off run of F9 are not run yet.
 The committed views in ``views/`` are still those of run F8 (four columns), so sign-off's ``rebuilt`` check will fail on F9 until ``make handoff`` has written F9's views and they are committed.
