@@ -11,7 +11,10 @@ $(if $(wildcard $(HANDOFF_DIR)/cutter_sce.gds),,$(shell rm -f $(FLOW_BUILD)/keys
 handoff_session = $(call flow_time,$(2)) $(FLOW_ORFS) NUM_CORES=$(HANDOFF_THREADS) run \
   RUN_SCRIPT=$(FLOW_ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2) HANDOFF_DIR=$(HANDOFF_DIR) $(3) > $(HANDOFF_DIR)/logs/$(2).log 2>&1
 handoff_wait = wait $$$(1) || { tail -n 20 $(HANDOFF_DIR)/logs/$(2).log; exit 1; }
+HANDOFF_SMALL := cutter_sce.lef cutter_sce_ss.lib cutter_sce_ff.lib cutter_sce_func.sdc cutter_sce_shift.sdc \
+  cutter_sce_scan.txt
 HANDOFF_LARGE := cutter_sce.v cutter_sce_ss.spef cutter_sce_ff.spef cutter_sce.gds
+# views.txt gives every view's size and SHA-256, large_views.txt the large ones' alone.
 
 # The two modes' sessions run side by side, then the two corners' Liberty sessions.
 # ASAP7 has one extraction rule set, so both corners' SPEF are the final stage's extraction, whose header loses
@@ -36,14 +39,16 @@ $(FLOW_BUILD)/keys/handoff.$(FLOW_KEY_handoff): | $(FLOW_BUILD)/keys/gds.$(FLOW_
 	    || { echo "handoff: the header of $$spef is not as written"; exit 1; }; \
 	done
 	cp $(FLOW_BUILD)/final.gds $(HANDOFF_DIR)/cutter_sce.gds
-	for view in cutter_sce.lef cutter_sce_ss.lib cutter_sce_ff.lib cutter_sce_func.sdc cutter_sce_shift.sdc \
-	    cutter_sce_scan.txt $(HANDOFF_LARGE); do \
+	for view in $(HANDOFF_SMALL) $(HANDOFF_LARGE); do \
 	  [ -s $(HANDOFF_DIR)/$$view ] || { echo "handoff: no $$view"; exit 1; }; \
 	done
 	cd $(HANDOFF_DIR) && for view in $(HANDOFF_LARGE); do \
 	  printf '%-20s %12d  %s\n' $$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -c1-64); \
 	done > large_views.txt
 	cat $(HANDOFF_DIR)/large_views.txt
+	cd $(HANDOFF_DIR) && for view in $(HANDOFF_SMALL) $(HANDOFF_LARGE); do \
+	  printf '%-20s %12d  %s\n' $$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -c1-64); \
+	done > views.txt
 	rm -f $(FLOW_BUILD)/keys/handoff.*
 	touch $@
 

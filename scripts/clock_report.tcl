@@ -234,4 +234,25 @@ puts $file [join $lines \n]
 close $file
 puts [join $lines \n]
 report_clock_skew
+
+# Hold under the flow's margin
+# At the fast corner, every endpoint of the func mode whose hold slack is under the 5 ps that the flow's repairs
+# keep, worst first, with its start point, as the timer's path ends give them (no report text is parsed).
+if {$corner eq "fast"} {
+  set holds {}
+  foreach path [find_timing_paths -path_delay min -slack_max 5 -group_path_count 100000 -endpoint_path_count 1 \
+                  -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {![string is double -strict $slack]} {
+      fail "a hold path end without a slack ($slack)"
+    }
+    lappend holds [format "%8.2f  %s -> %s" $slack [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+  set file [open $reports/${stage}_hold_margin_fast.txt w]
+  puts $file "Hold slack under 5 ps at the fast corner, func mode, [expr {$routed ? "extracted" : "placement"}] parasitics of $stage (ps): [llength $holds] endpoints"
+  puts $file [join $holds \n]
+  close $file
+  puts "clock_report: [llength $holds] endpoints with hold slack under 5 ps at the fast corner, in $reports/${stage}_hold_margin_fast.txt"
+}
 puts "clock_report: PASS, [llength [all_clocks]] clocks of $stage at the $corner corner in $reports/${stage}_clock_$corner.txt"
