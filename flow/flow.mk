@@ -47,10 +47,10 @@ $(FLOW_BUILD)/keys/synth.$(FLOW_KEY_synth):
 # An own stage reads build/flow/PREVIOUS.odb and writes build/flow/STAGE.odb. FLOW_SOURCES_STAGE names the
 # further scripts that a stage sources, so that they count in its key.
 FLOW_SOURCES_eco := $(FLOW_ROOT)/flow/vt_swap.tcl
-# The ECO stage keeps to its Vt swaps, which move no wire: its router stopped with DRT-1231 in every attempt with
-# buffer repair (runs F4 to F6), and the stage's way round that (flow/eco.tcl) has not yet routed a whole ECO.
-# ECO_BUFFERS=1 adds the buffer repairs and with them the router; the setting counts in the stage's key.
-ECO_BUFFERS ?= 0
+# ECO_BUFFERS=1 adds buffer repair to the ECO's Vt swaps. Its router stopped with DRT-1231 in every attempt of runs
+# F4 to F6; flow/eco.tcl now clears the pins that cause it and routes one pass per call. The router runs whenever
+# detailed routing left violations, with or without buffers. ECO_BUFFERS=0 keeps to the swaps; it counts in the key.
+ECO_BUFFERS ?= 1
 export ECO_BUFFERS
 FLOW_OPTIONS_eco := buffers=$(ECO_BUFFERS)
 define flow_stage
