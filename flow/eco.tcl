@@ -337,7 +337,11 @@ foreach nets [drc_markers $build/reports/detail_route_drc.rpt] {
   }
 }
 utl::info FLW 93 "detailed route left $left violations"
-set touched [dict merge $touched [clear_stops $block $touched]]
+# With no net to route the router does not run, so no pin is cleared. In F9 the check found one pin in a
+# database with nothing else to route, and clearing it cost a whole-die router pass.
+if {[dict size $touched]} {
+  set touched [dict merge $touched [clear_stops $block $touched]]
+}
 utl::info FLW 91 "[dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 

@@ -47,10 +47,10 @@ $(FLOW_BUILD)/keys/synth.$(FLOW_KEY_synth):
 # An own stage reads build/flow/PREVIOUS.odb and writes build/flow/STAGE.odb. FLOW_SOURCES_STAGE names the
 # further scripts that a stage sources, so that they count in its key.
 FLOW_SOURCES_eco := $(FLOW_ROOT)/flow/vt_swap.tcl
-# ECO_BUFFERS=1 adds buffer repair to the ECO's Vt swaps. Its router stopped with DRT-1231 in every attempt of runs
-# F4 to F6; flow/eco.tcl now clears the pins that cause it and routes one pass per call. The router runs whenever
-# detailed routing left violations, with or without buffers. ECO_BUFFERS=0 keeps to the swaps; it counts in the key.
-ECO_BUFFERS ?= 1
+# The ECO stage keeps to its Vt swaps, which move no wire. ECO_BUFFERS=1 adds buffer repair and with it the router,
+# whose first-pass calls left more violations on their own nets from call to call in F9 (71, then 203), so it is
+# off. The setting counts in the stage's key.
+ECO_BUFFERS ?= 0
 export ECO_BUFFERS
 FLOW_OPTIONS_eco := buffers=$(ECO_BUFFERS)
 define flow_stage

@@ -29,6 +29,51 @@ Figures so far
 
 The detailed placement meets the bar of 0 ps that the size candidates were held to, where P5, the same RTL before the assertion change on 4 threads without the read-register placement, missed it by 4.3 ps on the reset pin's wire (``runs/p5_p7_size_candidates.rst``).
 
+Detailed routing
+----------------
+
+The first session's detailed routing reached 7 violations after five iterations (2 h 25 min, 27.9 GB) and was stopped in its sixth when that session ended, so it wrote no database.
+The next session ran it again from the global route's database under the same key (``make detail_route NUM_CORES=12``).
+It repeated the first session's counts exactly and ended clean after nine iterations, in 9,488 s with a peak of 29.9 GB (``build/flow/logs/times.txt``).
+The second iteration took 50 minutes, against 34 for the first, while a CI run at the lowest priority shared the machine.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 17154.     34 min
+   [INFO DRT-0199]   Number of violations = 2221.      50 min
+   [INFO DRT-0199]   Number of violations = 1158.      26 min
+   [INFO DRT-0199]   Number of violations = 24.        14 min
+   [INFO DRT-0199]   Number of violations = 7.          8 min
+   [INFO DRT-0199]   Number of violations = 6.          5 min
+   [INFO DRT-0199]   Number of violations = 6.          5 min
+   [INFO DRT-0199]   Number of violations = 1.         13 min
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0080] detailed route: 0 violations
+
+ECO
+---
+
+The ECO stage ran with buffer repair on (``ECO_BUFFERS`` = 1, commit 8a94a66), for the first time to the router since F6.
+On the flow's own extraction of the routed database, setup was +6.3 ps at SS and hold -13.3 ps at FF (TNS -223.9 ps).
+The Vt swaps slowed 159 cells and made 4 RAM clock buffers faster, and left hold at -1.5 ps on one RAM input (``u_gather.g_bank[0].u_feature_bank/u_ram/wd_in[68]``), which a design with swaps alone would take into sign-off.
+The buffer repair then added 3 slew buffers on 2 nets and 6 hold buffers, and left setup at +3.2 ps and hold at +5.0 ps.
+
+.. code-block:: text
+
+   [INFO FLW-0090] routed: setup WNS 6.3 ps, TNS 0.0 ps at the slow corner; hold WNS -13.3 ps, TNS -223.9 ps at the fast corner
+   [INFO FLW-0090] after Vt swaps: setup WNS -964.2 ps, TNS -964.2 ps at the slow corner; hold WNS -1.5 ps, TNS -1.5 ps at the fast corner
+   [INFO RSZ-0038] Inserted 3 buffers in 2 nets.
+   [INFO RSZ-0032] Inserted 6 hold buffers.
+   [INFO FLW-0090] repaired: setup WNS 3.2 ps, TNS 0.0 ps at the slow corner; hold WNS 5.0 ps, TNS 0.0 ps at the fast corner
+   [INFO FLW-0103] first-pass check: 1 pins would stop the router
+   [INFO FLW-0091] 18 nets to route again
+   [INFO FLW-0092] ECO route, call 1: 1068 violations, 71 of them on the 18 nets it routed
+
+The setup figure of -964.2 ps after the swaps is a single endpoint that the slew repair's buffers removed; what it was was not looked into.
+The first-pass check found one pin that would have stopped the router (the SE pin of ``u_site.pin_site[2]``), and its net was routed afresh; no DRT-1231 stop occurred.
+The router's first call took 33 minutes on 12 threads and up to 30.0 GB.
+Of its 1,068 violations, 882 are M1 and M2 spacing against VDD or VSS, the kind that the router counts on reading back a database that detailed routing left clean (``runs/f8_eco_buffers.rst``); 71 touch the ECO's own nets, among them 32 shorts on M2 to M5, and those nets and their neighbours in each violation go to the next call.
+
 What was not run
 ----------------
 
