@@ -73,6 +73,101 @@ The setup figure of -964.2 ps after the swaps is a single endpoint that the slew
 The first-pass check found one pin that would have stopped the router (the SE pin of ``u_site.pin_site[2]``), and its net was routed afresh; no DRT-1231 stop occurred.
 The router's first call took 33 minutes on 12 threads and up to 30.0 GB.
 Of its 1,068 violations, 882 are M1 and M2 spacing against VDD or VSS, the kind that the router counts on reading back a database that detailed routing left clean (``runs/f8_eco_buffers.rst``); 71 touch the ECO's own nets, among them 32 shorts on M2 to M5, and those nets and their neighbours in each violation go to the next call.
+The second call routed 34 nets in 32 minutes (peak 31.2 GB) and reported 2,197 violations, 203 of them on its own nets.
+A third call would have ended past the session's landing time, and the stage stops with an error if its own nets still carry violations after the third, so the stage was stopped at 06:32.
+
+The two calls' reports (kept outside the repository) explain part of the rise.
+Every one of the first call's 1,068 markers appears again in the second call's report with the same type, box and nets, and 1,003 of the second report's entries repeat another entry exactly.
+So the router's marker list carries over from call to call within one session, and the stage's count of violations on its own nets after the second call includes the first call's markers on those nets, whether or not the second call cleared them.
+Whether the ECO's wires were in fact clean after the second call was not checked, since the stage was stopped before it wrote a database.
+A count taken from markers that the call itself wrote, or a fresh DRC check of the routed nets' boxes, would judge each call by what it left, and that is the next step for the buffer ECO (design review R29).
+
+The ECO was then run again with buffer repair off (``ECO_BUFFERS`` = 0, commit a1307e9).
+Its Vt swaps give the same figures as above, and with nothing to route the stage no longer clears the one pin that its first-pass check finds; the earlier stage had cleared it, which would have cost a whole-die router call for one net.
+It took 390 s.
+
+.. code-block:: text
+
+   [INFO FLW-0090] repaired: setup WNS -964.2 ps, TNS -964.2 ps at the slow corner; hold WNS -1.5 ps, TNS -1.5 ps at the fast corner
+   [INFO FLW-0093] detailed route left 0 violations
+   [INFO FLW-0091] 0 nets to route again
+
+The final stage extracts the ECO's database afresh and reads setup +6.3 ps at SS and hold -1.5 ps at FF, so the ECO session's -964.2 ps is an artefact of that session's timing after the RAM clock swaps that it tried and took back, and not a path of the layout (``build/flow/reports/final_figures.txt``).
+
+Hold under 5 ps at FF
+---------------------
+
+``make clock-report CLOCK_STAGE=final`` lists every endpoint at the fast corner whose hold slack is under the flow's 5 ps margin, on the final database's extraction (``build/flow/reports/final_hold_margin_fast.txt``):
+
+.. code-block:: text
+
+   Hold slack under 5 ps at the fast corner, func mode, extracted parasitics of final (ps): 6 endpoints
+      -1.46  u_gather.pin_data[68]$_DFF_P_/QN -> u_gather.g_bank[0].u_feature_bank/u_ram/wd_in[68]
+       3.33  u_load.feature_write_row[3]$_DFF_P_/QN -> u_probe.g_bank[2].enable$_SDFF_PN0_/SI
+       3.51  u_load.feature_write_data[82]$_SDFF_PP0_/QN -> u_load.voxel[5]$_SDFFE_PN0P_/SI
+       3.86  u_probe.pin_data[0]$_DFF_P_/QN -> u_probe.g_bank[0].u_hash_bank/u_ram/wd_in[0]
+       4.06  u_gather.pin_data[68]$_DFF_P_/QN -> u_gather.g_bank[1].u_feature_bank/u_ram/wd_in[68]
+       4.34  u_probe.pin_data[0]$_DFF_P_/QN -> u_probe.g_bank[1].u_hash_bank/u_ram/wd_in[0]
+
+Four of the six are RAM write-data inputs, driven by one write-data register that fans out to several RAMs of its group, and two are scan inputs, timed in the function mode because the flow's SDC leaves ``scan_en`` free.
+The Vt swaps kept no further swap on these paths (their third hold round slowed no cell, and the second RAM clock round made no clock buffer faster), since each candidate swap broke another check's margin or was already at the slowest flavour.
+Each needs a hold buffer, which the ECO's buffer repair placed (6 buffers) but could not route, as above.
+
+Clock tree on the routed block
+------------------------------
+
+``make clock-report CLOCK_STAGE=final``, extracted parasitics, insertion at the registers' clock pins in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - registers
+     - SS min, mean, max
+     - SS skew
+     - FF min, mean, max
+     - FF skew
+   * - all ``core_clk`` registers
+     - 10,888
+     - 398.1, 430.6, 466.6
+     - 68.5
+     - 230.1, 249.5, 286.7
+     - 56.6
+   * - free-running
+     - 468
+     - 426.1, 443.1, 466.6
+     - 40.5
+     - 246.3, 260.3, 286.7
+     - 40.4
+   * - gated
+     - 10,420
+     - 398.1, 430.0, 455.1
+     - 57.0
+     - 230.1, 249.0, 268.6
+     - 38.5
+   * - port registers
+     - 232
+     - 398.1, 437.5, 463.9
+     - 65.8
+     - 230.1, 255.7, 284.4
+     - 54.3
+   * - RAMs
+     - 10
+     - 434.7, 452.2, 473.1
+     - 38.3
+     - 253.8, 269.3, 287.8
+     - 34.0
+   * - ``ring_clk`` registers
+     - 90
+     - 182.1, 187.4, 191.5
+     - 9.3
+     - 99.7, 102.3, 104.6
+     - 4.9
+
+F8's final database read 389.3 to 498.8 ps at SS (109.5 ps) with the same script, so the balance step of run T1 has taken the routed spread at SS from 109.5 to 68.5 ps on a core 8 um narrower and 6 um lower.
+The port registers lie within 33.3 ps of the mean at SS.
+The latest registers are free-running ones, whose leaves the balance step does not pull earlier.
+
 
 What was not run
 ----------------

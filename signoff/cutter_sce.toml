@@ -69,6 +69,13 @@ what = "unread_input"
 names = ["site_tdata[24]", "site_tdata[25]", "site_tdata[26]", "site_tdata[27]", "site_tdata[28]", "site_tdata[29]", "site_tdata[30]", "site_tdata[31]"]
 reason = "the site word's top byte is zero padding by the interface, and the core reads only x, y and z"
 
+# At three array columns an output beat carries three channels in bytes 0 to 2, and byte 3 is zero (interface,
+# "Output beat at three columns").
+[[allow]]
+what = "constant_output"
+names = ["out_tdata[24]", "out_tdata[25]", "out_tdata[26]", "out_tdata[27]", "out_tdata[28]", "out_tdata[29]", "out_tdata[30]", "out_tdata[31]"]
+reason = "at three array columns an output beat holds three channels in bytes 0 to 2, and the interface gives byte 3 as zero"
+
 # Scan is stitched after placement; the RTL has the ports with its outputs tied low.
 [[inserted]]
 hold = { scan_en = 0 }
