@@ -194,25 +194,25 @@ The status column gives the last result, from the bench through ``signoff run --
      - The ECO stage cannot insert a cell. With buffer repair on, its router stopped with DRT-1231 at pins whose nets it had not been asked to route, in every attempt on runs F4 to F6, so only Vt swaps were used.
      - The cause is traced in the ECO's run record, and the stage's buffer repair is on again once an ECO run routes its buffers.
      - The ECO stage of the next routed run, with ``ECO_BUFFERS`` = 1.
-     - cause found (scan-flop D and SI pins whose M2 bar a tile edge of a later router pass cuts, where detailed routing left a wire split on that edge; ``runs/f8_eco_buffers.rst``); the stage now clears such pins and routes one pass at a time, but no ECO with buffers has run to its end, so ``ECO_BUFFERS`` stays 0
+     - cause found (scan-flop D and SI pins whose M2 bar a tile edge of a later router pass cuts, where detailed routing left a wire split on that edge; ``runs/f8_eco_buffers.rst``); the stage now clears such pins and routes one pass at a time. In F9 the buffer ECO met no DRT-1231 stop, but its two router calls (32 minutes each) counted 71 and then 203 violations on their own nets, a count that carries the earlier call's markers over, so it was stopped and ``ECO_BUFFERS`` stays 0 (``runs/f9_three_columns.rst``); open
    * - R30
      - moderate
      - Hold at FF passed sign-off by 0.4 ps (F8, ``u_gather.g_bank[3].channel_high[3]`` to ``channel_low[3]``), under the flow's own margin of 5 ps, because the ECO could only swap Vt.
      - With R29 mended, every path at FF keeps 5 ps, or the paths that do not are listed with their reason.
-     - Sign-off of the next routed run.
-     - open
+     - Sign-off of the next routed run, and the clock report's list of hold endpoints under 5 ps at FF.
+     - F9 with Vt swaps alone: hold -1.5 ps at FF on ``u_gather.g_bank[0].u_feature_bank/u_ram/wd_in[68]``, and five more endpoints (three RAM inputs, two scan inputs) between 3.3 and 4.4 ps, listed in ``runs/f9_three_columns.rst``; a pending row in ``signoff/pending``; open until the buffer ECO routes
    * - R31
      - moderate
      - ``core_clk`` spreads over 109.9 ps at SS (insertion 249.3 to 359.3 ps) on a core of 238 x 170 um, about 12% of the period. It spends setup margin and hides hold risk, although the port-register check passes.
      - The clock report gives skew and insertion by branch type (free-running, gated, RAM, port), and the tree script cuts the spread that its structure causes.
      - ``scripts/clock_report.tcl`` on the final database of the next routed run, against F8's.
-     - T1 from F8's placement: 126.5 to 67.3 ps at SS at the tree stage, port registers within 13.1 ps of the mean; F9 after the tree 466.1 to 531.7 ps (placement parasitics); the clock report now reads the extracted wires, and F8's final database reads 109.5 ps; F9 not routed yet
+     - T1 from F8's placement: 126.5 to 67.3 ps at SS at the tree stage, port registers within 13.1 ps of the mean; F9 after the tree 466.1 to 531.7 ps (placement parasitics); the clock report now reads the extracted wires, and F8's final database reads 109.5 ps. F9's final database: 398.1 to 466.6 ps at SS (68.5 ps; free-running 40.5, gated 57.0, port registers 65.8, RAMs 38.3) and 56.6 ps at FF; closed
    * - R32
      - moderate
      - The feature read registers of banks 2 and 3 were placed as far as the east edge, because the channels between the RAM pairs are soft-blocked, so the stage 7 to 8 wires ran well past the plan's 120 um. In runs P5 and P6 bank 2's read registers were among the worst setup endpoints.
      - Each bank's read registers are held near their bank during placement.
      - Wire lengths from bank to read register and from stage 7 to stage 8, before and after, in the next run's record.
-     - T2 from F8's scan database: stage 7 to 8 at most 119.8 to 122.2 um by bank, 8 of 512 wires over 120 um (F8: up to 304 um, 176 over); F9 the same at global placement; not routed yet
+     - T2 from F8's scan database: stage 7 to 8 at most 119.8 to 122.2 um by bank, 8 of 512 wires over 120 um (F8: up to 304 um, 176 over); F9 the same at global placement, and routed with setup +6.3 ps at SS over the whole block (flow's extraction of the final database); routed wire lengths were not measured; closed
    * - R33
      - minor
      - The floorplan sized the core from the synthesized area in every run, so any netlist change after the freeze would move the die.

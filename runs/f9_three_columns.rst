@@ -2,10 +2,11 @@ Three columns, first full run (F9)
 ==================================
 
 F9 builds the RTL frozen at three array columns (commit 7a9e0d9) with the flow of commit 33bfb9b, which adds the frozen outline, the read-register placement of run T2 and the clock tree's balance step of run T1.
-It runs ``make`` stage by stage on 12 threads from an empty build folder, under the same content keys that ``make signoff SIGNOFF_CORES=12`` uses, so that the next session picks it up at the first stage whose database is missing.
+It ran ``make`` stage by stage on 12 threads from an empty build folder, under the same content keys that ``make signoff SIGNOFF_CORES=12`` uses, and was split between two sessions.
+The first built synthesis to global routing (keys ``synth.19367a9ce573c4ce`` to ``global_route.aa6546c2a98a61db`` in ``build/flow/keys``); the second found those keys unchanged and ran detailed routing, the ECO, the final stage, the GDS and the views, then ``make signoff SIGNOFF_CORES=12``.
 
-Figures so far
---------------
+Figures by stage
+----------------
 
 .. list-table::
    :header-rows: 1
@@ -169,24 +170,59 @@ The port registers lie within 33.3 ps of the mean at SS.
 The latest registers are free-running ones, whose leaves the balance step does not pull earlier.
 
 
-What was not run
-----------------
+Sign-off
+--------
 
-Detailed routing started at the global route's database on 12 threads and took up to 27.9 GB.
-It was stopped in its sixth iteration when the session ended, after 2 h 25 min, so it wrote no database, and it runs again from its start in the next session.
+``make signoff SIGNOFF_CORES=12`` ran at commit 00aa7af, with F9's views committed at cad5b84 (``rebuilt`` compares them with the ones just built).
+A first start at commit cad5b84 was stopped after five checks, when ``structure`` failed on the eight top bits of ``out_tdata``, which are zero at three columns by the interface's output beat; commit 00aa7af lists them under ``[[allow]]`` with that reason, and the run was started again.
 
 .. code-block:: text
 
-   [INFO DRT-0195] Start 0th optimization iteration.
-   [INFO DRT-0199]   Number of violations = 17154.
-   [INFO DRT-0195] Start 1st optimization iteration.
-   [INFO DRT-0199]   Number of violations = 2221.
-   [INFO DRT-0195] Start 2nd optimization iteration.
-   [INFO DRT-0199]   Number of violations = 1158.
-   [INFO DRT-0195] Start 3rd optimization iteration.
-   [INFO DRT-0199]   Number of violations = 24.
-   [INFO DRT-0199]   Number of violations = 7.
+   FAIL  electrical   7 of 13 items passed, 539 s
+           fail slew/func/SS: 8 pins over; worst clone12632/A 0.3336 ns (at most 0.32), clone12630/A 0.333 ns (at most 0.32)
+           fail slew/func/FF: 10 pins over; worst clone12632/A 0.3521 ns (at most 0.32), clone12630/A 0.3514 ns (at most 0.32)
+   FAIL  slack        34 of 36 items passed, 543 s
+           fail hold/shift/FF: -0.001456 ns (at least 0), u_gather.pin_data[68]$_DFF_P_/QN to u_gather.g_bank[0].u_feature_bank/u_ram/wd_in[68]; 1 of 23104 endpoints miss
+           fail hold/func/FF: -0.001456 ns (at least 0), u_gather.pin_data[68]$_DFF_P_/QN to u_gather.g_bank[0].u_feature_bank/u_ram/wd_in[68]; 1 of 23104 endpoints miss [open: ...]
+   SIGNOFF FAIL cutter_sce (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, levels, faults, record
 
-The first iteration left fewer violations than F4's (21,850) and took about 40 minutes, against 37 to 55 for F6 and F7.
-The ECO, the final stage, the GDS, the hand-off views and the sign-off run of F9 are not run yet.
-The committed views in ``views/`` are still those of run F8 (four columns), so sign-off's ``rebuilt`` check will fail on F9 until ``make handoff`` has written F9's views and they are committed.
+Every other check passed: routing with 0 violations, opens and shorts, the DRC deck on 82 of the die's 408 windows (25,694 markers in 14 rules that stock blocks break too, not judged), LVS, drop 1.62% on VDD and 1.57% on VSS against 2.5%, power 71.8 mW on the sustained test at TT (F8: 77.0 mW), the clocks with port registers within 33.3 ps of the mean at SS, and the goals (sustained test 0.825 of its scaled target, die 39,485 um2, core width over height 1.401).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - F9
+     - F8
+   * - setup WNS at SS
+     - +1.3 ps (``load_tlast`` to ``load_tready``)
+     - +8.1 ps
+   * - hold WNS at FF
+     - -1.5 ps (one RAM input)
+     - +0.4 ps
+   * - placed cells, sign-off's count
+     - 62,364
+     - 73,151
+   * - cell area
+     - 9,352 um2
+     - 10,945 um2
+   * - utilization of the core
+     - 51.6%
+     - 52.2%
+   * - wire length
+     - 538,832 um
+     - 663,977 um
+   * - power on the sustained test at TT
+     - 71.8 mW (leakage 1.40 mW)
+     - 77.0 mW (leakage 1.40 mW)
+   * - clock skew at SS (sign-off)
+     - 68.5 ps
+     - 109.5 ps
+
+Sign-off's setup figure at SS (+1.3 ps) is an input-port path from ``load_tlast`` under its 440 ps budget; the flow's extraction gave +6.3 ps for its register paths, and the flow does not time the port budgets the same way.
+Sign-off wrote these figures to ``runs/signoff.csv`` (``--record``).
+
+The two failures have one cause.
+The slew misses are the inputs of the buffer tree below ``place3533`` (``net3532``, 66 pins, and its neighbours), where the ECO's Vt swaps found no driver to make faster; the buffer repair mended them with 3 buffers on 2 nets.
+The hold miss is the RAM input above, where the buffer repair placed hold buffers.
+Both wait on an ECO whose buffers route (design review R29 and R30), and stand as pending rows in ``signoff/pending`` for the next run.
