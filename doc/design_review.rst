@@ -188,7 +188,7 @@ The status column gives the last result, from the bench through ``signoff run --
      - The size decision compared 48,259 cycles at three columns with 42,000, the target at four columns. The requirement scales the target with the column groups, to 57,750 at three, so three columns met it, while four columns placed 61,979 cells against the planned 48,000 (run F8).
      - ``ARRAY_COLUMNS`` = 3 (commit 0422d4e), taken from three candidates built through detailed placement; the specification's "Array columns and size" gives the derivation and the goal scales with ``FIGURE column_groups``.
      - Runs P5 to P7 (``runs/``), ``workload`` with goal ``sustained_cycles_over_target``, on RTL and on the final netlist.
-     - P5 placed 54,168 cells at -4.3 ps (one port path); the frozen RTL in F9 places 53,543 cells at +5.2 ps and reaches global routing at +3.8 ps; 47,658 cycles against 57,750 on RTL; the final netlist is not built yet
+     - P5 placed 54,168 cells at -4.3 ps (one port path); the frozen RTL in F9 places 53,543 cells at +5.2 ps and reaches global routing at +3.8 ps; 47,658 cycles against 57,750 on RTL and on F9's final netlist; closed
    * - R29
      - serious
      - The ECO stage cannot insert a cell. With buffer repair on, its router stopped with DRT-1231 at pins whose nets it had not been asked to route, in every attempt on runs F4 to F6, so only Vt swaps were used.

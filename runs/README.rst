@@ -170,13 +170,13 @@ The table gives each run's last stage and its figures at that stage, setup at SS
      - :doc:`f8_ram_clock_swap`
    * - F9
      - 7a9e0d9 (frozen, three columns)
-     - global route (detailed route stopped in its sixth iteration)
-     - 3.8
+     - sign-off (SIGNOFF FAIL: hold at FF and slew)
+     - 1.3
      - 0
      - -1.5
      - 0
-     - 7 after the router's fifth iteration
-     - 8,329 at detailed placement
+     - 0
+     - 9,352
      - :doc:`f9_three_columns`
    * - T1
      - 48630dc (frozen)
