@@ -36,11 +36,54 @@ global_route -start_incremental
 repair_design -slew_margin 30
 repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin 5 -verbose
+
+# Electrical repair again
+# Setup repair clones gates onto nets that were repaired before it: in run F9 two clones on net3532 (BUFx10 with
+# 66 pins once cloned) took 8 to 10 pins past the 320 ps slew limit at sign-off.
+repair_design -slew_margin 30
+
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_slack "repaired"
+
+# Hold top-up
+# Hold repair meets its margin on the estimate inside the incremental round, but the round's end reads some endpoints
+# lower: run F9 left -1.5 ps at FF on a RAM write-data input, which routed as estimated and which the ECO's Vt swaps
+# could not mend. So a second round gives each endpoint still under the margin a delay buffer at its own pin, if
+# setup at the slow corner has room for it, and the stage reports what it left.
+global_route -start_incremental
+set hold_margin 5
+set setup_room 25
+set delay_cell BUFx2_ASAP7_75t_R
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set ends {}
+foreach end [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+  lappend ends [get_full_name [get_property $end endpoint]]
+}
+set topups 0
+foreach name $ends {
+  set pin [get_pins $name]
+  set before [get_property $pin slack_min]
+  set setup [get_property $pin slack_max]
+  if {$setup < $setup_room} {
+    utl::warn FLW 71 [format "hold top-up: %s left at %.1f ps, setup %.1f ps has no room" $name $before $setup]
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  incr topups
+  insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name hold_topup$topups -net_name hold_topup_net$topups
+  utl::info FLW 72 [format "hold top-up: %s from %.1f to %.1f ps, setup %.1f to %.1f ps" $name $before \
+    [get_property [get_pins $name] slack_min] $setup [get_property [get_pins $name] slack_max]]
+}
+utl::info FLW 73 "hold top-up: $topups delay buffers"
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/global_route_congestion_topped_up.rpt
+estimate_parasitics -global_routing
+report_slack "topped up"
 
 # Antennas
 # The ASAP7 technology LEF has no antenna rules, so this check can find nothing and no diode is inserted.
