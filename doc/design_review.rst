@@ -200,7 +200,7 @@ The status column gives the last result, from the bench through ``signoff run --
      - Hold at FF passed sign-off by 0.4 ps (F8, ``u_gather.g_bank[3].channel_high[3]`` to ``channel_low[3]``), under the flow's own margin of 5 ps, because the ECO could only swap Vt.
      - With R29 mended, every path at FF keeps 5 ps, or the paths that do not are listed with their reason.
      - Sign-off of the next routed run, and the clock report's list of hold endpoints under 5 ps at FF.
-     - F9 with Vt swaps alone: hold -1.5 ps at FF on ``u_gather.g_bank[0].u_feature_bank/u_ram/wd_in[68]``, and five more endpoints (three RAM inputs, two scan inputs) between 3.3 and 4.4 ps, listed in ``runs/f9_three_columns.rst``; a pending row in ``signoff/pending``; open until the buffer ECO routes
+     - F9 with Vt swaps alone: hold -1.5 ps at FF on ``u_gather.g_bank[0].u_feature_bank/u_ram/wd_in[68]``, and five more endpoints (three RAM inputs, two scan inputs) between 3.3 and 4.4 ps, listed in ``runs/f9_three_columns.rst``; a pending row in ``signoff/pending``; F10 adds a hold top-up at global route (hold there from -1.5 to +5.1 ps, ``runs/f10_hold_topup.rst``), not yet routed; open until a routed run keeps the margin
    * - R31
      - moderate
      - ``core_clk`` spreads over 109.9 ps at SS (insertion 249.3 to 359.3 ps) on a core of 238 x 170 um, about 12% of the period. It spends setup margin and hides hold risk, although the port-register check passes.
