@@ -5,19 +5,42 @@ Cutter-SCE integration notes
 The inference chip places 16 copies beside its dense tensor cores and chains their rings, so that one ring master reaches every engine.
 What is seen at the ports is specified in the interface document, "Cutter-SCE interface", and is not repeated here.
 
+Status of the design
+--------------------
+
+The block is built with three array columns, and the hand-off views committed in ``views/`` come from run F9's final database, the three-column design (``make signoff SIGNOFF_CORES=12`` at commit 00aa7af on the RTL frozen at commit 7a9e0d9, run record "Three columns, first full run (F9)").
+F9 is **not signed off**.
+Its sign-off ends in SIGNOFF FAIL: hold at FF misses by 1.5 ps at one feature-RAM write-data input (``u_gather.g_bank[0].u_feature_bank/u_ram/wd_in[68]``, in both modes), and 8 pins at SS and 10 at FF exceed the 0.32 ns slew limit by up to 32 ps.
+Both misses wait on an ECO whose buffers route, and the views will change when it does.
+
+The last signed-off design is the four-column one, run F8: ``make signoff`` at commit fdc5ebf on the RTL of commit 48630dc, which ended in SIGNOFF PASS (run record "RAM clock swap in the ECO stage (F8)").
+Its outline, pins and interface differ from F9's, so F8's figures below describe that build and not the committed views.
+
 Every figure names the run it comes from, so that a later run can replace it row by row.
-Unless a row says otherwise, the run is F8, ``make signoff`` at commit fdc5ebf on the frozen RTL of commit 48630dc, which ends in SIGNOFF PASS (run record "RAM clock swap in the ECO stage (F8)").
-"F8 sign-off" means the figures of that sign-off run's report and timing reports, and "F8 DEF" the final DEF of the same database.
+"F9 sign-off" means the figures of F9's sign-off run (its run record and ``runs/signoff.csv``), "F9 LEF", "F9 Liberty", "F9 SDC" and "F9 scan table" the committed views, and "F9 clock report" ``make clock-report CLOCK_STAGE=final`` on F9's final database.
+Where the repository holds no F9 figure for a row, the row gives F8's and says so, and "F8 sign-off" then means the figures of F8's sign-off report and timing reports at four columns.
 
 Figures at the RAMs are estimates.
 The kit's RAMs (``fakeram7_256x34``, ``fakeram_256x128``) have typical timing views only, which sign-off uses at every corner, and their power comes from the kit's model plus the specification's per-macro figures.
 Every path that touches a RAM, and every power figure that includes the RAMs, carries that caveat.
 
+Three-column interface
+----------------------
+
+At three columns an output beat carries three output channels, and ``out_tdata[31:24]`` are always zero.
+A beat of pass ``g`` holds channels 3g, 3g + 1 and 3g + 2 in bytes 0 to 2, and the last pass (``g`` = 10) holds channels 30 and 31 in bytes 0 and 1 and zero in byte 2, from the zero weights and scale that the host sends for the absent channel 32 ("Cutter-SCE interface", section "Output stream").
+A layer has up to 11 column groups, so the host sends the chunk's sites 11 times for a full 32-channel layer, and a weight packet is exactly 163 beats (54 x 3 + 1, "Cutter-SCE interface", section "Load stream").
+The ``ID`` register reads ``0x5CE0_0B03`` (columns 3, ``GMAX`` 11), against ``0x5CE0_0804`` in the four-column build, so a host tells the two apart by ``ID[7:0]``.
+The specification gives the reasons for the column count in its sections "Array columns" and "Array columns and size".
+
+The eight top bits of ``out_tdata`` are driven by constants.
+The F9 Liberty views have no timing arc on them, sign-off lists them as constant outputs, and the SDC still gives them the 440 ps output budget of the stream.
+
 Hand-off views
 --------------
 
 ``make handoff`` builds the views that the chip takes: the GDS, a LEF abstract, Liberty timing models (the specification asks for SS and FF), the netlist, the SPEF and the SDC of both modes (``func`` and ``shift``).
-These notes name no output files of the target.
+The small views are committed in ``views/`` as F9 built them, and the large ones are rebuilt from the database (see ``views/README.rst``).
 The Liberty models time the RAM paths with the same typical views, so their RAM arcs are estimates as well.
 
 Outline and pins
@@ -30,23 +53,26 @@ Outline and pins
      - value
      - source
    * - die
-     - 242.298 x 174.150 um (42,196 um2), origin at the south-west corner
-     - F8 DEF
+     - 234.360 x 168.480 um (39,485 um2), origin at the south-west corner
+     - F9 LEF, F9 sign-off
    * - core
-     - 237.978 x 169.830 um, inset 2.16 um (eight rows) on every side
-     - F8 sign-off
+     - 230.040 x 164.160 um, inset 2.16 um (eight rows) on every side, frozen with the RTL
+     - F9 sign-off
    * - signal routing inside the block
      - M2 to M7, with no signal wire on M1, M8 or M9
-     - F8 sign-off
+     - flow setting, F9 routed block
    * - supply metal inside the block
      - M1 and M2 rails, M5 and M6 straps, M8 and M9 mesh
-     - F8 DEF
+     - specification, section "Power grid"; M9 from F9 LEF
+   * - obstructions
+     - the whole outline on M1 to M8
+     - F9 LEF
 
 Every signal pin sits on the die edge, 0.084 um deep (0.048 um for ``core_clk``), at a pitch of 0.192 um (four M4 or M5 tracks).
 Pins on the west and east edges are on M4, pins on the north and south edges on M5.
 The die has 246 pins: 244 signal pins and the two supply nets, which are pins on M9 only (see "Power").
 
-.. list-table:: Pin groups by edge (F8 DEF; positions are pin centres, along the edge, from the south-west corner)
+.. list-table:: Pin groups by edge (F9 LEF; positions are pin centres, along the edge, from the south-west corner)
    :header-rows: 1
 
    * - edge
@@ -58,67 +84,72 @@ The die has 246 pins: 244 signal pins and the two supply nets, which are pins on
      - M4
      - ``site_tvalid``, ``site_tready``, ``site_tlast``
      - 3
-     - y 70.236 to 70.620
+     - y 64.476 to 64.860
    * - west
      - M4
      - ``scan_en``
      - 1
-     - y 70.812
+     - y 65.052
    * - west
      - M4
      - ``load_tvalid``, ``load_tready``, ``load_tlast``, ``load_tdest[1:0]``
      - 5
-     - y 71.004 to 71.772
+     - y 65.244 to 66.012
    * - west
      - M4
      - ``core_rst_n``
      - 1
-     - y 71.964
+     - y 66.204
    * - west
      - M4
      - ``load_tdata[127:0]``
      - 128
-     - y 72.156 to 96.540
+     - y 66.396 to 90.780
    * - west
      - M4
      - ``site_tdata[31:0]``
      - 32
-     - y 98.268 to 104.220
+     - y 92.508 to 98.460
    * - west
      - M4
      - ``scan_in[8:0]``
      - 9
-     - y 171.804 to 173.340
+     - y 166.044 to 167.580
    * - east
      - M4
-     - ``scan_out[8:0]``
-     - 9
-     - y 83.676 to 85.212
-   * - east
-     - M4
-     - ``out_tvalid``, ``out_tready``, ``out_tlast``
+     - ``out_tlast``, ``out_tvalid``, ``out_tready``
      - 3
-     - y 86.940 to 87.324
+     - y 83.100 to 83.484
    * - east
      - M4
      - ``out_tdata[31:0]``
      - 32
-     - y 89.820 to 95.772
+     - y 83.676 to 89.628
+   * - east
+     - M4
+     - ``scan_out[8:0]``
+     - 9
+     - y 89.820 to 91.356
+   * - north
+     - M5
+     - ``ring_clk``
+     - 1
+     - x 114.588
    * - north
      - M5
      - ``ring_in_data[7:0]``
      - 8
-     - x 118.812 to 120.156
+     - x 114.780 to 116.124
    * - north
      - M5
      - ``core_clk``
      - 1
-     - x 121.164
+     - x 117.180
    * - north
      - M5
-     - ``ring_in_valid``, ``ring_rst_n``, ``ring_clk``
-     - 3
-     - x 122.268 to 122.652
+     - ``ring_in_valid``, ``ring_rst_n``
+     - 2
+     - x 118.236 to 118.428
    * - south
      - M5
      - ``ring_out_data[7:0]``, ``ring_out_valid``
@@ -126,6 +157,7 @@ The die has 246 pins: 244 signal pins and the two supply nets, which are pins on
      - x 215.580 to 217.116
 
 That is 179 pins on the west edge, 44 on the east, 12 on the north and 9 on the south.
+F8's four-column die was 242.298 x 174.150 um with the same pin counts per edge in another order, so a chip floorplan drawn for F8 must be redrawn.
 
 Placing the copies
 ------------------
@@ -133,18 +165,19 @@ Placing the copies
 The following is a recommendation, derived from the pin layers and the block's M8 and M9 straps, and the chip floorplan decides.
 
 The block's supply metal stops inside the die.
-The M9 straps end 2.151 um inside the north and south edges, the nearest M8 straps end 2.40 um inside the west edge and 2.18 um inside the east edge, and every cell sits in the core, 2.16 um inside the die edge.
-We recommend treating the whole outline as blocked for chip signals on every layer, since M2 to M7 are used inside and M8 and M9 carry the block's grid, and keeping chip standard cells 2.16 um clear of the die edge, the same margin that the block keeps for its own cells, so that the pins can be reached on M4 and M5 from outside.
+The M9 straps end 2.151 um inside the north and south edges (F9 LEF), the M8 straps belong to the core grid, and every cell sits in the core, 2.16 um inside the die edge.
+We recommend treating the whole outline as blocked for chip signals on every layer, as the LEF does on M1 to M8, since M2 to M7 are used inside and M8 and M9 carry the block's grid.
+Chip standard cells should keep 2.16 um clear of the die edge, the same margin that the block keeps for its own cells, so that the pins can be reached on M4 and M5 from outside.
 
 Copies in a column, one above the next, suit the ring, which leaves on the south edge toward the next engine.
 Copies at the same x share their M9 strap positions, so one set of chip M9 straps can run the length of the column and over every copy's supply pins.
-The M8 straps repeat every 16.2 um, and a vertical pitch of 11 x 16.2 = 178.2 um keeps that pattern continuous from copy to copy.
-That leaves a gap of 4.05 um, which holds 84 M4 and 63 M6 tracks.
-The gap carries the ring hop (nine wires, about 97 um east to west, from ``ring_out_*`` at x 215.6 to 217.1 um to the next copy's ``ring_in_*`` at x 118.8 to 122.3 um) and the feeds of ``core_clk``, ``ring_clk`` and ``ring_rst_n`` to the north edge of the copy below, which is about a dozen wires.
+The flow places the M8 straps every 16.2 um, and a vertical pitch of 11 x 16.2 = 178.2 um keeps that pattern continuous from copy to copy.
+On F9's outline that leaves a gap of 9.72 um, which holds 202 M4 and 151 M6 tracks.
+The gap carries the ring hop (nine wires, about 100 um east to west, from ``ring_out_*`` at x 215.6 to 217.1 um to the next copy's ``ring_in_*`` at x 114.8 to 118.2 um) and the feeds of ``core_clk``, ``ring_clk`` and ``ring_rst_n`` to the north edge of the copy below, which is about a dozen wires.
 
 Copies side by side face their east edge (44 pins) to the next copy's west edge (179 pins).
-The M9 straps repeat every 23.8 um, and a horizontal pitch of 11 x 23.8 = 261.8 um lets one chip M9 pattern at 23.8 um land on every copy's pins, with one VSS and VDD pair at the channel's centre.
-That leaves a channel of 19.5 um, which holds 406 M5 and 304 M7 tracks, so the 223 stream and scan wires of the two facing edges take about a third of the vertical tracks on M5 and M7.
+The M9 straps repeat every 23.0 um (F9 LEF), and a horizontal pitch of 11 x 23.0 = 253.0 um lets one chip M9 pattern at 23.0 um land on every copy's pins, with one VSS and VDD pair at the channel's centre.
+That leaves a channel of 18.64 um, which holds 388 M5 and 291 M7 tracks, so the 223 stream and scan wires of the two facing edges take about a third of the vertical tracks on M5 and M7.
 
 Mirroring a copy (MY) would swap its stream edges and would still not bring ``ring_out_*`` above the next copy's ``ring_in_*``, so we expect every copy in R0.
 
@@ -155,9 +188,9 @@ Supply pins
 ~~~~~~~~~~~
 
 The block's supply pins are the M9 straps of its grid, ten for each net, and it has no supply pin on any other layer.
-Each strap is 1.6 um wide and runs from y 2.151 to 171.999 um, and the two nets alternate in pairs 2.6 um apart from centre to centre.
+Each strap is 1.6 um wide and runs from y 2.151 to 166.329 um, and the two nets alternate in pairs 2.6 um apart from centre to centre.
 
-.. list-table:: Supply pins (F8 DEF)
+.. list-table:: Supply pins (F9 LEF)
    :header-rows: 1
 
    * - net
@@ -167,39 +200,44 @@ Each strap is 1.6 um wide and runs from y 2.151 to 171.999 um, and the two nets 
    * - VSS
      - M9
      - 10
-     - x = 12.76 + 23.8 k, for k = 0 to 9 (12.76 to 226.96)
+     - x = 12.36 + 23.0 k, for k = 0 to 9 (12.36 to 219.36)
    * - VDD
      - M9
      - 10
-     - x = 15.36 + 23.8 k, for k = 0 to 9 (15.36 to 229.56)
+     - x = 14.96 + 23.0 k, for k = 0 to 9 (14.96 to 221.96)
 
-Inside the block the M8 straps run east to west in pairs every 16.2 um (VSS at y = 4.265 + 16.2 k, VDD at y = 6.865 + 16.2 k, for k = 0 to 10), 1.6 um wide.
-They are not pins.
+Inside the block the M8 straps run east to west in pairs every 16.2 um, 1.6 um wide, and they are not pins.
+F8's DEF has them at y = 4.265 + 16.2 k (VSS) and 6.865 + 16.2 k (VDD), for k = 0 to 10, and the grid script has not changed since, but F9's DEF was not read for them.
 The kit asks for 1 um beside M8 and M9 shapes 1 um wide or more, which the margins above already give between a chip strap at the die edge and the block's outermost straps.
 
 Drop, current and power
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's analysis is static, at the typical corner (0.70 V), with ideal supplies on the ten M9 pins of each net, at the power of the sustained test.
+F9's sign-off gives the worst drop of each net and the total power, and no place, current or power by instance, so those columns are F8's.
 
-.. list-table:: Static drop (F8 sign-off)
+.. list-table:: Static drop
    :header-rows: 1
 
    * - net
-     - worst drop
-     - place
-     - current through the pins
+     - worst drop, F9 sign-off
+     - worst drop, F8 sign-off (four columns)
+     - place, F8
+     - current through the pins, F8
    * - VDD
+     - 1.62%
      - 1.51% (10.6 mV)
      - ``ram_clock_buffer_5`` at (26.46, 43.47) um
      - 110.0 mA, 7.3 to 15.8 mA per strap
    * - VSS
+     - 1.57%
      - 1.49% (10.4 mV)
      - ``ram_clock_buffer_5`` at (26.46, 43.74) um
      - 110.0 mA, 8.5 to 14.3 mA per strap
 
-The straps at the west end carry the most current.
-Because the drops of the levels add, a chip that holds the specification's 2.5% per rail for the whole path may drop at most 0.99% (6.9 mV) on VDD and 1.01% (7.1 mV) on VSS in its own grid up to the block's pins.
+In F8 the straps at the west end carried the most current.
+Because the drops of the levels add, a chip that holds the specification's 2.5% per rail for the whole path may drop at most 0.88% (6.2 mV) on VDD and 0.93% (6.5 mV) on VSS in its own grid up to the block's pins, from F9's figures.
+That share will move with the ECO that F9 still needs.
 
 .. list-table:: Power at the typical corner (0.70 V)
    :header-rows: 1
@@ -209,50 +247,57 @@ Because the drops of the levels add, a chip that holds the specification's 2.5% 
      - 16 engines
      - source
    * - full load, total
+     - 71.8 mW, of which 1.40 mW leakage
+     - 1,149 mW
+     - F9 sign-off, sustained test
+   * - full load, total
      - 77.03 mW, 110.0 mA
      - 1,232 mW, 1.76 A
-     - F8 sign-off, sustained test, extracted parasitics
+     - F8 sign-off (four columns), sustained test, extracted parasitics
    * - full load, standard cells
      - 25.28 mW (clock 7.37, sequential 6.85, combinational 11.07)
      - 404.5 mW
-     - F8 sign-off
+     - F8 sign-off (four columns); not available for F9
    * - full load, RAMs (estimate)
      - 51.74 mW (31.94 from the kit's RAM model, 19.80 added as the specification's 2.5 and 1.2 mW per macro)
      - 827.9 mW
-     - F8 sign-off
+     - F8 sign-off (four columns); not available for F9
    * - idle, standard cells
      - 2.626 mW, 3.75 mA (12.7% of 20.734 mW over the full-load window)
      - 42.0 mW, 60.0 mA
-     - F8, ``scripts/idle_ratio.py`` on the final netlist, no wire parasitics
+     - F8 (four columns), ``scripts/idle_ratio.py`` on the final netlist, no wire parasitics; the script failed to run on F9's final netlist
    * - idle, standard cells, scaled (estimate)
      - 3.2 mW (12.7% of sign-off's 25.28 mW)
      - 51 mW
-     - computed from the two rows above
+     - computed from the two F8 rows above
    * - idle, RAMs in the kit's model (estimate)
      - 31.6 mW (3.03 mW of clock-pin power and 0.13 mW of leakage for each RAM)
      - 506 mW
      - computed from F8 sign-off's power of each instance
 
-The full-load figure is the mean over the sustained test's load window (2,063 to 33,156 ns, 2,395 nJ).
-The idle window (33,333 to 36,885 ns) has the clocks running and no tile in flight.
-The idle ratio script reads no wire parasitics, so its absolute figures are lower than sign-off's (20.734 mW against 25.28 mW over the same window), and the scaled row applies its ratio to sign-off's figure.
+The full-load figure is the mean over the sustained test's load window, 2,014 to 44,334 ns in F9 (2,063 to 33,156 ns and 2,395 nJ in F8).
+The idle window has the clocks running and no tile in flight, 44,511 to 48,063 ns in F9 (33,333 to 36,885 ns in F8).
+The idle ratio script reads no wire parasitics, so its absolute figures are lower than sign-off's (20.734 mW against 25.28 mW over the same window in F8), and the scaled row applies its ratio to sign-off's figure.
+
+The idle ratio has no F9 figure.
+On F9's final netlist the script's OpenSTA session stopped while reading the load window's SAIF (error 169), so the target fails for F9, and F8's 12.7% is the last measured ratio.
 
 The specification's idle limit counts standard cells only.
 The RAMs' clocks come from the free-running register tree, and the kit's RAM model puts its whole dynamic power on the clock pin (2.69 pJ a cycle, whether ``ce_in`` is high or not), so in that model each RAM draws about 3.03 mW whenever ``core_clk`` runs.
-No run has measured the RAMs over the idle window, and the row above is computed from sign-off's figure for each RAM over the full-load window, which is its clock-pin power.
-For the package budget, an idle engine is therefore about 35 mW in the kit's model, of which the RAMs are about 90%, and a production RAM's standby power would replace that estimate.
+No run has measured the RAMs over the idle window, and the row above is computed from F8 sign-off's figure for each RAM over the full-load window, which is its clock-pin power.
+For the package budget, an idle engine was therefore about 35 mW in the kit's model in F8, of which the RAMs are about 90%, and a production RAM's standby power would replace that estimate.
 Sign-off computes power at the typical corner only, so no figure is given at SS or FF.
 
 Clocks
 ------
 
-Both clock pins are on the north edge, near the centre, on M5.
+Both clock pins are on the north edge at the centre, on M5 (``core_clk`` at x 117.18 um, ``ring_clk`` at x 114.59 um, F9 LEF).
 ``core_clk`` runs at 888.9 ps in ``func`` and 10 ns in ``shift``, and ``ring_clk`` at 10 ns in both modes, asynchronous to ``core_clk`` ("Cutter-SCE specification", section "Clocks and modes").
 
 The port budgets are counted from the mean arrival of each clock at the block's registers, not from the clock pin.
 To use the budgets as written, the chip's tree treats the block's clock pin as a sink whose insertion delay is the mean below, so that the block's registers line up with the chip's registers at the global buffer.
 
-.. list-table:: Clock insertion delay, from the pin to the registers' clock pins, in ps (F8 sign-off)
+.. list-table:: Clock insertion delay, from the pin to the registers' clock pins, in ps (F9 clock report)
    :header-rows: 1
 
    * - clock
@@ -262,73 +307,58 @@ To use the budgets as written, the chip's tree treats the block's clock pin as a
      - mean
      - latest
      - spread
-     - port registers within
    * - ``core_clk``
      - SS
-     - 12,813
-     - 389.3
-     - 456.3
-     - 498.8
-     - 109.5
-     - 37.3 of the mean (limit 44.4)
-   * - ``core_clk``
-     - TT
-     - 12,813
-     - 278.9
-     - 333.5
-     - 379.5
-     - 100.6
-     - 28.4
+     - 10,888
+     - 398.1
+     - 430.6
+     - 466.6
+     - 68.5
    * - ``core_clk``
      - FF
-     - 12,813
-     - 216.6
-     - 264.4
-     - 312.1
-     - 95.5
-     - 24.9
+     - 10,888
+     - 230.1
+     - 249.5
+     - 286.7
+     - 56.6
    * - ``ring_clk``
      - SS
      - 90
-     - 189.4
-     - 193.8
-     - 196.4
-     - 7.0
-     - 4.5 (limit 500)
-   * - ``ring_clk``
-     - TT
-     - 90
-     - 133.2
-     - 137.1
-     - 138.6
-     - 5.4
-     - 3.9
+     - 182.1
+     - 187.4
+     - 191.5
+     - 9.3
    * - ``ring_clk``
      - FF
      - 90
-     - 102.4
-     - 105.9
-     - 108.1
-     - 5.7
-     - 3.5
+     - 99.7
+     - 102.3
+     - 104.6
+     - 4.9
 
 Each register's delay is the midpoint of its early and late arrival, with extracted parasitics and the 5% derates, counted from the clock edge at the input of the driving cell that the SDC assumes at the pin (a ``BUFx2_ASAP7_75t_R``).
-Clock gates and the RAMs' clock pins are not counted among the registers.
-The sign-off report gives the SS mean as ``clock_latency`` (456.3 ps) and the SS spread as ``clock_skew`` (109.5 ps).
-The port registers are the 234 ``core_clk`` registers and 90 ``ring_clk`` registers that sign-off's port-skew check finds at the ports in ``func``.
+Clock gates and the RAMs' clock pins are not counted among the registers, and the ten RAM clock pins lie at 434.7 to 473.1 ps at SS.
+The 232 ``core_clk`` port registers lie at 398.1 to 463.9 ps at SS, within 33.3 ps of the mean, where sign-off's limit is 44.4 ps, and sign-off's ``clock_skew`` at SS is 68.5 ps (F9 sign-off).
+No TT figure was taken for F9.
 
-The flow's own clock report (``make clock-report CLOCK_STAGE=final``, F8) reads lower insertion delays on the same database: 249.3 to 359.3 ps (mean 306.9 ps) at SS and 142.1 to 213.8 ps (mean 176.7 ps) at FF for the same 12,813 registers, with the same spread at SS (109.9 ps) and a smaller one at FF (71.6 ps).
-An OpenSTA session with the kit's SS libraries on F8's final netlist and extracted parasitics, with ``constraints/func.sdc``, gave sign-off's 389.3, 456.3 and 498.8 ps at SS, whether the SDC or the parasitics were read first, so we give sign-off's figures.
-The cause of the report's lower reading was not found, and its figures should not be used for balancing.
+The same report on F8's final database reads 389.3 to 498.8 ps at SS (a spread of 109.5 ps), the figures of F8's sign-off, so the report and sign-off count alike.
+F9's tree is balanced after it is built, which took the routed spread at SS from F8's 109.5 ps to 68.5 ps.
+
+The Liberty views count their arcs from the clock pin with the driving cell replaced by its transition, and give their own means (F9 Liberty): ``core_clk`` 401.3 ps at SS and 237.7 ps at FF, ``ring_clk`` 155.0 ps at SS and 90.3 ps at FF.
+A chip that times the block through the views uses those means (see ``views/README.rst``), and one that times the flat netlist uses the table above.
 
 Port timing
 -----------
 
 Every stream port is registered at the pin.
-The budgets below are the specification's ("Cutter-SCE specification", section "Timing budget"), and both SDCs assume a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each output, with minimum delays of 0.
+The budgets below are the specification's ("Cutter-SCE specification", section "Timing budget"), and both SDCs assume a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each output, with minimum delays of 0 (F9 SDC).
 A chip driver or load far from those should be timed again with the hand-off Liberty models.
 
-.. list-table:: Budgets and the slack that sign-off found inside them, ``func`` mode (F8 sign-off)
+F9's sign-off gives its worst setup slack at SS over the whole block, +1.3 ps, on the input path from ``load_tlast`` under its 440 ps budget, and no slack by port.
+Its worst hold slack at FF (-1.5 ps) is at a RAM input inside the block, not at a port.
+The slacks by port in the table are therefore F8's, measured on the four-column layout, and the ports of the three-column layout will differ from them.
+
+.. list-table:: Budgets and the slack that sign-off found inside them, ``func`` mode (slacks from F8 sign-off, four columns)
    :header-rows: 1
 
    * - ports
@@ -339,7 +369,7 @@ A chip driver or load far from those should be timed again with the hand-off Lib
    * - ``load_tvalid``, ``load_tlast``, ``load_tdest``, ``load_tdata``
      - ``core_clk``
      - 440 ps input delay
-     - 22.4 ps (``load_tlast``)
+     - 22.4 ps (``load_tlast``); F9: 1.3 ps (``load_tlast``)
      - 16.6 ps (``load_tvalid``)
    * - ``load_tready``
      - ``core_clk``
@@ -392,8 +422,8 @@ A chip driver or load far from those should be timed again with the hand-off Lib
      - 6,128.9 ps
      - 40.4 ps
 
-``scan_out`` is held at 0 in ``func`` (see "Scan"), so it has no ``func`` figure.
-The worst ``core_clk`` inputs keep only 10.9 to 44.6 ps of setup at SS, so the chip has to meet the 440 ps and 400 ps budgets as they stand, with no margin to borrow from the block.
+``scan_out`` is held at 0 in ``func`` (see "Scan"), so it has no ``func`` figure, and in F9 neither has ``out_tdata[31:24]``, which is constant.
+The worst ``core_clk`` input keeps only 1.3 ps of setup at SS in F9, so the chip has to meet the 440 ps and 400 ps budgets as they stand, with no margin to borrow from the block.
 
 Resets
 ------
@@ -420,13 +450,13 @@ The rules that a chip's host must keep are these:
 - The load stream is taken strictly in order, so a held beat holds everything behind it.
 - Features, hash entries and hash clears are held at the pin from the start of a layer until it is done. Start is written only after every such packet of the chunk has been accepted.
 - While a layer runs, no packet of a later chunk may stand ahead of a weight packet that the running layer still needs.
-- A weight packet is exactly 217 beats and goes to the bank that is not in use, once that bank is empty.
-- The chunk's ``N`` sites are sent once for each of the ``G`` passes, in the same order, in tiles of 1 to 16 sites, and the output stream returns ``G`` x ``N`` beats in that order.
+- A weight packet is exactly 163 beats and goes to the bank that is not in use, once that bank is empty.
+- The chunk's ``N`` sites are sent once for each of the ``G`` passes (up to 11), in the same order, in tiles of 1 to 16 sites, and the output stream returns ``G`` x ``N`` beats in that order, three channels to a beat.
 
 A host that breaks the second or third rule leaves a pass waiting for weights behind a held beat, which sets ``load_order_error``, and only a core reset ends the layer.
 
 Tiles of 16 sites are what the throughput target assumes.
-The sustained test takes 35,014 cycles in 16-site tiles and 44,039 cycles in 4-site tiles (F8 sign-off, testbench ``workload`` run on RTL), so the host should fill its tiles.
+The sustained test takes 47,658 cycles in 16-site tiles, against a target of 57,750 at three columns, and 60,488 cycles in 4-site tiles (F9 sign-off, testbench ``workload`` run on RTL), so the host should fill its tiles.
 
 Control ring
 ------------
@@ -468,10 +498,10 @@ The full rules are in the interface document, sections "Control ring", "Register
      - use
    * - 0
      - ``ID``
-     - reads 0x5CE0_0804 in this build (array columns 4, column groups 8)
+     - reads 0x5CE0_0B03 in this build (array columns 3, column groups 11)
    * - 1
      - ``LAYER``
-     - site count ``N``, group count ``G`` and the ReLU enable
+     - site count ``N``, group count ``G`` (1 to 11) and the ReLU enable
    * - 2
      - ``CONTROL``
      - bit 0 starts a layer
@@ -487,10 +517,11 @@ A chain of several engines has not been simulated.
 Hop timing
 ~~~~~~~~~~
 
-The ring's budget is 3.5 ns each way to the neighbouring engine, against the 10 ns ``ring_clk`` and counted from the mean ``ring_clk`` arrival at the registers (193.8 ps after the pin at SS).
+The ring's budget is 3.5 ns each way to the neighbouring engine, against the 10 ns ``ring_clk`` and counted from the mean ``ring_clk`` arrival at the registers (187.4 ps after the pin at SS, F9 clock report).
 Inside the block the output is registered, and ``ring_in_*`` feeds the node's decode and the output register directly.
+F9's sign-off gives no slack at the ring ports, so the figures below are F8's.
 
-.. list-table:: Ring figures (F8 sign-off, ``func``)
+.. list-table:: Ring figures (F8 sign-off, four columns, ``func``)
    :header-rows: 1
 
    * - figure
@@ -507,8 +538,9 @@ Inside the block the output is registered, and ``ring_in_*`` feeds the node's de
      - FF
 
 Between two engines the output budget covers the hop wire, the ``ring_clk`` skew between them and the next engine's 0.478 ns, and the input budget covers the previous engine's 0.333 ns, the skew and the wire.
-Both hold when the hop's wire delay, plus the time by which the upstream engine's ``ring_clk`` arrives after the downstream engine's, stays under 3.0 ns at SS.
+Both hold when the hop's wire delay, plus the time by which the upstream engine's ``ring_clk`` arrives after the downstream engine's, stays under 3.0 ns at SS (F8).
 For hold, the budgets alone ask that the downstream engine's ``ring_clk`` arrive no later than the upstream engine's plus the hop's minimum wire delay, and F8's hold slacks at FF add about 0.15 ns to that.
+Two F9 engines on one ring, timed through the F9 Liberty views, keep at least 70.7 ps of setup at SS and 34.5 ps of hold at FF over the whole top (``make check-views``).
 A hop of about 100 um in a column is far inside the setup limit, so hold, which rests on the chip's ``ring_clk`` skew between neighbours, is the one to check.
 
 Scan
@@ -518,73 +550,47 @@ Scan is mux-D with the kit's ``SDFH`` flops, and the chains are stitched by the 
 ``scan_in[k]`` feeds chain ``k`` and ``scan_out[k]`` ends it.
 No chain crosses a clock domain, so the block needs no lockup latch.
 
-.. list-table:: Chains (F8, stitch stage log and ``scripts/scan_shift.py`` on the final netlist)
+.. list-table:: Chains (F9 scan table)
    :header-rows: 1
 
    * - chain
      - clock
      - flops
      - data at ``scan_out``
-   * - 0
+   * - 0 to 7, each
      - ``core_clk``
-     - 1,601
+     - 1,361
      - inverted
-   * - 1
-     - ``core_clk``
-     - 1,602
-     - true
-   * - 2
-     - ``core_clk``
-     - 1,601
-     - inverted
-   * - 3
-     - ``core_clk``
-     - 1,602
-     - true
-   * - 4
-     - ``core_clk``
-     - 1,602
-     - true
-   * - 5
-     - ``core_clk``
-     - 1,601
-     - inverted
-   * - 6
-     - ``core_clk``
-     - 1,602
-     - true
-   * - 7
-     - ``core_clk``
-     - 1,602
-     - true
    * - 8
      - ``ring_clk``
      - 90
      - true
 
-The 12,903 flops are every register of the block.
+The 10,978 flops are every register of the block.
 Each flop's ``QN`` feeds the next flop's ``SI``, so a chain inverts once for each flop, and the chains of odd length return their data inverted.
-The pattern tool must read the final netlist, which has this order.
+The scan table lists every flop in shift order, and the pattern tool must read the final netlist, which has this order.
 
-In ``shift`` mode ``scan_en`` is held at 1, both clocks run at 100 MHz, every clock gate is open through its test enable, and the scan ports have 3.5 ns budgets (``constraints/shift.sdc``).
-A full load of the longest chain takes 1,602 cycles, 16.0 us.
-Sign-off's ``shift`` mode passes with setup +650.7 ps at SS, hold +0.4 ps at FF and ``scan_out`` output hold +54.4 ps at FF (F8 sign-off).
+In ``shift`` mode ``scan_en`` is held at 1, both clocks run at 100 MHz, every clock gate is open through its test enable, and the scan ports have 3.5 ns budgets (F9 SDC, ``shift``).
+A full load of the longest chain takes 1,361 cycles, 13.6 us.
+F9's sign-off misses hold in ``shift`` at FF by 1.5 ps, at the same RAM input as in ``func`` (see "Status of the design"), and gives no other ``shift`` figure.
+In F8 the ``shift`` mode passed with setup +650.7 ps at SS, hold +0.4 ps at FF and ``scan_out`` output hold +54.4 ps at FF (F8 sign-off, four columns).
 In ``func`` mode ``scan_en`` must be 0, and each ``scan_out`` passes an AND with the scan enable, so it stays at 0.
 Joining the chains of several copies end to end crosses two clock trees, so the chip times or retimes those joins itself.
 
-``scripts/scan_shift.py`` shifted a pattern through all nine chains of F8's final netlist and passed.
-No ATPG run has been made, so the fault coverage is not known, and sign-off's equivalence checks compared the netlists with ``scan_en`` at 0 and left ``scan_out`` out.
+``scripts/scan_shift.py`` shifted a pattern through all nine chains of F9's final netlist with no wrong bit.
+No ATPG run has been made, so the fault coverage is not known, and sign-off's equivalence checks compare the netlists with ``scan_en`` at 0 and leave ``scan_out`` out.
 
 Known weaknesses
 ----------------
 
 These points come from the project overview ("Cutter-SCE", section "Known weaknesses") and from the figures above, where they concern the chip.
 
-- Paths at the RAMs are timed with typical views at every corner, with twice the cells' derate (10%). F8's hold repair at a feature RAM's inputs, which made four RAM clock buffers SLVT, rests on an estimate of the RAM's hold time at FF, and the hand-off Liberty models carry the same estimate.
-- Hold at FF passes with 0.4 ps to spare on a path inside ``u_gather`` (``g_bank[3].channel_high[3]`` to ``channel_low[3]``), in both modes. A chip check with a larger derate or other parasitics can show it as a miss, and any change to the routed block can break it.
-- The ``core_clk`` inputs keep 10.9 ps (``core_rst_n``) to 44.6 ps of setup at SS inside their budgets (see "Port timing").
-- An idle engine's RAM power is not measured, and in the kit's model it dominates idle power (see "Power").
-- The ECO stage mends only what threshold-voltage swaps can mend, since its buffer repair is off (the router stopped with DRT-1231 in every attempt). A late change that needs new buffers would need another way in.
-- Sign-off's DRC deck ran on 90 of the die's 450 windows, and 30,721 markers in 14 rules that stock blocks break too were not judged. ASAP7 has no LVS deck, so sign-off traced the GDS's metal and vias to the cells' pins and extracted no device, and the RAMs are black boxes taken as their LEF pins.
-- ``make signoff`` at commit fdc5ebf took synthesis to detailed routing from run F7's databases under unchanged content keys. No single session has run it from an empty build folder to the end.
+- F9 is not signed off. Hold at FF misses by 1.5 ps at ``wd_in[68]`` of feature RAM 0 in both modes, and three more RAM write-data inputs and two scan inputs keep 3.3 to 4.3 ps, under the flow's 5 ps margin (F9 clock report). Eight to ten pins below one buffer tree exceed the 0.32 ns slew limit. A chip check with a larger derate or other parasitics will show more of these paths as misses.
+- The fix needs the ECO's hold and slew buffers, which its router has not yet routed on F9 (two whole-die calls left violations on their own nets by a count that carries earlier markers over). The views will change when that ECO lands.
+- Paths at the RAMs are timed with typical views at every corner, with twice the cells' derate (10%). F9's Vt swaps made four RAM clock buffers faster to mend hold at RAM inputs, which rests on an estimate of the RAM's hold time at FF, and the hand-off Liberty models carry the same estimate.
+- The ``core_clk`` inputs keep 1.3 ps of setup at SS in F9 (``load_tlast``), so the port budgets have almost no margin.
+- Most F9 figures by port, instance, strap or ring hop are not in the repository, and the notes give F8's four-column figures for them (port slacks, drop place and currents, power by group, idle power, ring slacks).
+- The idle ratio failed to run on F9's final netlist, and an idle engine's RAM power is not measured. In the kit's model the RAMs dominate idle power (see "Power").
+- Sign-off's DRC deck ran on 82 of F9's 408 windows, and 25,694 markers in 14 rules that stock blocks break too were not judged. ASAP7 has no LVS deck, so sign-off traces the GDS's metal and vias to the cells' pins and extracts no device, and the RAMs are black boxes taken as their LEF pins.
+- F9 ran synthesis to global routing in one session and the rest in the next under the same content keys. No single session has run ``make signoff`` from an empty build folder to the end.
 - The ring chain of 16 engines has not been simulated (see "Control ring").
