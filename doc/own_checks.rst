@@ -270,7 +270,7 @@ The ports get the drivers of the SDC, the specification's uncertainty and no der
 Every slack there must be positive, and the hold slack across the ring link must also cover the early clock to output above.
 On run F8's views the least setup slack was 83.8 ps at SS and the least hold slack 44.2 ps at FF, and across the ring link the hold slack was 367.1 ps at SS and 180.9 ps at FF.
 
-Not checked: the shift mode, which has no Liberty view, the scan ports, which have no arcs in the function mode, and the error that a top's own driver makes when it drives a view's pin as a lump where the block has a wire.
+Not checked: the shift mode, which has no Liberty view, the scan ports other than ``scan_in`` (``scan_en`` and ``scan_out`` have no arcs in the function mode), and the error that a top's own driver makes when it drives a view's pin as a lump where the block has a wire.
 The whole check takes about 3 minutes on run F8's views, with three OpenSTA sessions of two threads at a time.
 
 Runs on a final netlist
