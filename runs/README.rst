@@ -180,12 +180,12 @@ The table gives each run's last stage and its figures at that stage, setup at SS
      - :doc:`f9_three_columns`
    * - F10
      - 7a9e0d9 (frozen, three columns)
-     - global route (detailed routing not finished)
-     - 3.8
+     - ECO stage (Vt swaps; detailed route clean in six iterations)
+     - 9.0 (as routed)
      - 0
-     - 5.1
+     - -1.3
      - 0
-     - not routed
+     - 0
      - 9,575 (report_design_area 19,502 less 9,927 of RAMs)
      - :doc:`f10_hold_topup`
    * - T1

@@ -55,5 +55,31 @@ A session on F10's global-route database with placement parasitics found one RAM
 What takes them down after routing (the RAM clock branch's extracted delay, or the write-data fan-out's wires) was not found in this run, and the top-up at global route cannot see it.
 Whether F10's routed database keeps hold at FF and the slew limit is decided only by its detailed route, ECO and sign-off.
 
-Detailed routing was started at 15:19 from key ``global_route.2cfe94ce993cfccf`` (``make detail_route NUM_CORES=12``) and could not end before this session's landing, so F10 has no routed figures yet.
-The next session runs ``make signoff SIGNOFF_CORES=12``, which starts at detailed routing if ``build/flow`` holds that key, and from synthesis otherwise.
+Detailed routing and ECO
+------------------------
+
+Detailed routing ran from key ``global_route.2cfe94ce993cfccf`` (``make detail_route NUM_CORES=12``) and ended clean after six iterations, in 5,799 s with a peak of 28.9 GB (F9: nine iterations, 9,488 s).
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 17256.
+   [INFO DRT-0199]   Number of violations = 2141.
+   [INFO DRT-0199]   Number of violations = 1116.
+   [INFO DRT-0199]   Number of violations = 45.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The ECO stage (Vt swaps only, ``ECO_BUFFERS`` = 0) read the routed database on its own extraction and left one endpoint at -1.3 ps of hold at FF, against F9's -1.5 ps.
+
+.. code-block:: text
+
+   [INFO FLW-0090] routed: setup WNS 9.0 ps, TNS 0.0 ps at the slow corner; hold WNS -12.9 ps, TNS -180.9 ps at the fast corner
+   [INFO FLW-0098] Vt swap, hold round 1: 184 endpoints under 5.0 ps, 167 cells made slower
+   [INFO FLW-0098] Vt swap, hold round 3: 35 endpoints under 5.0 ps, 0 cells made slower
+   [INFO FLW-0100] Vt swap, RAM clock round 2: 3 of 10 RAMs with inputs under 5.0 ps of hold, 0 clock buffers made faster
+   [INFO FLW-0090] after Vt swaps: setup WNS -964.5 ps, TNS -964.5 ps at the slow corner; hold WNS -1.3 ps, TNS -1.3 ps at the fast corner
+
+The ECO's log does not name the missing endpoint, and the session ended before the final stage's extraction and the clock report could name it.
+Three RAMs still have inputs under 5 ps after the swaps, so the top-up at global route did not reach the routed RAM-input misses, as the estimate above foretold.
+The setup figure of -964.5 ps is the same single-endpoint artefact of the ECO session's RAM clock trials that F9 showed, which the final stage's fresh extraction did not repeat in F9.
+The final stage, the GDS, the views and the sign-off run did not run in this session, so F10 has no sign-off figure and F9's pending rows stand.
