@@ -25,6 +25,62 @@ global_route -congestion_report_file $reports/global_route_congestion.rpt -verbo
 estimate_parasitics -global_routing
 report_slack "routed"
 
+# RAM inputs: a larger hold margin over this stage's estimate
+# Hold at the RAMs' data and address inputs falls further between this estimate and the routed extraction than
+# anywhere else. Run F9's sign-off missed hold at FF by 1.5 ps at a feature-RAM write-data input
+# (u_gather.g_bank[0].u_feature_bank/u_ram/wd_in[68]) that the estimate here held more than 20 ps above the margin,
+# and run F10, topped up to +5.1 ps on the estimate, read -12.9 ps once routed and left 3 of 10 RAMs with inputs
+# under 5 ps after the ECO's Vt swaps, which cannot slow a RAM input's driver past RVT. So while this stage repairs
+# hold, each RAM's clock pin carries the SDC's hold uncertainty plus ram_hold_extra, which OpenSTA applies in place
+# of the clock's own at that pin; the repair and the top-up below thus hold RAM inputs 35 ps over the estimate
+# with their 5 ps margin, and every other endpoint at 5 ps. The pin uncertainty is taken off before the stage's
+# figures, and the stage lists every RAM input's hold at FF on the estimate (global_route_ram_hold.txt), for
+# comparison with the routed extraction.
+set ram_hold_extra 30
+set sdc [open $::env(FLOW_SDC)]
+set sdc_text [read $sdc]
+close $sdc
+if {![regexp -line {^set_clock_uncertainty -hold (\S+) \[all_clocks\]$} $sdc_text -> clock_hold_uncertainty]} {
+  error "no hold uncertainty for all clocks in $::env(FLOW_SDC)"
+}
+set ram_clock_pins {}
+set ram_inputs {}
+foreach db_inst [[ord::get_db_block] getInsts] {
+  if {![[$db_inst getMaster] isBlock]} continue
+  set clock_pin ""
+  foreach iterm [$db_inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} continue
+    set name "[$db_inst getName]/[[$iterm getMTerm] getName]"
+    if {[$net getSigType] eq "CLOCK"} { set clock_pin $name } else { lappend ram_inputs $name }
+  }
+  if {$clock_pin eq ""} { error "RAM [$db_inst getName] has no input on a clock net" }
+  lappend ram_clock_pins $clock_pin
+}
+if {[llength $ram_clock_pins] != 10} { error "[llength $ram_clock_pins] RAM clock pins found, 10 expected" }
+# A list of escaped names given whole to get_pins is escaped once more, so each pin is looked up alone.
+set ram_clock_objects [lmap name $ram_clock_pins { get_pins $name }]
+set ram_input_objects [lmap name $ram_inputs { get_pins $name }]
+if {[llength [concat {*}$ram_clock_objects]] != 10 || [llength [concat {*}$ram_input_objects]] != [llength $ram_inputs]} {
+  error "RAM pins missing in the timer"
+}
+proc report_ram_hold {when} {
+  global ram_inputs
+  set worst 1e9
+  set under 0
+  foreach name $ram_inputs {
+    set slack [get_property [get_pins $name] slack_min]
+    if {![string is double -strict $slack]} { error "RAM input $name has no hold slack ($slack)" }
+    if {$slack < $worst} { set worst $slack }
+    if {$slack < 5} { incr under }
+  }
+  utl::info FLW 74 [format "%s: RAM inputs' worst hold %.1f ps, %d of %d under 5 ps" \
+    $when $worst $under [llength $ram_inputs]]
+}
+report_ram_hold "routed, without the RAM margin"
+set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $ram_hold_extra}] $ram_clock_objects
+report_ram_hold "routed, with the RAM margin"
+
 # Repair
 global_route -start_incremental
 # Margins over this stage's estimate, from run F5's routed database extracted against the same run's estimate here:
@@ -83,7 +139,18 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_topped_up.rpt
 estimate_parasitics -global_routing
+report_ram_hold "topped up, with the RAM margin"
+unset_clock_uncertainty -hold $ram_clock_objects
+report_ram_hold "topped up"
 report_slack "topped up"
+set listing [open $reports/global_route_ram_hold.txt w]
+puts $listing "# Worst hold slack (ps, both corners) of every RAM input on the global-route estimate: written by flow/global_route.tcl"
+foreach name $ram_inputs {
+  puts $listing [format "%8.1f  %s" [get_property [get_pins $name] slack_min] $name]
+}
+close $listing
+report_checks -path_delay min -corner fast -to $ram_input_objects -group_path_count 20 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew cap fanout} > $reports/global_route_ram_hold_paths.rpt
 
 # Antennas
 # The ASAP7 technology LEF has no antenna rules, so this check can find nothing and no diode is inserted.

@@ -77,3 +77,10 @@ check-views: handoff
 .PHONY: own-check-faults
 own-check-faults:
 	python3 scripts/own_check_faults.py
+
+# RAM inputs' hold on the final extraction against the global-route estimate, a diagnostic outside 'make signoff'
+.PHONY: ram-hold
+ram-hold:
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(CURDIR)/build/flow/orfs DESIGN_JSON=$(CURDIR)/design.json FLOW_BUILD=$(CURDIR)/build/flow \
+	  NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/scripts/ram_hold.tcl RUN_LOG_NAME_STEM=ram_hold FLOW_PREVIOUS=final
