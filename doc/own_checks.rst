@@ -131,6 +131,10 @@ The commands run from the project root with ``FLOW_HOME`` set, as ``make targets
      - synthesized netlist with every clock gate replaced by a buffer, which breaks the registers whose enable is their gate
      - ``the workload run fails on the netlist`` and ``TARGET idle_ratio - <=15% FAIL``
      - ``python3 scripts/idle_ratio.py build/faults/bypassed.v``
+   * - ``idle_ratio.py``
+     - the post-tree netlist of runs F9 and F10 with one inverter renamed to ``\fault#cell``, a name that the SAIF grammar does not allow
+     - ``Error: 169 build/targets/idle_ratio/load.saif line 214602``, ``OpenSTA failed on the load window`` and ``TARGET idle_ratio - <=15% FAIL``
+     - ``scripts/write_netlist.tcl build/flow/post_cts.odb build/targets/post_cts.v; scripts/own_check_faults.py saif-name build/targets/post_cts.v build/faults/saif_name.v; python3 scripts/idle_ratio.py build/faults/saif_name.v``
    * - ``sustained_netlist.sh``
      - synthesized netlist with every clock gate replaced by a buffer, run without a gate-level log
      - ``the workload fails in build/targets/sustained_netlist/workload.log`` and ``TARGET sustained_netlist - <=42000 FAIL``
@@ -216,6 +220,7 @@ It writes a small netlist of ``cutter_sce`` into ``build/own_check_faults`` (the
 For ``check_views.py`` it also writes views of the small netlist: ``flow/handoff_model.tcl`` writes its Liberty views from a floorplanned copy with supply ports, and the SDC is written by the fault run itself, with one input transition for every port in place of the drivers, so the LEF and the scan table are left out there (``--timing-only``).
 Every check must pass on the good small netlist and fail on each fault with the line given for it, so a script that crashes on a fault, or fails it for another reason, is caught as well.
 The run writes into the same output folders as the checks, so it never runs beside ``make targets``.
+The ``saif-name`` fault is not part of it, because ``idle_ratio.py`` only reaches the SAIF reader after the workload has run on the netlist, which the small netlist cannot do, and on the post-tree netlist that takes about eight minutes.
 ``make ci`` runs it last.
 
 Script changes
@@ -235,6 +240,11 @@ From run F5 on, the stitch stage puts an AND gate with the scan enable in front 
 It now does that, and fails when any clock net is left without parasitics.
 
 ``check_floorplan.tcl`` had only ever run before the stitch stage, so its chain trace had not met the AND gate in front of each ``scan_out``, nor its layer walk a routed wire, nor its enable trace the scan-enable tree of about thirty buffers that the stitch stage's repair builds. On F8's final database the first two broke every chain and stopped the script. The trace now passes an AND gate whose other input hangs on the ``scan_en`` tree, the layer walk reads each wire with odb's wire decoder, and the enable trace follows up to a hundred buffers.
+
+From the three-column RTL on, the netlist simulation compiles ``rtl/cutter_pkg.sv`` for the array size, and Verilator writes the package as a top-level instance of the SAIF file beside ``power_window`` (lines 9 and 397 of the idle window's file).
+OpenSTA's SAIF grammar takes a single top instance, so ``idle_ratio.py`` stopped at line 397 with error 169 on run F9's final netlist.
+It now keeps the ``power_window`` instance and drops the others, and it fails when the parentheses of a SAIF file do not balance or when no top instance is named ``power_window``.
+On the post-tree netlist that runs F9 and F10 share (``post_cts.505c17832d450407``) it read 64,770 annotated pins over 62,186 cells in each window and ``TARGET idle_ratio 15.7% <=15% FAIL`` (2.649 mW against 16.891 mW), a miss on merit.
 
 With the root gates alone held open, the synthesized netlist gives an idle ratio of 7.0% against 6.0%, so that fault is not a bad input for ``idle_ratio.py`` at this stage.
 The synthesized netlist has no clock tree, and the root gates will save more on the final netlist, whose tree lies below them.

@@ -12,6 +12,7 @@ LIMIT = 15.0
 ROOT = Path(__file__).resolve().parent.parent
 OUT = Path("build/targets/idle_ratio")
 SCOPE = "power_window/bench/dut"
+TOP = SCOPE.split("/")[0]
 
 
 def fail(reason):
@@ -22,6 +23,33 @@ def fail(reason):
 
 def figures(log):
     return dict(re.findall(r"^FIGURE (\w+) (\S+)$", log, re.M))
+
+
+def top_instance(saif, text):
+    """Keeps the power_window instance at the top of a SAIF file and drops the other top-level instances.
+
+    OpenSTA reads one top instance only (error 169 on a second), and Verilator writes every package that the
+    testbench compiles, such as cutter_pkg, as a top-level instance of its own.
+    """
+    instances, depth = [], 0
+    for match in re.finditer(r"[()]", text):
+        depth += 1 if match[0] == "(" else -1
+        if depth < 0:
+            break
+        if depth == 2 and match[0] == "(":
+            start = match.start()
+        elif depth == 1 and match[0] == ")" and text.startswith("(INSTANCE", start):
+            instances.append((start, match.end()))
+    if depth:
+        fail(f"the parentheses of {saif} do not balance")
+
+    top = re.compile(rf"\(INSTANCE\s+{TOP}\s")
+    if not any(top.match(text, start) for start, _ in instances):
+        fail(f"{saif} has no top-level instance {TOP}")
+    for start, end in reversed(instances):
+        if not top.match(text, start):
+            text = text[:start] + text[end:]
+    return text
 
 
 def trim(saif, start_ns, end_ns):
@@ -35,6 +63,7 @@ def trim(saif, start_ns, end_ns):
     text = saif.read_text()
     if "(TIMESCALE 1ps)" not in text:
         fail(f"{saif} is not in ps")
+    text = top_instance(saif, text)
     text = re.sub(r"\(DURATION \d+\)", f"(DURATION {length})", text)
     text = re.sub(r"\(T0 \d+\) \(T1 (\d+)\)", lambda match: f"(T0 {length - int(match[1])}) (T1 {match[1]})", text)
     text = re.sub(r"\n\s*\(NET\s*\)", "", text)

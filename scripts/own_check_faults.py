@@ -244,6 +244,22 @@ def scan_out_misgated(text):
                       if name == "scan_out_gate_0" else None)
 
 
+def saif_name(text):
+    """The first standard cell is renamed to an escaped name with a '#', a character that no SAIF name may hold."""
+    done = False
+
+    def change(master, name, pins):
+        nonlocal done
+        if done or LIB not in master:
+            return None
+        done = True
+        return connect(master, "\\fault#cell", pins)
+    renamed = edit_cells(text, change)
+    if not done:
+        raise SystemExit("own_check_faults: no standard cell to rename")
+    return renamed
+
+
 def truncated(text):
     return text[:len(text) // 2]
 
@@ -283,7 +299,8 @@ def liberty_pin_missing(text, pin="load_tvalid"):
 FAULTS = {"gates-bypassed": gates_bypassed, "enables-tied": enables_tied, "root-gates-open": root_gates_open,
           "free-running": free_running, "slvt": slvt,
           "output-unknown": output_unknown, "scan-swapped": scan_swapped, "scan-cut": scan_cut,
-          "scan-enable-low": scan_enable_low, "scan-out-misgated": scan_out_misgated, "truncated": truncated,
+          "scan-enable-low": scan_enable_low, "scan-out-misgated": scan_out_misgated, "saif-name": saif_name,
+          "truncated": truncated,
           "liberty-slowed": liberty_slowed, "liberty-pin-missing": liberty_pin_missing}
 
 
