@@ -32,7 +32,42 @@ if {![file exists $build/eco_start.spef]} {
 }
 read_spef -corner slow $build/eco_start.spef
 read_spef -corner fast $build/eco_start.spef
+
+# Port budgets as sign-off times them
+# The SDC takes each port's reference register at the mean clock arrival when it is read, which load_stage does
+# before any parasitics and with both corners loaded, while sign-off reads its own extraction one corner at a time
+# and takes the register nearest that corner's mean. On run F11's first final database the flow's register sat
+# 16.5 ps earlier at SS than sign-off's, so core_rst_n to u_weight.g_bank[1].enable read +11.2 ps in the flow and
+# -5.3 ps at sign-off. The SDC is not read again, since OpenSTA cannot safely replace an input delay that has a
+# reference pin. At each corner, the offset of sign-off's register from the flow's widens the margin of the port
+# paths that it makes worse: inputs for setup where sign-off's is later, outputs where it is earlier, and the
+# other way round for hold.
 report_slack "routed"
+
+proc reference_offsets {clock} {
+  set chosen [array get ::clock_arrival::chosen "$clock,*"]
+  if {[llength $chosen] != 2} { error "the SDC chose [expr {[llength $chosen] / 2}] reference registers for $clock" }
+  set here [lindex $chosen 1]
+  lassign [::clock_arrival::measure $clock] name pins means
+  set offsets {}
+  dict for {corner mean} $means {
+    set ranked {}
+    dict for {pin corners} $pins {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $rising $name $corner]} continue
+      set time [dict get $rising $name $corner]
+      lappend ranked [list [expr {abs($time - $mean)}] [sta::get_full_name $pin] $time]
+    }
+    set theirs [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+    set ours [dict get [::clock_arrival::at_vertex [lindex [$here vertices] 0] rise 1] $name $corner]
+    dict set offsets $corner [sta::time_sta_ui [expr {$theirs - $ours}]]
+  }
+  return $offsets
+}
+set offsets [reference_offsets core_clk]
+set later [dict get $offsets slow]
+set earlier [dict get $offsets fast]
+utl::info FLW 104 [format "sign-off's core_clk port reference lies %.1f ps from this session's at the slow corner, %.1f ps at the fast one" $later $earlier]
 
 # Repair by threshold-voltage swaps (flow/vt_swap.tcl), which change no pin and no wire: on run F5's routed
 # database they took hold from -8.8 ps on 99 endpoints to -1.9 ps on one (354 cells slowed), setup from +1.6 to
@@ -45,6 +80,14 @@ vt_repair_paths min 5 5
 # What the data-path swaps leave at RAM inputs, by the RAM's own clock buffer (flow/vt_swap.tcl says how); a probe
 # on run F7's final database took hold from -2.0 ps (two feature-RAM inputs) to +0.4 ps with four such swaps.
 vt_repair_ram_clocks 5 5
+
+# Port paths with sign-off's reference (above)
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+vt_repair_paths max [expr {5 + max(0, $later)}] 5 10 [list -from $inputs]
+vt_repair_paths max [expr {5 + max(0, -$later)}] 5 10 [list -to $outputs]
+vt_repair_paths min [expr {5 + max(0, -$earlier)}] 5 10 [list -from $inputs]
+vt_repair_paths min [expr {5 + max(0, $earlier)}] 5 10 [list -to $outputs]
 report_slack "after Vt swaps"
 
 # Repair by buffers and sizing, for what the swaps left; these cells and their nets are routed again.

@@ -53,7 +53,7 @@ proc vt_try_swap {inst direction guard_min_max guard_margin test} {
 # Setup (max) or hold (min) repair along the worst path of each endpoint under the margin, from the endpoint
 # backwards: setup makes cells faster as long as hold keeps its margin, hold makes them slower as long as
 # setup keeps its margin. Returns the number of swaps.
-proc vt_repair_paths {min_max margin other_margin {max_rounds 10}} {
+proc vt_repair_paths {min_max margin other_margin {max_rounds 10} {scope {}}} {
   if {$min_max eq "min"} {
     lassign {fast slower max} corner direction guard
   } else {
@@ -64,7 +64,7 @@ proc vt_repair_paths {min_max margin other_margin {max_rounds 10}} {
   for {set round 1} {$round <= $max_rounds} {incr round} {
     # Path objects do not survive a swap, so each path is read into names first.
     set paths {}
-    foreach end [find_timing_paths -path_delay $min_max -corner $corner -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    foreach end [find_timing_paths -path_delay $min_max -corner $corner -slack_max $margin -group_path_count 100000 -endpoint_path_count 1 {*}$scope] {
       set outputs {}
       foreach point [get_property $end points] {
         set pin [get_property $point pin]

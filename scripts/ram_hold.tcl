@@ -24,8 +24,25 @@ read_spef $build/final.spef
 utl::redirectStringBegin
 report_parasitic_annotation -report_unannotated
 set annotation [utl::redirectStringEnd]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare] || $bare != 0} {
-  fail "parasitics incomplete: [string trim $annotation]"
+# A driver without a load (the tree's dummy loads) has no wire, so only a driver with loads must be annotated.
+if {![regexp {Found \d+ unannotated drivers} $annotation] || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] || $partial} {
+  fail "parasitics incomplete: [string range [string trim $annotation] 0 400]"
+}
+set block [ord::get_db_block]
+foreach line [split $annotation \n] {
+  if {![regexp {^\s+(\S+)$} $line -> driver]} continue
+  set iterm [$block findITerm $driver]
+  set bterm [$block findBTerm $driver]
+  if {$iterm ne "NULL"} {
+    set net [$iterm getNet]
+  } elseif {$bterm ne "NULL"} {
+    set net [$bterm getNet]
+  } else {
+    fail "unannotated driver $driver is not in the database"
+  }
+  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    fail "driver $driver has loads but no parasitics"
+  }
 }
 
 # Estimate from the global route stage
