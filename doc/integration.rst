@@ -8,17 +8,19 @@ What is seen at the ports is specified in the interface document, "Cutter-SCE in
 Status of the design
 --------------------
 
-The block is built with three array columns, and the hand-off views committed in ``views/`` come from run F9's final database, the three-column design (``make signoff SIGNOFF_CORES=12`` at commit 00aa7af on the RTL frozen at commit 7a9e0d9, run record "Three columns, first full run (F9)").
-F9 is **not signed off**.
-Its sign-off ends in SIGNOFF FAIL: hold at FF misses by 1.5 ps at one feature-RAM write-data input (``u_gather.g_bank[0].u_feature_bank/u_ram/wd_in[68]``, in both modes), and 8 pins at SS and 10 at FF exceed the 0.32 ns slew limit by up to 32 ps.
-Both misses wait on an ECO whose buffers route, and the views will change when it does.
+The block is built with three array columns, and the hand-off views committed in ``views/`` come from run F11's final database, the three-column design, committed at d1925fe (run record "RAM-input hold margin and sign-off's port reference (F11)").
+F11 runs the RTL frozen at commit 7a9e0d9 through the outline, floorplan and placement of run F9 (run record "Three columns, first full run (F9)"), whose content keys it shares through the repair after the clock tree.
+Its die, pins, pin order and supply pins are therefore F9's, and its LEF, both SDCs and the scan table are byte for byte the files that F9 built. Only the two Liberty views changed.
+F11's sign-off run ends in **SIGNOFF PASS** (29 checks passed, and ``frozen``, ``antenna``, ``levels``, ``faults`` and ``record`` not applicable), with setup +3.8 ps at SS and hold +3.3 ps at FF, so F11 is signed off by the sign-off command.
+The project's own scripts of the same run (scan shift, clock report, floorplan check, views check and targets) were still running when these notes were written.
 
 The last signed-off design is the four-column one, run F8: ``make signoff`` at commit fdc5ebf on the RTL of commit 48630dc, which ended in SIGNOFF PASS (run record "RAM clock swap in the ECO stage (F8)").
-Its outline, pins and interface differ from F9's, so F8's figures below describe that build and not the committed views.
+Its outline, pins and interface differ from F11's, so F8's figures below describe that build and not the committed views.
 
 Every figure names the run it comes from, so that a later run can replace it row by row.
-"F9 sign-off" means the figures of F9's sign-off run (its run record and ``runs/signoff.csv``), "F9 LEF", "F9 Liberty", "F9 SDC" and "F9 scan table" the committed views, and "F9 clock report" ``make clock-report CLOCK_STAGE=final`` on F9's final database.
-Where the repository holds no F9 figure for a row, the row gives F8's and says so, and "F8 sign-off" then means the figures of F8's sign-off report and timing reports at four columns.
+"F11 sign-off" means the figures of F11's sign-off run (``make signoff SIGNOFF_CORES=12`` at commit d1925fe, recorded in ``runs/signoff.csv``), "F11 LEF", "F11 Liberty", "F11 SDC" and "F11 scan table" the committed views, and "F11 clock report" ``make clock-report CLOCK_STAGE=final`` on F11's final database.
+"F9 sign-off" means the figures of F9's sign-off run in its run record.
+Where F11's outputs give no figure for a row, the row gives F9's or F8's and says so, and "F8 sign-off" then means the figures of F8's sign-off report and timing reports at four columns.
 
 Figures at the RAMs are estimates.
 The kit's RAMs (``fakeram7_256x34``, ``fakeram_256x128``) have typical timing views only, which sign-off uses at every corner, and their power comes from the kit's model plus the specification's per-macro figures.
@@ -34,13 +36,13 @@ The ``ID`` register reads ``0x5CE0_0B03`` (columns 3, ``GMAX`` 11), against ``0x
 The specification gives the reasons for the column count in its sections "Array columns" and "Array columns and size".
 
 The eight top bits of ``out_tdata`` are driven by constants.
-The F9 Liberty views have no timing arc on them, sign-off lists them as constant outputs, and the SDC still gives them the 440 ps output budget of the stream.
+The F11 Liberty views have no timing arc on them, sign-off lists them as constant outputs, and the SDC still gives them the 440 ps output budget of the stream.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views that the chip takes: the GDS, a LEF abstract, Liberty timing models (the specification asks for SS and FF), the netlist, the SPEF and the SDC of both modes (``func`` and ``shift``).
-The small views are committed in ``views/`` as F9 built them, and the large ones are rebuilt from the database (see ``views/README.rst``).
+The small views are committed in ``views/`` as F11 built them, and the large ones are rebuilt from the database (see ``views/README.rst``).
 The Liberty models time the RAM paths with the same typical views, so their RAM arcs are estimates as well.
 
 Outline and pins
@@ -54,25 +56,25 @@ Outline and pins
      - source
    * - die
      - 234.360 x 168.480 um (39,485 um2), origin at the south-west corner
-     - F9 LEF, F9 sign-off
+     - F11 LEF, F11 sign-off
    * - core
      - 230.040 x 164.160 um, inset 2.16 um (eight rows) on every side, frozen with the RTL
-     - F9 sign-off
+     - F11 sign-off
    * - signal routing inside the block
      - M2 to M7, with no signal wire on M1, M8 or M9
-     - flow setting, F9 routed block
+     - flow setting, F11 routed block
    * - supply metal inside the block
      - M1 and M2 rails, M5 and M6 straps, M8 and M9 mesh
-     - specification, section "Power grid"; M9 from F9 LEF
+     - specification, section "Power grid"; M9 from F11 LEF
    * - obstructions
      - the whole outline on M1 to M8
-     - F9 LEF
+     - F11 LEF
 
 Every signal pin sits on the die edge, 0.084 um deep (0.048 um for ``core_clk``), at a pitch of 0.192 um (four M4 or M5 tracks).
 Pins on the west and east edges are on M4, pins on the north and south edges on M5.
 The die has 246 pins: 244 signal pins and the two supply nets, which are pins on M9 only (see "Power").
 
-.. list-table:: Pin groups by edge (F9 LEF; positions are pin centres, along the edge, from the south-west corner)
+.. list-table:: Pin groups by edge (F11 LEF, the same as F9's; positions are pin centres, along the edge, from the south-west corner)
    :header-rows: 1
 
    * - edge
@@ -165,18 +167,18 @@ Placing the copies
 The following is a recommendation, derived from the pin layers and the block's M8 and M9 straps, and the chip floorplan decides.
 
 The block's supply metal stops inside the die.
-The M9 straps end 2.151 um inside the north and south edges (F9 LEF), the M8 straps belong to the core grid, and every cell sits in the core, 2.16 um inside the die edge.
+The M9 straps end 2.151 um inside the north and south edges (F11 LEF), the M8 straps belong to the core grid, and every cell sits in the core, 2.16 um inside the die edge.
 We recommend treating the whole outline as blocked for chip signals on every layer, as the LEF does on M1 to M8, since M2 to M7 are used inside and M8 and M9 carry the block's grid.
 Chip standard cells should keep 2.16 um clear of the die edge, the same margin that the block keeps for its own cells, so that the pins can be reached on M4 and M5 from outside.
 
 Copies in a column, one above the next, suit the ring, which leaves on the south edge toward the next engine.
 Copies at the same x share their M9 strap positions, so one set of chip M9 straps can run the length of the column and over every copy's supply pins.
 The flow places the M8 straps every 16.2 um, and a vertical pitch of 11 x 16.2 = 178.2 um keeps that pattern continuous from copy to copy.
-On F9's outline that leaves a gap of 9.72 um, which holds 202 M4 and 151 M6 tracks.
+On the outline of F9 and F11 that leaves a gap of 9.72 um, which holds 202 M4 and 151 M6 tracks.
 The gap carries the ring hop (nine wires, about 100 um east to west, from ``ring_out_*`` at x 215.6 to 217.1 um to the next copy's ``ring_in_*`` at x 114.8 to 118.2 um) and the feeds of ``core_clk``, ``ring_clk`` and ``ring_rst_n`` to the north edge of the copy below, which is about a dozen wires.
 
 Copies side by side face their east edge (44 pins) to the next copy's west edge (179 pins).
-The M9 straps repeat every 23.0 um (F9 LEF), and a horizontal pitch of 11 x 23.0 = 253.0 um lets one chip M9 pattern at 23.0 um land on every copy's pins, with one VSS and VDD pair at the channel's centre.
+The M9 straps repeat every 23.0 um (F11 LEF), and a horizontal pitch of 11 x 23.0 = 253.0 um lets one chip M9 pattern at 23.0 um land on every copy's pins, with one VSS and VDD pair at the channel's centre.
 That leaves a channel of 18.64 um, which holds 388 M5 and 291 M7 tracks, so the 223 stream and scan wires of the two facing edges take about a third of the vertical tracks on M5 and M7.
 
 Mirroring a copy (MY) would swap its stream edges and would still not bring ``ring_out_*`` above the next copy's ``ring_in_*``, so we expect every copy in R0.
@@ -190,7 +192,7 @@ Supply pins
 The block's supply pins are the M9 straps of its grid, ten for each net, and it has no supply pin on any other layer.
 Each strap is 1.6 um wide and runs from y 2.151 to 166.329 um, and the two nets alternate in pairs 2.6 um apart from centre to centre.
 
-.. list-table:: Supply pins (F9 LEF)
+.. list-table:: Supply pins (F11 LEF)
    :header-rows: 1
 
    * - net
@@ -207,37 +209,33 @@ Each strap is 1.6 um wide and runs from y 2.151 to 166.329 um, and the two nets 
      - x = 14.96 + 23.0 k, for k = 0 to 9 (14.96 to 221.96)
 
 Inside the block the M8 straps run east to west in pairs every 16.2 um, 1.6 um wide, and they are not pins.
-F8's DEF has them at y = 4.265 + 16.2 k (VSS) and 6.865 + 16.2 k (VDD), for k = 0 to 10, and the grid script has not changed since, but F9's DEF was not read for them.
+F11's DEF has them at y = 4.265 + 16.2 k (VSS) and 6.865 + 16.2 k (VDD), for k = 0 to 9, from x 2.40 to 229.51 um, where F8's taller die had eleven pairs.
 The kit asks for 1 um beside M8 and M9 shapes 1 um wide or more, which the margins above already give between a chip strap at the die edge and the block's outermost straps.
 
 Drop, current and power
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's analysis is static, at the typical corner (0.70 V), with ideal supplies on the ten M9 pins of each net, at the power of the sustained test.
-F9's sign-off gives the worst drop of each net and the total power, and no place, current or power by instance, so those columns are F8's.
+F11's sign-off gives the worst drop of each net with its place, and the power of each instance, but no current by strap, so that column is F8's.
 
 .. list-table:: Static drop
    :header-rows: 1
 
    * - net
-     - worst drop, F9 sign-off
-     - worst drop, F8 sign-off (four columns)
-     - place, F8
-     - current through the pins, F8
+     - worst drop, F11 sign-off
+     - place, F11
+     - current through the pins
    * - VDD
-     - 1.62%
-     - 1.51% (10.6 mV)
+     - 1.50% (10.5 mV)
      - ``ram_clock_buffer_5`` at (26.46, 43.47) um
-     - 110.0 mA, 7.3 to 15.8 mA per strap
+     - 102.5 mA in F11 (71.8 mW at 0.70 V); F8: 7.3 to 15.8 mA per strap
    * - VSS
-     - 1.57%
-     - 1.49% (10.4 mV)
+     - 1.47% (10.3 mV)
      - ``ram_clock_buffer_5`` at (26.46, 43.74) um
-     - 110.0 mA, 8.5 to 14.3 mA per strap
+     - 102.5 mA in F11; F8: 8.5 to 14.3 mA per strap
 
-In F8 the straps at the west end carried the most current.
-Because the drops of the levels add, a chip that holds the specification's 2.5% per rail for the whole path may drop at most 0.88% (6.2 mV) on VDD and 0.93% (6.5 mV) on VSS in its own grid up to the block's pins, from F9's figures.
-That share will move with the ECO that F9 still needs.
+F8 had its worst drop at the same buffer (1.51% on VDD and 1.49% on VSS), and in F8 the straps at the west end carried the most current.
+Because the drops of the levels add, a chip that holds the specification's 2.5% per rail for the whole path may drop at most 1.00% (7.0 mV) on VDD and 1.03% (7.2 mV) on VSS in its own grid up to the block's pins, from F11's figures.
 
 .. list-table:: Power at the typical corner (0.70 V)
    :header-rows: 1
@@ -248,56 +246,46 @@ That share will move with the ECO that F9 still needs.
      - source
    * - full load, total
      - 71.8 mW, of which 1.40 mW leakage
-     - 1,149 mW
-     - F9 sign-off, sustained test
-   * - full load, total
-     - 77.03 mW, 110.0 mA
-     - 1,232 mW, 1.76 A
-     - F8 sign-off (four columns), sustained test, extracted parasitics
+     - 1,149 mW, 1.64 A
+     - F11 sign-off, sustained test, extracted parasitics
    * - full load, standard cells
-     - 25.28 mW (clock 7.37, sequential 6.85, combinational 11.07)
-     - 404.5 mW
-     - F8 sign-off (four columns); not available for F9
+     - 20.32 mW
+     - 325.1 mW
+     - F11 sign-off's power of each instance
    * - full load, RAMs (estimate)
-     - 51.74 mW (31.94 from the kit's RAM model, 19.80 added as the specification's 2.5 and 1.2 mW per macro)
-     - 827.9 mW
-     - F8 sign-off (four columns); not available for F9
+     - 51.47 mW (31.67 from the kit's RAM model, 19.80 added as the specification's 2.5 and 1.2 mW per macro)
+     - 823.4 mW
+     - F11 sign-off's power of each instance
    * - idle, standard cells
      - 2.626 mW, 3.75 mA (12.7% of 20.734 mW over the full-load window)
      - 42.0 mW, 60.0 mA
-     - F8 (four columns), ``scripts/idle_ratio.py`` on the final netlist, no wire parasitics; the script failed to run on F9's final netlist
-   * - idle, standard cells, scaled (estimate)
-     - 3.2 mW (12.7% of sign-off's 25.28 mW)
-     - 51 mW
-     - computed from the two F8 rows above
+     - F8 (four columns), ``scripts/idle_ratio.py`` on the final netlist, no wire parasitics
    * - idle, RAMs in the kit's model (estimate)
-     - 31.6 mW (3.03 mW of clock-pin power and 0.13 mW of leakage for each RAM)
-     - 506 mW
-     - computed from F8 sign-off's power of each instance
+     - 31.7 mW (3.04 mW of clock-pin power and 0.13 mW of leakage for each RAM)
+     - 507 mW
+     - computed from F11 sign-off's power of each instance
 
-The full-load figure is the mean over the sustained test's load window, 2,014 to 44,334 ns in F9 (2,063 to 33,156 ns and 2,395 nJ in F8).
-The idle window has the clocks running and no tile in flight, 44,511 to 48,063 ns in F9 (33,333 to 36,885 ns in F8).
-The idle ratio script reads no wire parasitics, so its absolute figures are lower than sign-off's (20.734 mW against 25.28 mW over the same window in F8), and the scaled row applies its ratio to sign-off's figure.
-
-The idle ratio has no F9 figure.
-On F9's final netlist the script's OpenSTA session stopped while reading the load window's SAIF (error 169), so the target fails for F9, and F8's 12.7% is the last measured ratio.
+The full-load figure is the mean over the sustained test's load window, 2,014 to 44,334 ns in F11 (2,063 to 33,156 ns and 2,395 nJ in F8).
+The idle window has the clocks running and no tile in flight, 44,511 to 48,063 ns in F11 (33,333 to 36,885 ns in F8).
+The idle ratio script reads no wire parasitics, so its absolute figures are lower than sign-off's (20.734 mW against 25.28 mW over the same window in F8).
+The idle ratio of F11's final netlist was being measured when these notes were written, and F8's 12.7% is the last ratio given here.
 
 The specification's idle limit counts standard cells only.
-The RAMs' clocks come from the free-running register tree, and the kit's RAM model puts its whole dynamic power on the clock pin (2.69 pJ a cycle, whether ``ce_in`` is high or not), so in that model each RAM draws about 3.03 mW whenever ``core_clk`` runs.
-No run has measured the RAMs over the idle window, and the row above is computed from F8 sign-off's figure for each RAM over the full-load window, which is its clock-pin power.
-For the package budget, an idle engine was therefore about 35 mW in the kit's model in F8, of which the RAMs are about 90%, and a production RAM's standby power would replace that estimate.
+The RAMs' clocks come from the free-running register tree, and the kit's RAM model puts its whole dynamic power on the clock pin (2.69 pJ a cycle, whether ``ce_in`` is high or not), so in that model each RAM draws about 3.04 mW whenever ``core_clk`` runs (F11).
+No run has measured the RAMs over the idle window, and the row above is computed from F11 sign-off's figure for each RAM over the full-load window, which is its clock-pin power.
+For the package budget, an idle engine is therefore about 35 mW in the kit's model (F11's RAMs and F8's idle standard cells), of which the RAMs are about 90%, and a production RAM's standby power would replace that estimate.
 Sign-off computes power at the typical corner only, so no figure is given at SS or FF.
 
 Clocks
 ------
 
-Both clock pins are on the north edge at the centre, on M5 (``core_clk`` at x 117.18 um, ``ring_clk`` at x 114.59 um, F9 LEF).
+Both clock pins are on the north edge at the centre, on M5 (``core_clk`` at x 117.18 um, ``ring_clk`` at x 114.59 um, F11 LEF).
 ``core_clk`` runs at 888.9 ps in ``func`` and 10 ns in ``shift``, and ``ring_clk`` at 10 ns in both modes, asynchronous to ``core_clk`` ("Cutter-SCE specification", section "Clocks and modes").
 
 The port budgets are counted from the mean arrival of each clock at the block's registers, not from the clock pin.
 To use the budgets as written, the chip's tree treats the block's clock pin as a sink whose insertion delay is the mean below, so that the block's registers line up with the chip's registers at the global buffer.
 
-.. list-table:: Clock insertion delay, from the pin to the registers' clock pins, in ps (F9 clock report)
+.. list-table:: Clock insertion delay, from the pin to the registers' clock pins, in ps (F11 clock report)
    :header-rows: 1
 
    * - clock
@@ -310,55 +298,55 @@ To use the budgets as written, the chip's tree treats the block's clock pin as a
    * - ``core_clk``
      - SS
      - 10,888
-     - 398.1
-     - 430.6
-     - 466.6
-     - 68.5
+     - 397.9
+     - 431.1
+     - 468.5
+     - 70.6
    * - ``core_clk``
      - FF
      - 10,888
-     - 230.1
-     - 249.5
-     - 286.7
-     - 56.6
+     - 230.0
+     - 249.7
+     - 288.0
+     - 58.0
    * - ``ring_clk``
      - SS
      - 90
      - 182.1
-     - 187.4
-     - 191.5
+     - 187.3
+     - 191.4
      - 9.3
    * - ``ring_clk``
      - FF
      - 90
-     - 99.7
+     - 99.5
      - 102.3
      - 104.6
-     - 4.9
+     - 5.1
 
 Each register's delay is the midpoint of its early and late arrival, with extracted parasitics and the 5% derates, counted from the clock edge at the input of the driving cell that the SDC assumes at the pin (a ``BUFx2_ASAP7_75t_R``).
-Clock gates and the RAMs' clock pins are not counted among the registers, and the ten RAM clock pins lie at 434.7 to 473.1 ps at SS.
-The 232 ``core_clk`` port registers lie at 398.1 to 463.9 ps at SS, within 33.3 ps of the mean, where sign-off's limit is 44.4 ps, and sign-off's ``clock_skew`` at SS is 68.5 ps (F9 sign-off).
-No TT figure was taken for F9.
+Clock gates and the RAMs' clock pins are not counted among the registers, and the ten RAM clock pins lie at 435.9 to 479.8 ps at SS in F11.
+The 232 ``core_clk`` port registers lie at 397.9 to 465.4 ps at SS, within 34.3 ps of the mean, where sign-off's limit is 44.4 ps (F11 clock report), and sign-off's ``clocks`` check passes all 16 items (F11 sign-off).
+No TT figure was taken for F11.
 
 The same report on F8's final database reads 389.3 to 498.8 ps at SS (a spread of 109.5 ps), the figures of F8's sign-off, so the report and sign-off count alike.
-F9's tree is balanced after it is built, which took the routed spread at SS from F8's 109.5 ps to 68.5 ps.
+Since F9 the tree is balanced after it is built, which took the routed spread at SS from F8's 109.5 ps to 68.5 ps in F9 and 70.6 ps in F11.
 
-The Liberty views count their arcs from the clock pin with the driving cell replaced by its transition, and give their own means (F9 Liberty): ``core_clk`` 401.3 ps at SS and 237.7 ps at FF, ``ring_clk`` 155.0 ps at SS and 90.3 ps at FF.
+The Liberty views count their arcs from the clock pin with the driving cell replaced by its transition, and give their own means (F11 Liberty): ``core_clk`` 401.7 ps at SS and 237.9 ps at FF, ``ring_clk`` 154.9 ps at SS and 90.3 ps at FF.
 A chip that times the block through the views uses those means (see ``views/README.rst``), and one that times the flat netlist uses the table above.
 
 Port timing
 -----------
 
 Every stream port is registered at the pin.
-The budgets below are the specification's ("Cutter-SCE specification", section "Timing budget"), and both SDCs assume a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each output, with minimum delays of 0 (F9 SDC).
+The budgets below are the specification's ("Cutter-SCE specification", section "Timing budget"), and both SDCs assume a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each output, with minimum delays of 0 (F11 SDC).
 A chip driver or load far from those should be timed again with the hand-off Liberty models.
 
-F9's sign-off gives its worst setup slack at SS over the whole block, +1.3 ps, on the input path from ``load_tlast`` under its 440 ps budget, and no slack by port.
-Its worst hold slack at FF (-1.5 ps) is at a RAM input inside the block, not at a port.
-The slacks by port in the table are therefore F8's, measured on the four-column layout, and the ports of the three-column layout will differ from them.
+F11's sign-off gives its worst setup slack at SS over the whole block, +3.8 ps, on the input path from ``load_tlast`` to ``u_load.load_tready`` under its 440 ps budget.
+Its worst hold slack at FF (+3.3 ps) is on a register path inside the block, not at a port.
+The slacks by port in the table come from F11 sign-off's table of the worst path at each endpoint, so an input's figure is its worst over the endpoints at which its path is the worst one.
 
-.. list-table:: Budgets and the slack that sign-off found inside them, ``func`` mode (slacks from F8 sign-off, four columns)
+.. list-table:: Budgets and the slack that sign-off found inside them, ``func`` mode (slacks from F11 sign-off)
    :header-rows: 1
 
    * - ports
@@ -369,61 +357,61 @@ The slacks by port in the table are therefore F8's, measured on the four-column 
    * - ``load_tvalid``, ``load_tlast``, ``load_tdest``, ``load_tdata``
      - ``core_clk``
      - 440 ps input delay
-     - 22.4 ps (``load_tlast``); F9: 1.3 ps (``load_tlast``)
-     - 16.6 ps (``load_tvalid``)
+     - 3.8 ps (``load_tlast``)
+     - 16.8 ps (``load_tvalid``)
    * - ``load_tready``
      - ``core_clk``
      - 440 ps output delay
-     - 182.8 ps
-     - 105.3 ps
+     - 210.8 ps
+     - 100.7 ps
    * - ``site_tvalid``, ``site_tlast``, ``site_tdata``
      - ``core_clk``
      - 400 ps input delay
-     - 44.6 ps (``site_tvalid``)
-     - 27.8 ps (``site_tvalid``)
+     - 61.1 ps (``site_tvalid``)
+     - 21.3 ps (``site_tdata[10]``)
    * - ``site_tready``
      - ``core_clk``
      - 400 ps output delay
-     - 211.2 ps
-     - 115.2 ps
+     - 231.2 ps
+     - 114.9 ps
    * - ``out_tvalid``, ``out_tlast``, ``out_tdata``
      - ``core_clk``
      - 440 ps output delay
-     - 161.6 ps (``out_tdata[21]``)
-     - 96.0 ps (``out_tdata[25]``)
+     - 202.2 ps (``out_tdata[15]``)
+     - 63.0 ps (``out_tdata[2]``)
    * - ``out_tready``
      - ``core_clk``
      - 440 ps input delay
-     - 36.8 ps
-     - 19.7 ps
+     - 25.7 ps
+     - 18.9 ps
    * - ``core_rst_n``
      - ``core_clk``
      - 440 ps input delay
-     - 10.9 ps
-     - 16.3 ps
+     - 5.6 ps
+     - 14.4 ps
    * - ``scan_in[7:0]``
      - ``core_clk``
      - 440 ps input delay
-     - 125.3 ps
-     - 14.0 ps
+     - 118.0 ps (``scan_in[2]``)
+     - 10.2 ps (``scan_in[5]``)
    * - ``ring_in_valid``, ``ring_in_data``
      - ``ring_clk``
      - 3.5 ns input delay
-     - 5,994.8 ps
-     - 25.4 ps
+     - 5,924.8 ps (``ring_in_valid``)
+     - 19.2 ps (``ring_in_data[3]``)
    * - ``ring_out_valid``, ``ring_out_data``
      - ``ring_clk``
      - 3.5 ns output delay
-     - 6,139.8 ps
-     - 125.3 ps
+     - 6,150.4 ps (``ring_out_data[7]``)
+     - 109.5 ps (``ring_out_data[4]``)
    * - ``ring_rst_n``
      - ``ring_clk``
      - 3.5 ns input delay
-     - 6,128.9 ps
-     - 40.4 ps
+     - 6,105.0 ps
+     - 106.4 ps
 
-``scan_out`` is held at 0 in ``func`` (see "Scan"), so it has no ``func`` figure, and in F9 neither has ``out_tdata[31:24]``, which is constant.
-The worst ``core_clk`` input keeps only 1.3 ps of setup at SS in F9, so the chip has to meet the 440 ps and 400 ps budgets as they stand, with no margin to borrow from the block.
+``scan_out`` is held at 0 in ``func`` (see "Scan"), so it has no ``func`` figure, and at three columns neither has ``out_tdata[31:24]``, which is constant.
+The worst ``core_clk`` inputs keep only 3.8 ps (``load_tlast``) and 5.6 ps (``core_rst_n``) of setup at SS in F11, so the chip has to meet the 440 ps and 400 ps budgets as they stand, with no margin to borrow from the block.
 
 Resets
 ------
@@ -456,7 +444,7 @@ The rules that a chip's host must keep are these:
 A host that breaks the second or third rule leaves a pass waiting for weights behind a held beat, which sets ``load_order_error``, and only a core reset ends the layer.
 
 Tiles of 16 sites are what the throughput target assumes.
-The sustained test takes 47,658 cycles in 16-site tiles, against a target of 57,750 at three columns, and 60,488 cycles in 4-site tiles (F9 sign-off, testbench ``workload`` run on RTL), so the host should fill its tiles.
+The sustained test takes 47,658 cycles in 16-site tiles, against a target of 57,750 at three columns, and 60,488 cycles in 4-site tiles (F11 sign-off, testbench ``workload`` run on RTL), so the host should fill its tiles.
 
 Control ring
 ------------
@@ -517,29 +505,28 @@ A chain of several engines has not been simulated.
 Hop timing
 ~~~~~~~~~~
 
-The ring's budget is 3.5 ns each way to the neighbouring engine, against the 10 ns ``ring_clk`` and counted from the mean ``ring_clk`` arrival at the registers (187.4 ps after the pin at SS, F9 clock report).
+The ring's budget is 3.5 ns each way to the neighbouring engine, against the 10 ns ``ring_clk`` and counted from the mean ``ring_clk`` arrival at the registers (187.3 ps after the pin at SS, F11 clock report).
 Inside the block the output is registered, and ``ring_in_*`` feeds the node's decode and the output register directly.
-F9's sign-off gives no slack at the ring ports, so the figures below are F8's.
 
-.. list-table:: Ring figures (F8 sign-off, four columns, ``func``)
+.. list-table:: Ring figures (F11 sign-off, ``func``)
    :header-rows: 1
 
    * - figure
      - value
      - corner
-   * - ``ring_out_*`` valid, after the mean ``ring_clk`` arrival (10 ns minus 3.5 ns, minus 27 ps of uncertainty, minus the 6,139.8 ps of slack)
-     - 0.333 ns at most
+   * - ``ring_out_*`` valid, after the mean ``ring_clk`` arrival (10 ns minus 3.5 ns, minus 27 ps of uncertainty, minus the 6,150.4 ps of slack)
+     - 0.323 ns at most
      - SS
-   * - ``ring_in_*`` to the capturing register, with its setup (from the 5,994.8 ps of slack)
-     - 0.478 ns
+   * - ``ring_in_*`` to the capturing register, with its setup (from the 5,924.8 ps of slack)
+     - 0.548 ns
      - SS
    * - hold slack at ``ring_out_*`` and at ``ring_in_*``, with minimum delays of 0
-     - 125.3 ps and 25.4 ps
+     - 109.5 ps and 19.2 ps
      - FF
 
-Between two engines the output budget covers the hop wire, the ``ring_clk`` skew between them and the next engine's 0.478 ns, and the input budget covers the previous engine's 0.333 ns, the skew and the wire.
-Both hold when the hop's wire delay, plus the time by which the upstream engine's ``ring_clk`` arrives after the downstream engine's, stays under 3.0 ns at SS (F8).
-For hold, the budgets alone ask that the downstream engine's ``ring_clk`` arrive no later than the upstream engine's plus the hop's minimum wire delay, and F8's hold slacks at FF add about 0.15 ns to that.
+Between two engines the output budget covers the hop wire, the ``ring_clk`` skew between them and the next engine's 0.548 ns, and the input budget covers the previous engine's 0.323 ns, the skew and the wire.
+Both hold when the hop's wire delay, plus the time by which the upstream engine's ``ring_clk`` arrives after the downstream engine's, stays under 2.95 ns at SS (F11).
+For hold, the budgets alone ask that the downstream engine's ``ring_clk`` arrive no later than the upstream engine's plus the hop's minimum wire delay, and F11's hold slacks at FF add about 0.13 ns to that.
 Two F9 engines on one ring, timed through the F9 Liberty views, keep at least 70.7 ps of setup at SS and 34.5 ps of hold at FF over the whole top (``make check-views``).
 A hop of about 100 um in a column is far inside the setup limit, so hold, which rests on the chip's ``ring_clk`` skew between neighbours, is the one to check.
 
@@ -550,7 +537,7 @@ Scan is mux-D with the kit's ``SDFH`` flops, and the chains are stitched by the 
 ``scan_in[k]`` feeds chain ``k`` and ``scan_out[k]`` ends it.
 No chain crosses a clock domain, so the block needs no lockup latch.
 
-.. list-table:: Chains (F9 scan table)
+.. list-table:: Chains (F11 scan table)
    :header-rows: 1
 
    * - chain
@@ -570,10 +557,9 @@ The 10,978 flops are every register of the block.
 Each flop's ``QN`` feeds the next flop's ``SI``, so a chain inverts once for each flop, and the chains of odd length return their data inverted.
 The scan table lists every flop in shift order, and the pattern tool must read the final netlist, which has this order.
 
-In ``shift`` mode ``scan_en`` is held at 1, both clocks run at 100 MHz, every clock gate is open through its test enable, and the scan ports have 3.5 ns budgets (F9 SDC, ``shift``).
+In ``shift`` mode ``scan_en`` is held at 1, both clocks run at 100 MHz, every clock gate is open through its test enable, and the scan ports have 3.5 ns budgets (F11 SDC, ``shift``).
 A full load of the longest chain takes 1,361 cycles, 13.6 us.
-F9's sign-off misses hold in ``shift`` at FF by 1.5 ps, at the same RAM input as in ``func`` (see "Status of the design"), and gives no other ``shift`` figure.
-In F8 the ``shift`` mode passed with setup +650.7 ps at SS, hold +0.4 ps at FF and ``scan_out`` output hold +54.4 ps at FF (F8 sign-off, four columns).
+In F11's sign-off the ``shift`` mode passes with setup +702.8 ps at SS, hold +3.3 ps at FF on the same register path as in ``func``, and ``scan_out`` output hold +52.5 ps at FF (``scan_out[2]``).
 In ``func`` mode ``scan_en`` must be 0, and each ``scan_out`` passes an AND with the scan enable, so it stays at 0.
 Joining the chains of several copies end to end crosses two clock trees, so the chip times or retimes those joins itself.
 
@@ -585,12 +571,12 @@ Known weaknesses
 
 These points come from the project overview ("Cutter-SCE", section "Known weaknesses") and from the figures above, where they concern the chip.
 
-- F9 is not signed off. Hold at FF misses by 1.5 ps at ``wd_in[68]`` of feature RAM 0 in both modes, and three more RAM write-data inputs and two scan inputs keep 3.3 to 4.3 ps, under the flow's 5 ps margin (F9 clock report). Eight to ten pins below one buffer tree exceed the 0.32 ns slew limit. A chip check with a larger derate or other parasitics will show more of these paths as misses.
-- The fix needs the ECO's hold and slew buffers, which its router has not yet routed on F9 (two whole-die calls left violations on their own nets by a count that carries earlier markers over). The views will change when that ECO lands.
-- Paths at the RAMs are timed with typical views at every corner, with twice the cells' derate (10%). F9's Vt swaps made four RAM clock buffers faster to mend hold at RAM inputs, which rests on an estimate of the RAM's hold time at FF, and the hand-off Liberty models carry the same estimate.
-- The ``core_clk`` inputs keep 1.3 ps of setup at SS in F9 (``load_tlast``), so the port budgets have almost no margin.
-- Most F9 figures by port, instance, strap or ring hop are not in the repository, and the notes give F8's four-column figures for them (port slacks, drop place and currents, power by group, idle power, ring slacks).
-- The idle ratio failed to run on F9's final netlist, and an idle engine's RAM power is not measured. In the kit's model the RAMs dominate idle power (see "Power").
-- Sign-off's DRC deck ran on 82 of F9's 408 windows, and 25,694 markers in 14 rules that stock blocks break too were not judged. ASAP7 has no LVS deck, so sign-off traces the GDS's metal and vias to the cells' pins and extracts no device, and the RAMs are black boxes taken as their LEF pins.
-- F9 ran synthesis to global routing in one session and the rest in the next under the same content keys. No single session has run ``make signoff`` from an empty build folder to the end.
+- F11's hold at FF is +3.3 ps at sign-off, on one register path (``u_load.feature_write_row[3]`` to the scan input of ``u_probe.g_bank[2].enable``), under the flow's 5 ps margin. The RAM inputs keep at least 13.0 ps once routed, after a drop of up to 30.5 ps from the global route's estimate against the 30 ps margin that the global route gave them (run record "RAM-input hold margin and sign-off's port reference (F11)"). A chip check with a larger derate or other parasitics will show these paths as misses first.
+- The ECO stage's buffer repair stays off (``ECO_BUFFERS`` = 0), because its router left violations on its own nets in F9. F11's ECO mended what routing left with Vt swaps only, so a later change that needs hold or slew buffers after routing has no routed fix yet.
+- Paths at the RAMs are timed with typical views at every corner, with twice the cells' derate (10%). F11 repairs the RAM inputs for hold at global routing to 35 ps on the estimate, which rests on an estimate of the RAM's hold time at FF, and the hand-off Liberty models carry the same estimate.
+- The ``core_clk`` inputs keep 3.8 ps (``load_tlast``) and 5.6 ps (``core_rst_n``) of setup at SS in F11, so the port budgets have almost no margin. The flow and sign-off take different reference registers for the port budgets (14.7 ps apart at SS in F11), and the ECO widens the port paths' margins by that offset.
+- Some figures by strap and for idle power are not in F11's outputs, and the notes give F8's four-column figures for them (current per strap, idle standard-cell power).
+- An idle engine's RAM power is not measured. In the kit's model the RAMs dominate idle power (see "Power").
+- Sign-off's DRC deck ran on 82 of F11's 408 windows, and 25,705 markers in 14 rules that stock blocks break too were not judged. ASAP7 has no LVS deck, so sign-off traces the GDS's metal and vias to the cells' pins and extracts no device, and the RAMs are black boxes taken as their LEF pins.
+- F11 rebuilt every stage from an empty build folder, but in several ``make`` calls, and its sign-off run found the database and the views already built. No single session has run ``make signoff`` from an empty build folder to the end.
 - The ring chain of 16 engines has not been simulated (see "Control ring").
