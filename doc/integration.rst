@@ -8,18 +8,17 @@ What is seen at the ports is specified in the interface document, "Cutter-SCE in
 Status of the design
 --------------------
 
-The block is built with three array columns, and the hand-off views committed in ``views/`` come from run F11's final database, the three-column design, committed at d1925fe (run record "RAM-input hold margin and sign-off's port reference (F11)").
+The block is built with three array columns, and the hand-off views committed in ``views/`` come from run F11's final database, the three-column design, and were committed at d1925fe (run record "RAM-input hold margin and sign-off's port reference (F11)").
 F11 runs the RTL frozen at commit 7a9e0d9 through the outline, floorplan and placement of run F9 (run record "Three columns, first full run (F9)"), whose content keys it shares through the repair after the clock tree.
 Its die, pins, pin order and supply pins are therefore F9's, and its LEF, both SDCs and the scan table are byte for byte the files that F9 built. Only the two Liberty views changed.
 F11's sign-off run ends in **SIGNOFF PASS** (29 checks passed, and ``frozen``, ``antenna``, ``levels``, ``faults`` and ``record`` not applicable), with setup +3.8 ps at SS and hold +3.3 ps at FF, so F11 is signed off by the sign-off command.
-The project's own scripts of the same run (scan shift, clock report, floorplan check, views check and targets) were still running when these notes were written.
+In the same run the scan shift simulation, the clock report, the floorplan check and the views check pass, and the own target scripts were still running when these notes were written.
 
-The last signed-off design is the four-column one, run F8: ``make signoff`` at commit fdc5ebf on the RTL of commit 48630dc, which ended in SIGNOFF PASS (run record "RAM clock swap in the ECO stage (F8)").
+Before F11, the last signed-off design was the four-column one, run F8: ``make signoff`` at commit fdc5ebf on the RTL of commit 48630dc, which ended in SIGNOFF PASS (run record "RAM clock swap in the ECO stage (F8)").
 Its outline, pins and interface differ from F11's, so F8's figures below describe that build and not the committed views.
 
 Every figure names the run it comes from, so that a later run can replace it row by row.
 "F11 sign-off" means the figures of F11's sign-off run (``make signoff SIGNOFF_CORES=12`` at commit d1925fe, recorded in ``runs/signoff.csv``), "F11 LEF", "F11 Liberty", "F11 SDC" and "F11 scan table" the committed views, and "F11 clock report" ``make clock-report CLOCK_STAGE=final`` on F11's final database.
-"F9 sign-off" means the figures of F9's sign-off run in its run record.
 Where F11's outputs give no figure for a row, the row gives F9's or F8's and says so, and "F8 sign-off" then means the figures of F8's sign-off report and timing reports at four columns.
 
 Figures at the RAMs are estimates.
@@ -527,7 +526,7 @@ Inside the block the output is registered, and ``ring_in_*`` feeds the node's de
 Between two engines the output budget covers the hop wire, the ``ring_clk`` skew between them and the next engine's 0.548 ns, and the input budget covers the previous engine's 0.323 ns, the skew and the wire.
 Both hold when the hop's wire delay, plus the time by which the upstream engine's ``ring_clk`` arrives after the downstream engine's, stays under 2.95 ns at SS (F11).
 For hold, the budgets alone ask that the downstream engine's ``ring_clk`` arrive no later than the upstream engine's plus the hop's minimum wire delay, and F11's hold slacks at FF add about 0.13 ns to that.
-Two F9 engines on one ring, timed through the F9 Liberty views, keep at least 70.7 ps of setup at SS and 34.5 ps of hold at FF over the whole top (``make check-views``).
+Two F11 engines on one ring, timed through the F11 Liberty views, keep at least 72.1 ps of setup at SS and 34.8 ps of hold at FF over the whole top, and 160.3 ps of hold across the ring link at FF (``make check-views``).
 A hop of about 100 um in a column is far inside the setup limit, so hold, which rests on the chip's ``ring_clk`` skew between neighbours, is the one to check.
 
 Scan
@@ -563,7 +562,7 @@ In F11's sign-off the ``shift`` mode passes with setup +702.8 ps at SS, hold +3.
 In ``func`` mode ``scan_en`` must be 0, and each ``scan_out`` passes an AND with the scan enable, so it stays at 0.
 Joining the chains of several copies end to end crosses two clock trees, so the chip times or retimes those joins itself.
 
-``scripts/scan_shift.py`` shifted a pattern through all nine chains of F9's final netlist with no wrong bit.
+``scripts/scan_shift.py`` shifted a pattern through all nine chains of F11's final netlist (256 bits through each ``core_clk`` chain, 1,527 through the ``ring_clk`` chain) with no wrong bit.
 No ATPG run has been made, so the fault coverage is not known, and sign-off's equivalence checks compare the netlists with ``scan_en`` at 0 and leave ``scan_out`` out.
 
 Known weaknesses
