@@ -11,8 +11,9 @@ Status of the design
 The block is built with three array columns, and the hand-off views committed in ``views/`` come from run F11's final database, the three-column design, and were committed at d1925fe (run record "RAM-input hold margin and sign-off's port reference (F11)").
 F11 runs the RTL frozen at commit 7a9e0d9 through the outline, floorplan and placement of run F9 (run record "Three columns, first full run (F9)"), whose content keys it shares through the repair after the clock tree.
 Its die, pins, pin order and supply pins are therefore F9's, and its LEF, both SDCs and the scan table are byte for byte the files that F9 built. Only the two Liberty views changed.
-F11's sign-off run ends in **SIGNOFF PASS** (29 checks passed, and ``frozen``, ``antenna``, ``levels``, ``faults`` and ``record`` not applicable), with setup +3.8 ps at SS and hold +3.3 ps at FF, so F11 is signed off by the sign-off command.
-In the same run the scan shift simulation, the clock report, the floorplan check and the views check pass, and the own target scripts were still running when these notes were written.
+In F11's sign-off run the sign-off command ends in **SIGNOFF PASS** (29 checks passed, and ``frozen``, ``antenna``, ``levels``, ``faults`` and ``record`` not applicable), with setup +3.8 ps at SS and hold +3.3 ps at FF.
+In the same run the scan shift simulation, the clock report, the floorplan check, the views check and every own target but one pass.
+The idle ratio reads 15.7% against the specification's 15% (see "Power"), so ``make signoff`` fails on that target, and F11 is signed off on every check but the idle ratio.
 
 Before F11, the last signed-off design was the four-column one, run F8: ``make signoff`` at commit fdc5ebf on the RTL of commit 48630dc, which ended in SIGNOFF PASS (run record "RAM clock swap in the ECO stage (F8)").
 Its outline, pins and interface differ from F11's, so F8's figures below describe that build and not the committed views.
@@ -256,9 +257,13 @@ Because the drops of the levels add, a chip that holds the specification's 2.5% 
      - 823.4 mW
      - F11 sign-off's power of each instance
    * - idle, standard cells
-     - 2.626 mW, 3.75 mA (12.7% of 20.734 mW over the full-load window)
-     - 42.0 mW, 60.0 mA
-     - F8 (four columns), ``scripts/idle_ratio.py`` on the final netlist, no wire parasitics
+     - 2.653 mW, 3.79 mA (15.7% of 16.933 mW over the full-load window)
+     - 42.4 mW, 60.6 mA
+     - F11, ``scripts/idle_ratio.py`` on the final netlist, no wire parasitics
+   * - idle, standard cells, scaled (estimate)
+     - 3.2 mW (15.7% of sign-off's 20.32 mW)
+     - 51 mW
+     - computed from the two F11 rows above
    * - idle, RAMs in the kit's model (estimate)
      - 31.7 mW (3.04 mW of clock-pin power and 0.13 mW of leakage for each RAM)
      - 507 mW
@@ -266,13 +271,13 @@ Because the drops of the levels add, a chip that holds the specification's 2.5% 
 
 The full-load figure is the mean over the sustained test's load window, 2,014 to 44,334 ns in F11 (2,063 to 33,156 ns and 2,395 nJ in F8).
 The idle window has the clocks running and no tile in flight, 44,511 to 48,063 ns in F11 (33,333 to 36,885 ns in F8).
-The idle ratio script reads no wire parasitics, so its absolute figures are lower than sign-off's (20.734 mW against 25.28 mW over the same window in F8).
-The idle ratio of F11's final netlist was being measured when these notes were written, and F8's 12.7% is the last ratio given here.
+The idle ratio script reads no wire parasitics, so its absolute figures are lower than sign-off's (16.933 mW against 20.32 mW over the same window in F11), and the scaled row applies its ratio to sign-off's figure.
+The ratio of 15.7% is over the specification's 15%, so the idle target fails for F11, as it did on the post-tree netlists of F9 and F10. F8's four-column design measured 12.7%.
 
 The specification's idle limit counts standard cells only.
 The RAMs' clocks come from the free-running register tree, and the kit's RAM model puts its whole dynamic power on the clock pin (2.69 pJ a cycle, whether ``ce_in`` is high or not), so in that model each RAM draws about 3.04 mW whenever ``core_clk`` runs (F11).
 No run has measured the RAMs over the idle window, and the row above is computed from F11 sign-off's figure for each RAM over the full-load window, which is its clock-pin power.
-For the package budget, an idle engine is therefore about 35 mW in the kit's model (F11's RAMs and F8's idle standard cells), of which the RAMs are about 90%, and a production RAM's standby power would replace that estimate.
+For the package budget, an idle engine is therefore about 35 mW in the kit's model in F11, of which the RAMs are about 90%, and a production RAM's standby power would replace that estimate.
 Sign-off computes power at the typical corner only, so no figure is given at SS or FF.
 
 Clocks
@@ -574,8 +579,8 @@ These points come from the project overview ("Cutter-SCE", section "Known weakne
 - The ECO stage's buffer repair stays off (``ECO_BUFFERS`` = 0), because its router left violations on its own nets in F9. F11's ECO mended what routing left with Vt swaps only, so a later change that needs hold or slew buffers after routing has no routed fix yet.
 - Paths at the RAMs are timed with typical views at every corner, with twice the cells' derate (10%). F11 repairs the RAM inputs for hold at global routing to 35 ps on the estimate, which rests on an estimate of the RAM's hold time at FF, and the hand-off Liberty models carry the same estimate.
 - The ``core_clk`` inputs keep 3.8 ps (``load_tlast``) and 5.6 ps (``core_rst_n``) of setup at SS in F11, so the port budgets have almost no margin. The flow and sign-off take different reference registers for the port budgets (14.7 ps apart at SS in F11), and the ECO widens the port paths' margins by that offset.
-- Some figures by strap and for idle power are not in F11's outputs, and the notes give F8's four-column figures for them (current per strap, idle standard-cell power).
-- An idle engine's RAM power is not measured. In the kit's model the RAMs dominate idle power (see "Power").
+- The idle ratio is 15.7% on F11's final netlist, over the specification's 15%, and it is the one own target that fails in F11's sign-off run. An idle engine's RAM power is not measured, and in the kit's model the RAMs dominate idle power (see "Power").
+- F11's outputs give no current by strap, and the notes give F8's four-column figures for it.
 - Sign-off's DRC deck ran on 82 of F11's 408 windows, and 25,705 markers in 14 rules that stock blocks break too were not judged. ASAP7 has no LVS deck, so sign-off traces the GDS's metal and vias to the cells' pins and extracts no device, and the RAMs are black boxes taken as their LEF pins.
 - F11 rebuilt every stage from an empty build folder, but in several ``make`` calls, and its sign-off run found the database and the views already built. No single session has run ``make signoff`` from an empty build folder to the end.
 - The ring chain of 16 engines has not been simulated (see "Control ring").
