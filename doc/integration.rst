@@ -20,7 +20,7 @@ Its outline, pins and interface differ from F11's, so F8's figures below describ
 
 Every figure names the run it comes from, so that a later run can replace it row by row.
 "F11 sign-off" means the figures of F11's sign-off run (``make signoff SIGNOFF_CORES=12`` at commit d1925fe, recorded in ``runs/signoff.csv``), "F11 LEF", "F11 Liberty", "F11 SDC" and "F11 scan table" the committed views, and "F11 clock report" ``make clock-report CLOCK_STAGE=final`` on F11's final database.
-Where F11's outputs give no figure for a row, the row gives F9's or F8's and says so, and "F8 sign-off" then means the figures of F8's sign-off report and timing reports at four columns.
+Where F11's outputs give no figure, the text gives F9's or F8's and says so, and F8's figures come from its sign-off report and timing reports at four columns.
 
 Figures at the RAMs are estimates.
 The kit's RAMs (``fakeram7_256x34``, ``fakeram_256x128``) have typical timing views only, which sign-off uses at every corner, and their power comes from the kit's model plus the specification's per-macro figures.
