@@ -5,7 +5,7 @@ Before any design work, the plan was checked against the requirements by working
 Each finding below has a failing case that shows it, and the plan was changed for every finding except R14.
 Findings R17 to R22 came from a second reading of the plan and from the RTL's own checks, after the RTL was written. R17 to R19 and R22 needed changes to the RTL and the interface or the specification, and R20 and R21 were already handled by the RTL and only needed a directed test and a rule in the interface.
 Findings R23 to R27 came from a review of the weight fetch and control changes (R17 to R19 and R22), made the same way by working cases through the changed design, some of them in simulation. R23, R24 and R27 were fixed, R25 stands as a stated trade-off, and R26 is partly open.
-Findings R28 to R35 came from a reading of run F8's records, constraints, flow scripts and layout picture, and R36 to R38 from a review of the change to three array columns, made by working cases through the three-column RTL, the interface and the model, some of them in simulation.
+Findings R28 to R35 came from a reading of run F8's records, constraints, flow scripts and layout picture, and R36 to R38 from a review of the change to three array columns, made by working cases through the three-column RTL, the interface and the model, some of them in simulation. R39 came from F11's first sign-off run.
 Twelve findings are serious (R1, R3, R4, R6, R7, R8, R18, R20, R22, R23, R28 and R29).
 
 The covering runs named here are runs of the top-level testbench and of the flow.
@@ -194,13 +194,13 @@ The status column gives the last result, from the bench through ``signoff run --
      - The ECO stage cannot insert a cell. With buffer repair on, its router stopped with DRT-1231 at pins whose nets it had not been asked to route, in every attempt on runs F4 to F6, so only Vt swaps were used.
      - The cause is traced in the ECO's run record, and the stage's buffer repair is on again once an ECO run routes its buffers.
      - The ECO stage of the next routed run, with ``ECO_BUFFERS`` = 1.
-     - cause found (scan-flop D and SI pins whose M2 bar a tile edge of a later router pass cuts, where detailed routing left a wire split on that edge; ``runs/f8_eco_buffers.rst``); the stage now clears such pins and routes one pass at a time. In F9 the buffer ECO met no DRT-1231 stop, but its two router calls (32 minutes each) counted 71 and then 203 violations on their own nets, a count that carries the earlier call's markers over, so it was stopped and ``ECO_BUFFERS`` stays 0 (``runs/f9_three_columns.rst``); open
+     - cause found (scan-flop D and SI pins whose M2 bar a tile edge of a later router pass cuts, where detailed routing left a wire split on that edge; ``runs/f8_eco_buffers.rst``); the stage now clears such pins and routes one pass at a time. In F9 the buffer ECO met no DRT-1231 stop, but its two router calls (32 minutes each) counted 71 and then 203 violations on their own nets, a count that carries the earlier call's markers over, so it was stopped and ``ECO_BUFFERS`` stays 0 (``runs/f9_three_columns.rst``). F11 meets hold and slew without buffers in the ECO, by the RAM-input margin at global route, so no buffer ECO was run again; open
    * - R30
      - moderate
      - Hold at FF passed sign-off by 0.4 ps (F8, ``u_gather.g_bank[3].channel_high[3]`` to ``channel_low[3]``), under the flow's own margin of 5 ps, because the ECO could only swap Vt.
      - With R29 mended, every path at FF keeps 5 ps, or the paths that do not are listed with their reason.
      - Sign-off of the next routed run, and the clock report's list of hold endpoints under 5 ps at FF.
-     - F9 with Vt swaps alone: hold -1.5 ps at FF on ``u_gather.g_bank[0].u_feature_bank/u_ram/wd_in[68]``, and five more endpoints (three RAM inputs, two scan inputs) between 3.3 and 4.4 ps, listed in ``runs/f9_three_columns.rst``; a pending row in ``signoff/pending``; F10 adds a hold top-up at global route (hold there from -1.5 to +5.1 ps, ``runs/f10_hold_topup.rst``), not yet routed; open until a routed run keeps the margin
+     - F9 with Vt swaps alone: hold -1.5 ps at FF on ``u_gather.g_bank[0].u_feature_bank/u_ram/wd_in[68]``, and five more endpoints (three RAM inputs, two scan inputs) between 3.3 and 4.4 ps, listed in ``runs/f9_three_columns.rst``; a pending row in ``signoff/pending``; F10 adds a hold top-up at global route (hold there from -1.5 to +5.1 ps, ``runs/f10_hold_topup.rst``), and once routed still leaves three RAMs under 5 ps after its Vt swaps. F11 repairs RAM inputs at global route to 35 ps on the estimate, which covers their measured drop to the routed extraction (30.5 ps at worst, 10.5 ps median), and passes hold at FF at sign-off with Vt swaps alone (``runs/f11_ram_hold_margin.rst``); the endpoints under 5 ps are listed there; closed for sign-off, the 5 ps margin as listed
    * - R31
      - moderate
      - ``core_clk`` spreads over 109.9 ps at SS (insertion 249.3 to 359.3 ps) on a core of 238 x 170 um, about 12% of the period. It spends setup margin and hides hold risk, although the port-register check passes.
@@ -249,3 +249,9 @@ The status column gives the last result, from the bench through ``signoff run --
      - None in the RTL, since masking would add logic for a host error. The interface says that the host sends zero weights and a zero scale for that column, so its byte is zero.
      - Bit-exact runs with the model's packets, which send zeros there.
      - fixed in the interface
+   * - R39
+     - moderate
+     - The flow and sign-off time the port budgets against different registers. The SDC takes the reference register at the mean clock arrival when it is read, which the flow does before parasitics and with both corners loaded, while sign-off reads one corner at a time on its extraction. On F11's first final database ``core_rst_n`` to ``u_weight.g_bank[1].enable`` read +11.2 ps in the flow and -5.3 ps at sign-off (448.4 against 464.9 ps of reference latency at SS), with every cell and wire delay equal.
+     - The ECO measures at each corner the offset of the register that sign-off takes from the flow's own and widens the margins of the port paths that it makes worse. Reading the SDC again after the parasitics was tried and dropped, since OpenSTA cannot safely replace an input delay that has a reference pin.
+     - The ECO stage (``FLW-0104``) and sign-off's ``slack`` check.
+     - F11: offsets 14.7 ps at SS and 10.8 ps at FF, one input path repaired, setup at SS passes at sign-off (``runs/f11_ram_hold_margin.rst``)
