@@ -13,7 +13,7 @@ F11 runs the RTL frozen at commit 7a9e0d9 through the outline, floorplan and pla
 Its die, pins, pin order and supply pins are therefore F9's, and its LEF, both SDCs and the scan table are byte for byte the files that F9 built. Only the two Liberty views changed.
 In F11's sign-off run the sign-off command ends in **SIGNOFF PASS** (29 checks passed, and ``frozen``, ``antenna``, ``levels``, ``faults`` and ``record`` not applicable), with setup +3.8 ps at SS and hold +3.3 ps at FF.
 In the same run the scan shift simulation, the clock report, the floorplan check, the views check and every own target but one pass.
-The idle ratio reads 15.7% against the specification's 15% (see "Power"), so ``make signoff`` fails on that target, and F11 is signed off on every check but the idle ratio.
+The idle ratio reads 15.7% against the specification's 15% (see "Power"), so ``make signoff`` fails on that target, and F11 is not signed off in full.
 
 Before F11, the last signed-off design was the four-column one, run F8: ``make signoff`` at commit fdc5ebf on the RTL of commit 48630dc, which ended in SIGNOFF PASS (run record "RAM clock swap in the ECO stage (F8)").
 Its outline, pins and interface differ from F11's, so F8's figures below describe that build and not the committed views.
