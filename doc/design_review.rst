@@ -5,7 +5,7 @@ Before any design work, the plan was checked against the requirements by working
 Each finding below has a failing case that shows it, and the plan was changed for every finding except R14.
 Findings R17 to R22 came from a second reading of the plan and from the RTL's own checks, after the RTL was written. R17 to R19 and R22 needed changes to the RTL and the interface or the specification, and R20 and R21 were already handled by the RTL and only needed a directed test and a rule in the interface.
 Findings R23 to R27 came from a review of the weight fetch and control changes (R17 to R19 and R22), made the same way by working cases through the changed design, some of them in simulation. R23, R24 and R27 were fixed, R25 stands as a stated trade-off, and R26 is partly open.
-Findings R28 to R35 came from a reading of run F8's records, constraints, flow scripts and layout picture, and R36 to R38 from a review of the change to three array columns, made by working cases through the three-column RTL, the interface and the model, some of them in simulation. R39 came from F11's first sign-off run.
+Findings R28 to R35 came from a reading of run F8's records, constraints, flow scripts and layout picture, and R36 to R38 from a review of the change to three array columns, made by working cases through the three-column RTL, the interface and the model, some of them in simulation. R39 came from F11's first sign-off run, and R40 from a breakdown of F11's idle power by group of cells.
 Twelve findings are serious (R1, R3, R4, R6, R7, R8, R18, R20, R22, R23, R28 and R29).
 
 The covering runs named here are runs of the top-level testbench and of the flow.
@@ -255,3 +255,9 @@ The status column gives the last result, from the bench through ``signoff run --
      - The ECO measures at each corner the offset of the register that sign-off takes from the flow's own and widens the margins of the port paths that it makes worse. Reading the SDC again after the parasitics was tried and dropped, since OpenSTA cannot safely replace an input delay that has a reference pin.
      - The ECO stage (``FLW-0104``) and sign-off's ``slack`` check.
      - F11: offsets 14.7 ps at SS and 10.8 ps at FF, one input path repaired, setup at SS passes at sign-off (``runs/f11_ram_hold_margin.rst``)
+   * - R40
+     - moderate
+     - The idle ratio missed requirement 9 on F11's final netlist: 15.7% (2.653 mW in the idle window against 16.933 mW at full load). By group (``make idle-breakdown``), the idle window's standard-cell power was 1.019 mW in the tree builder's buffers, 0.678 mW in the 495 free-running registers, 0.552 mW in the 115 delay and balance buffers, 0.202 mW in the RAMs' clock buffers and 0.202 mW in the rest. The delay lines pad the free-running branches to the latency of the gated ones, so they toggle at idle, and they were all BUFx12, whose own internal power is most of their share, although a delay line needs delay and not drive.
+     - The clock-tree stage makes every delay or balance buffer that drives only up to three inputs of tree buffers or clock gates within 15 um a BUFx2 (``flow/cts.tcl``, "Delay lines"), before the delay chains are trimmed and in each balance round, so that the balance measures the delays that these cells give; the last buffer of a register group's own chain stays BUFx12. RTL and clock gating are unchanged. Swapping the masters in F11's final netlist, with its activity, gave 13.7% (2.242 against 16.361 mW) before any layout was built.
+     - The idle-ratio target on the next final database, the clock report's skew and slew, and sign-off.
+     - open until F12's final database is measured

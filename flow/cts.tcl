@@ -123,6 +123,58 @@ foreach inst [$block getInsts] {
 global_connect
 utl::info FLW 53 "$moved leaf buffers moved to their flops, $split of them cut into pieces of 30 um at most"
 
+# Delay lines
+# The tree builder pads branches with chains of its tree buffer, BUFx12, about 30 ps each at the slow corner (run
+# F11's balance log), and the padded branches are those of the free-running registers and clock gates, which
+# toggle whether the engine works or not. On F11's final netlist the 70 delay and balance buffers that toggle in
+# the workload's idle window drew 0.55 mW of its 2.65 mW of standard-cell power, most of it the BUFx12's own
+# internal power (runs/f12_delay_lines.rst). A buffer on a delay line needs delay, not drive: one that drives
+# nothing but up to three inputs of tree buffers or clock gates, within 15 um of it, is made BUFx2 (0.52 fF
+# input against 1.16), here and in each balance round below, and it goes back to BUFx12 if its loads outgrow
+# that. The steps below measure the delays that these cells give.
+set delay_buffer BUFx2_ASAP7_75t_L
+set delay_master [[ord::get_db] findMaster $delay_buffer]
+set tree_master [[ord::get_db] findMaster $tree_buffer]
+if {$delay_master eq "NULL" || $tree_master eq "NULL"} {
+  error "no master for $delay_buffer or $tree_buffer"
+}
+proc delay_line_load {inst} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
+  lassign [$inst getLocation] x y
+  set xs [list $x]
+  set ys [list $y]
+  set count 0
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set master [[$pin getInst] getMaster]
+    if {[$master isBlock] || ![regexp {^(BUF|ICG)} [$master getName]]} { return 0 }
+    incr count
+    lassign [$pin getAvgXY] found pin_x pin_y
+    lappend xs $pin_x
+    lappend ys $pin_y
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  expr {$count >= 1 && $count <= 3 && $span <= [dbu 15]}
+}
+proc delay_lines {label} {
+  global block delay_master tree_master
+  set small 0
+  set large 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(delaybuf|balance_buffer)} [$inst getName]]} continue
+    set master [$inst getMaster]
+    if {$master ne $delay_master && $master ne $tree_master} continue
+    set wanted [expr {[delay_line_load $inst] ? $delay_master : $tree_master}]
+    if {$master ne $wanted && ![$inst swapMaster $wanted]} {
+      error "[$inst getName]: [$wanted getName] does not fit"
+    }
+    if {$wanted eq $delay_master} { incr small } else { incr large }
+  }
+  utl::info FLW 57 "delay lines, $label: $small delay and balance buffers of [$delay_master getName], $large of [$tree_master getName]"
+}
+delay_lines "after the tree"
+
 # Delay chains
 # The tree builder pads every branch to the latest clock-gate subtree with chains of delay buffers, and
 # overshoots: the free-running registers came out about 40 ps later than the mean. A buffer whose subtree
@@ -431,10 +483,10 @@ proc clock_input {inst} {
   }
   return NULL
 }
-set tree_master [[ord::get_db] findMaster $tree_buffer]
 set balance_index 0
 set step ""
 for {set round 1} {$round <= 3} {incr round} {
+  if {$round > 1} { delay_lines "before balance round $round" }
   estimate_parasitics -placement
   set groups {}
   set registers {}
@@ -456,11 +508,13 @@ for {set round 1} {$round <= 3} {incr round} {
     set target [lindex $sorted [expr {int(0.95 * [llength $sorted])}]]
   }
 
-  # The delay of one inserted buffer: first that of the tree builder's delay buffers, then that of the last round's.
+  # The delay of one inserted buffer: first that of the tree builder's delay buffers, then that of the last round's,
+  # each counted on the delay-line cells alone, since all but the last of a register group's own buffers are such.
   set delays {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match [expr {$round == 1 ? "delaybuf*" : "balance_buffer_*"}] $name]} continue
+    if {[$inst getMaster] ne $delay_master} continue
     lappend delays [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
   }
   if {[llength $delays]} {
@@ -552,7 +606,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set source [$input getNet]
     lassign [$inst getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
-      set buffer [odb::dbInst_create $block $tree_master balance_buffer_$balance_index]
+      set buffer [odb::dbInst_create $block $delay_master balance_buffer_$balance_index]
       set wire [odb::dbNet_create $block balance_clock_$balance_index]
       $wire setSigType CLOCK
       $buffer setLocation $x $y
@@ -579,7 +633,8 @@ for {set round 1} {$round <= 3} {incr round} {
     lassign [[lindex $members 0] getAvgXY] found x y
     set source $net
     for {set index 0} {$index < $count} {incr index} {
-      set buffer [odb::dbInst_create $block $tree_master balance_buffer_$balance_index]
+      set master [expr {$index < $count - 1 ? $delay_master : $tree_master}]
+      set buffer [odb::dbInst_create $block $master balance_buffer_$balance_index]
       set wire [odb::dbNet_create $block balance_clock_$balance_index]
       $wire setSigType CLOCK
       $buffer setLocation [expr {int($x)}] [expr {int($y)}]

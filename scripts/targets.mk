@@ -61,6 +61,11 @@ idle-ratio: $(final_built)
 sustained-netlist: $(final_built)
 	@$(call target_run,scripts/sustained_netlist.sh $(final_input) $(SIGNOFF_OUT))
 
+# Standard-cell power of both windows by group of cells, from the idle-ratio check's files (a diagnosis, no target)
+.PHONY: idle-breakdown
+idle-breakdown:
+	python3 scripts/idle_breakdown.py
+
 # It takes the database's date, so that a signoff log written after the database counts as current.
 $(final_netlist): $(FINAL_ODB)
 	mkdir -p $(TARGETS_OUT)
