@@ -18,3 +18,6 @@ read_saif -scope $env(POWER_SCOPE) $env(POWER_SAIF)
 report_activity_annotation
 puts "leaf cells [llength [get_cells *]]"
 report_power -digits 6 -format json > $env(POWER_JSON)
+if {[info exists env(POWER_INSTANCES)]} {
+  report_power -instances [get_cells *] -digits 9 > $env(POWER_INSTANCES)
+}

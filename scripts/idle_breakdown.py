@@ -1,12 +1,7 @@
 #!/usr/bin/env python3
-"""Standard-cell power of the idle and full-load windows by group of cells, from the files of the idle-ratio check.
+"""Standard-cell power of the idle and full-load windows by group of cells, from the idle-ratio check's files.
 
-A diagnosis, not a check: it reads what scripts/idle_ratio.py left in build/targets/idle_ratio (the renamed netlist
-and the two trimmed SAIF files), times each instance's power at the typical corner in OpenSTA, and sums it by group:
-the tree builder's buffers, the delay lines (delay and balance buffers), the RAMs' own clock buffers, the other
-buffers that the clock-tree stage adds, clock gates, registers behind a clock gate, free-running registers, and the
-rest of the logic. The RAMs are listed apart, since the idle ratio counts standard cells only. Any file or figure
-that is missing, or an instance that it cannot place in a group, stops it with an error.
+A diagnosis, not a check. The RAMs are listed apart, since the idle ratio counts standard cells only.
 """
 
 import collections
@@ -19,24 +14,6 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 OUT = ROOT / "build/targets/idle_ratio"
 SCOPE = "power_window/bench/dut"
-
-TCL = """
-set kit $env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO OA SIMPLE INVBUF} {
-    read_liberty [glob $kit/asap7sc7p5t_${group}_${vt}_TT_nldm_2*.lib.gz]
-  }
-  read_liberty $kit/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
-}
-read_liberty $kit/fakeram7_256x34.lib
-read_liberty $kit/fakeram_256x128.lib
-read_verilog $env(POWER_NETLIST)
-link_design cutter_sce
-read_sdc constraints/func.sdc
-read_saif -scope $env(POWER_SCOPE) $env(POWER_SAIF)
-puts "leaf cells [llength [get_cells *]]"
-report_power -instances [get_cells *] -digits 9
-"""
 
 GROUPS = [
     "tree builder's buffers",
@@ -69,13 +46,17 @@ def parse_netlist(path):
 
 
 def instance_power(saif, name):
-    env = dict(os.environ, POWER_NETLIST=str(OUT / "netlist.v"), POWER_SAIF=str(saif), POWER_SCOPE=SCOPE)
-    run = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", "/dev/stdin"], input=TCL, env=env,
-                         capture_output=True, text=True, cwd=ROOT)
+    report = OUT / f"breakdown_{name}.txt"
+    env = dict(os.environ, POWER_NETLIST=str(OUT / "netlist.v"), POWER_SAIF=str(saif), POWER_SCOPE=SCOPE,
+               POWER_SDC="constraints/func.sdc", POWER_JSON=str(OUT / f"breakdown_{name}.json"),
+               POWER_INSTANCES=str(report))
+    report.unlink(missing_ok=True)
+    run = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", "scripts/cell_power.tcl"],
+                         env=env, capture_output=True, text=True, cwd=ROOT)
     (OUT / f"breakdown_{name}.log").write_text(run.stdout + run.stderr)
     cells = re.search(r"^leaf cells (\d+)$", run.stdout, re.M)
     power = {}
-    for line in run.stdout.splitlines():
+    for line in report.read_text().splitlines() if report.is_file() else []:
         fields = line.split()
         if len(fields) == 5 and re.fullmatch(r"[-+.\de]+", fields[3]) and "e" in fields[3]:
             power[fields[4].replace("\\", "")] = float(fields[3])
@@ -144,7 +125,7 @@ for inst in cells:
         sums[name][kind] += windows[name][inst]
 
 standard = {name: sum(sums[name][kind] for kind in GROUPS) for name in windows}
-lines = [f"# Standard-cell power by group, typical corner, from {OUT / 'netlist.v'} (scripts/idle_breakdown.py)",
+lines = [f"# Standard-cell power by group, typical corner, from {(OUT / 'netlist.v').relative_to(ROOT)} (scripts/idle_breakdown.py)",
          f"{'group':26s} {'cells':>6s} {'idle mW':>9s} {'load mW':>9s} {'of idle':>8s}"]
 for kind in GROUPS:
     lines.append(f"{kind:26s} {counts[kind]:6d} {sums['idle'][kind] * 1e3:9.3f} {sums['load'][kind] * 1e3:9.3f} "
