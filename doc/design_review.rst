@@ -200,13 +200,13 @@ The status column gives the last result, from the bench through ``signoff run --
      - Hold at FF passed sign-off by 0.4 ps (F8, ``u_gather.g_bank[3].channel_high[3]`` to ``channel_low[3]``), under the flow's own margin of 5 ps, because the ECO could only swap Vt.
      - With R29 mended, every path at FF keeps 5 ps, or the paths that do not are listed with their reason.
      - Sign-off of the next routed run, and the clock report's list of hold endpoints under 5 ps at FF.
-     - F9 with Vt swaps alone: hold -1.5 ps at FF on ``u_gather.g_bank[0].u_feature_bank/u_ram/wd_in[68]``, and five more endpoints (three RAM inputs, two scan inputs) between 3.3 and 4.4 ps, listed in ``runs/f9_three_columns.rst``; a pending row in ``signoff/pending``; F10 adds a hold top-up at global route (hold there from -1.5 to +5.1 ps, ``runs/f10_hold_topup.rst``), and once routed still leaves three RAMs under 5 ps after its Vt swaps. F11 repairs RAM inputs at global route to 35 ps on the estimate, which covers their measured drop to the routed extraction (30.5 ps at worst, 10.5 ps median), and passes hold at FF at sign-off with Vt swaps alone (``runs/f11_ram_hold_margin.rst``); the endpoints under 5 ps are listed there; closed for sign-off, the 5 ps margin as listed
+     - F9 with Vt swaps alone: hold -1.5 ps at FF on ``u_gather.g_bank[0].u_feature_bank/u_ram/wd_in[68]``, and five more endpoints (three RAM inputs, two scan inputs) between 3.3 and 4.4 ps, listed in ``runs/f9_three_columns.rst``; a pending row in ``signoff/pending``; F10 adds a hold top-up at global route (hold there from -1.5 to +5.1 ps, ``runs/f10_hold_topup.rst``), and once routed still leaves three RAMs under 5 ps after its Vt swaps. F11 repairs RAM inputs at global route to 35 ps on the estimate, which covers their measured drop to the routed extraction (30.5 ps at worst, 10.5 ps median), and passes hold at FF at sign-off with Vt swaps alone (``runs/f11_ram_hold_margin.rst``); the endpoints under 5 ps are listed there; closed for sign-off, the 5 ps margin as listed. F12 passes hold at FF at sign-off by 5.1 ps, and its clock report finds no endpoint under 5 ps (``runs/f12_delay_lines.rst``)
    * - R31
      - moderate
      - ``core_clk`` spreads over 109.9 ps at SS (insertion 249.3 to 359.3 ps) on a core of 238 x 170 um, about 12% of the period. It spends setup margin and hides hold risk, although the port-register check passes.
      - The clock report gives skew and insertion by branch type (free-running, gated, RAM, port), and the tree script cuts the spread that its structure causes.
      - ``scripts/clock_report.tcl`` on the final database of the next routed run, against F8's.
-     - T1 from F8's placement: 126.5 to 67.3 ps at SS at the tree stage, port registers within 13.1 ps of the mean; F9 after the tree 466.1 to 531.7 ps (placement parasitics); the clock report now reads the extracted wires, and F8's final database reads 109.5 ps. F9's final database: 398.1 to 466.6 ps at SS (68.5 ps; free-running 40.5, gated 57.0, port registers 65.8, RAMs 38.3) and 56.6 ps at FF; closed
+     - T1 from F8's placement: 126.5 to 67.3 ps at SS at the tree stage, port registers within 13.1 ps of the mean; F9 after the tree 466.1 to 531.7 ps (placement parasitics); the clock report now reads the extracted wires, and F8's final database reads 109.5 ps. F9's final database: 398.1 to 466.6 ps at SS (68.5 ps; free-running 40.5, gated 57.0, port registers 65.8, RAMs 38.3) and 56.6 ps at FF; F12's, with delay lines of BUFx2 (R40): 416.2 to 461.6 ps at SS (45.4 ps; free-running 28.5, gated 45.4, port registers 33.0, RAMs 27.9) and 33.9 ps at FF; closed
    * - R32
      - moderate
      - The feature read registers of banks 2 and 3 were placed as far as the east edge, because the channels between the RAM pairs are soft-blocked, so the stage 7 to 8 wires ran well past the plan's 120 um. In runs P5 and P6 bank 2's read registers were among the worst setup endpoints.
@@ -254,10 +254,10 @@ The status column gives the last result, from the bench through ``signoff run --
      - The flow and sign-off time the port budgets against different registers. The SDC takes the reference register at the mean clock arrival when it is read, which the flow does before parasitics and with both corners loaded, while sign-off reads one corner at a time on its extraction. On F11's first final database ``core_rst_n`` to ``u_weight.g_bank[1].enable`` read +11.2 ps in the flow and -5.3 ps at sign-off (448.4 against 464.9 ps of reference latency at SS), with every cell and wire delay equal.
      - The ECO measures at each corner the offset of the register that sign-off takes from the flow's own and widens the margins of the port paths that it makes worse. Reading the SDC again after the parasitics was tried and dropped, since OpenSTA cannot safely replace an input delay that has a reference pin.
      - The ECO stage (``FLW-0104``) and sign-off's ``slack`` check.
-     - F11: offsets 14.7 ps at SS and 10.8 ps at FF, one input path repaired, setup at SS passes at sign-off (``runs/f11_ram_hold_margin.rst``)
+     - F11: offsets 14.7 ps at SS and 10.8 ps at FF, one input path repaired, setup at SS passes at sign-off (``runs/f11_ram_hold_margin.rst``); F12: 15.4 and 10.4 ps, setup at SS +9.9 ps at sign-off
    * - R40
      - moderate
      - The idle ratio missed requirement 9 on F11's final netlist: 15.7% (2.653 mW in the idle window against 16.933 mW at full load). By group (``make idle-breakdown``), the idle window's standard-cell power was 1.019 mW in the tree builder's buffers, 0.678 mW in the 495 free-running registers, 0.552 mW in the 115 delay and balance buffers, 0.202 mW in the RAMs' clock buffers and 0.202 mW in the rest. The delay lines pad the free-running branches to the latency of the gated ones, so they toggle at idle, and they were all BUFx12, whose own internal power is most of their share, although a delay line needs delay and not drive.
      - The clock-tree stage makes every delay or balance buffer that drives only up to three inputs of tree buffers or clock gates within 15 um a BUFx2 (``flow/cts.tcl``, "Delay lines"), before the delay chains are trimmed and in each balance round, so that the balance measures the delays that these cells give; the last buffer of a register group's own chain stays BUFx12. RTL and clock gating are unchanged. Swapping the masters in F11's final netlist, with its activity, gave 13.7% (2.242 against 16.361 mW) before any layout was built.
      - The idle-ratio target on the next final database, the clock report's skew and slew, and sign-off.
-     - open until F12's final database is measured
+     - F12: 14.6% on the final netlist (2.419 against 16.571 mW), the delay lines at 0.334 mW at idle; sign-off passes with setup +9.9 ps and hold +5.1 ps, and the spread at the registers falls from 70.6 to 45.4 ps at SS (``runs/f12_delay_lines.rst``); closed
