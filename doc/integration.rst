@@ -585,7 +585,7 @@ Known weaknesses
 
 These points come from the project overview ("Cutter-SCE", section "Known weaknesses") and from the figures above, where they concern the chip.
 
-- F12's hold at FF is +5.1 ps at sign-off, on a register path (``u_site.fill_count[4]`` to ``u_site.tile_sites[4]``), just over the flow's 5 ps margin, and the F12 clock report finds no endpoint under 5 ps at FF. The RAM inputs keep at least 18.6 ps once routed (``addr_in[3]`` of weight bank 1), after a drop of up to 26.7 ps from the global route's estimate against the 30 ps margin that the global route gave them (F11: 13.0 ps after a drop of 30.5 ps, run record "RAM-input hold margin and sign-off's port reference (F11)"). ``make ram-hold`` was not run on F12, so these two figures are computed as that script computes them, from F12 sign-off's hold slack at FF of each of the 1,004 RAM inputs against the global route's listing. A chip check with a larger derate or other parasitics will show these paths as misses first.
+- F12's hold at FF is +5.1 ps at sign-off, on a register path (``u_site.fill_count[4]`` to ``u_site.tile_sites[4]``), just over the flow's 5 ps margin, and the F12 clock report finds no endpoint under 5 ps at FF. The RAM inputs keep at least 18.6 ps once routed (``addr_in[3]`` of weight bank 1), after a drop of up to 26.7 ps from the global route's estimate against the 30 ps margin that the global route gave them (F11: 13.0 ps after a drop of 30.5 ps, run record "RAM-input hold margin and sign-off's port reference (F11)"). Both figures are ``make ram-hold``'s on F12's final database (run record "Delay lines of small buffers for the idle power (F12)"), and F12 sign-off's hold slacks at the 1,004 RAM inputs give the same. A chip check with a larger derate or other parasitics will show these paths as misses first.
 - The ECO stage's buffer repair stays off (``ECO_BUFFERS`` = 0), because its router left violations on its own nets in F9. F12's ECO, like F11's, mended what routing left with Vt swaps only, so a later change that needs hold or slew buffers after routing has no routed fix yet.
 - Paths at the RAMs are timed with typical views at every corner, with twice the cells' derate (10%). F11 and F12 repair the RAM inputs for hold at global routing to 35 ps on the estimate, which rests on an estimate of the RAM's hold time at FF, and the hand-off Liberty models carry the same estimate.
 - The ``core_clk`` inputs keep 9.9 ps (``load_tlast``) and 10.9 ps (``core_rst_n``) of setup at SS in F12, so the port budgets have little margin. The flow and sign-off take different reference registers for the port budgets (15.4 ps apart at SS in F12, 14.7 ps in F11), and the ECO widens the port paths' margins by that offset.
