@@ -8,7 +8,7 @@ What is seen at the ports is specified in the interface document, "Cutter-SCE in
 Status of the design
 --------------------
 
-The block is built with three array columns, and the hand-off views committed in ``views/`` come from run F12's final database, the three-column design, and were committed at 7896fb8 (run record "Delay lines of small buffers for the idle power (F12)").
+Release 1.0 is run F12's design (release note "Cutter-SCE release 1.0"). The block is built with three array columns, and the hand-off views committed in ``views/`` come from run F12's final database, the three-column design, and were committed at 7896fb8 (run record "Delay lines of small buffers for the idle power (F12)").
 F12 runs the RTL frozen at commit 7a9e0d9 and takes run F11's databases through detailed placement under the same content keys, which F11 in turn shares with run F9 (run record "Three columns, first full run (F9)").
 From the clock tree on, every stage ran again, and the one change is that the clock-tree stage builds its delay lines of ``BUFx2_ASAP7_75t_L`` instead of ``BUFx12_ASAP7_75t_L`` (design review R40), which lowers the idle power.
 Its die, pins, pin order and supply pins are therefore F9's and F11's, and its LEF and scan table are byte for byte the files that F11 built.

@@ -271,6 +271,46 @@ On the final netlist the idle ratio reads 2.419 mW at idle against 16.571 mW at 
 By group (``make idle-breakdown`` on the final netlist) it is the post-tree reading within a few microwatts: the delay lines draw 0.334 mW at idle, and the free-running tree (1.002 mW) and the free-running registers (0.677 mW) are now most of it.
 The 29 delay buffers that stay BUFx12 and the RAMs' own clock buffers (0.202 mW) are what a further change to the tree could still cut.
 
+Release runs
+------------
+
+On the same database, ``signoff run signoff/cutter_sce.toml --release -j 8 --out build/signoff/release``, without ``--record``, ended in SIGNOFF PASS, and its record check found the run's figures within 2% of ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1656 s
+   PASS  drc          3 of 3 items passed, 1688 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS cutter_sce: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The DRC check ran three more times, ``--only drc --seed N -j 2`` each with its own ``--out``, beside the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - windows
+     - result
+     - markers in rules that stock blocks break too, not judged
+   * - default (sign-off run)
+     - 82 of 408
+     - pass, 0 violations
+     - 25,745 in 14 rules
+   * - 1
+     - 82 of 408
+     - pass, 0 violations (2,969 s)
+     - 27,618 in 15 rules
+   * - 2
+     - 82 of 408
+     - pass, 0 violations (2,939 s)
+     - 28,462 in 14 rules
+   * - 3
+     - 82 of 408
+     - pass, 0 violations (2,884 s)
+     - 27,207 in 15 rules
+
+How many windows the draws share was not counted.
+
 What was not run
 ----------------
 
