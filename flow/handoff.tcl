@@ -41,6 +41,34 @@ proc sdc_statements {text} {
   return $statements
 }
 
+# write_sdc gives the derates that are set on lib cells in the order of a map keyed by each cell's address,
+# which changes from one session to the next, and gives them once for each loaded corner, since the RAMs' one
+# Liberty file is read at both. Such lines are put where the first of them stood, in order of the lib cell's name,
+# each line once; a cell's own lines keep the order that write_sdc gives them.
+proc lib_cell_derates_in_order {text} {
+  set kept {}
+  set derates {}
+  set first -1
+  foreach line [split $text \n] {
+    if {[regexp {^set_timing_derate .*\[get_lib_cells \{(\S+)\}\]$} $line -> cell]} {
+      if {$first < 0} {
+        set first [llength $kept]
+      }
+      if {[list $cell $line] ni $derates} {
+        lappend derates [list $cell $line]
+      }
+      continue
+    }
+    lappend kept $line
+  }
+  if {$first < 0} {
+    return $text
+  }
+  # lsort is a merge sort, so it keeps the order of equal keys.
+  set ordered [lmap entry [lsort -dictionary -index 0 $derates] { lindex $entry 1 }]
+  return [join [linsert $kept $first {*}$ordered] \n]
+}
+
 # Bus bits in one entry, so that a table line reads load_tdata[127:0]
 proc port_groups {ports} {
   set bits {}
@@ -81,6 +109,7 @@ proc port_groups {ports} {
 # -reference_pin on the register nearest that mean at both corners, so the file needs no helper to read.
 set written $work/${mode}_written.sdc
 write_sdc -no_timestamp $written
+write_text $written [lib_cell_derates_in_order [read_text $written]]
 set statements [sdc_statements [read_text $written]]
 
 # Port budgets
