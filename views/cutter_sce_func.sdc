@@ -802,12 +802,6 @@ set_timing_derate -cell_check -late 1.1000 [get_lib_cells {fakeram7_256x34/faker
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram_256x128/fakeram_256x128}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram_256x128/fakeram_256x128}]
 set_timing_derate -cell_check -late 1.1000 [get_lib_cells {fakeram_256x128/fakeram_256x128}]
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_256x34/fakeram7_256x34}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_256x34/fakeram7_256x34}]
-set_timing_derate -cell_check -late 1.1000 [get_lib_cells {fakeram7_256x34/fakeram7_256x34}]
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram_256x128/fakeram_256x128}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram_256x128/fakeram_256x128}]
-set_timing_derate -cell_check -late 1.1000 [get_lib_cells {fakeram_256x128/fakeram_256x128}]
 ###############################################################################
 # Design Rules
 ###############################################################################
