@@ -216,7 +216,7 @@ The status column gives the last result, from the bench through ``signoff run --
    * - R33
      - minor
      - The floorplan sized the core from the synthesized area in every run, so any netlist change after the freeze would move the die.
-     - After the freeze the floorplan takes the frozen core and die as fixed figures and reports the utilization that they give. The locked limits hold the die to 42,200 um2 and the core to 1.35 to 1.45.
+     - After the freeze the floorplan takes the frozen core and die as fixed figures and reports the utilization that they give. The locked limits held the die to 42,200 um2 and the core to 1.35 to 1.45, and since release 1.0 they hold die, core and aspect ratio to the frozen figures.
      - ``make check-floorplan`` and sign-off's goals ``die_area_um2`` and ``core_aspect``.
      - F9's floorplan keeps 230.040 x 164.160 um at 46.0%; the floorplan check fails a core 2 um wider than the frozen one
    * - R34

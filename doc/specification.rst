@@ -926,6 +926,7 @@ From the freeze on, the floorplan takes this core and die as fixed figures and r
 The margin is eight rows because it must be a multiple of the M4 pitch, so that every RAM pin lies on an M4 track (run F1 in ``runs/``).
 The frozen core stands in ``flow/config.mk`` (``FROZEN_CORE_WIDTH`` and ``FROZEN_CORE_HEIGHT``), and the floorplan keeps it, with the same margin, for any later netlist and logs the utilization that the netlist gives in it.
 The floorplan check still holds that utilization and the aspect ratio to the targets above, and the outline to the frozen figures.
+Sign-off holds the outline to the freeze as well, with a die of 39,480 to 39,490 um2, a core of 37,760 to 37,767 um2 and 1.400 to 1.403 wide over high.
 A later RTL change needs a reason from a report, a review finding or a failing test, written in its commit message.
 
 The four-column RTL was frozen before at commit 48630dc (core 237.978 x 169.830 um, die 242.298 x 174.150 um) and signed off in run F8, and it stays buildable from that commit.
