@@ -1,7 +1,8 @@
 Cutter-SCE release 1.0
 ======================
 
-Release 1.0 is the three-column design of run F12, signed off by ``make signoff`` and by a release run of the sign-off command, and tagged ``v1.0``.
+Release 1.0 is commit 8b1f8a2, the three-column design of run F12, signed off by ``make signoff`` and by a release run of the sign-off command.
+Rebuilt from that commit into an empty build folder it gives F12's design, but sign-off's ``rebuilt`` check fails, because the RAM derates of the committed ``views/cutter_sce_shift.sdc`` stand in another order than the rebuilt file's, and release 1.0.1 replaces it (release note "Cutter-SCE release 1.0.1").
 
 What it is built from
 ---------------------
@@ -9,7 +10,7 @@ What it is built from
 The RTL is frozen at commit 7a9e0d9 with ``ARRAY_COLUMNS`` = 3.
 ``make signoff SIGNOFF_CORES=12`` ran at commit 7896fb8 (run F12, run record "Delay lines of small buffers for the idle power (F12)").
 Its stages through detailed placement came from F11's session under the same content keys (``synth.19367a9ce573c4ce`` to ``detail_place.7fe605fb44f7c816``, built there from an empty build folder on 12 threads), and every later stage ran in F12's session from ``cts.e04b04e6d8f72255`` to ``handoff.6b244e42bf44311a``.
-The commit tagged ``v1.0`` changes none of that run's build inputs: RTL, ``design.json``, constraints, flow and own scripts, testbench, model, sign-off configuration and committed views equal those of commit 7896fb8, and the commits after it change only documents, run records, ``runs/signoff.csv`` and ``signoff/pending``.
+Commit 8b1f8a2 changes none of that run's build inputs: RTL, ``design.json``, constraints, flow and own scripts, testbench, model, sign-off configuration and committed views equal those of commit 7896fb8, and the commits after it change only documents, run records, ``runs/signoff.csv`` and ``signoff/pending``.
 
 Runs
 ----
