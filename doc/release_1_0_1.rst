@@ -2,7 +2,7 @@ Cutter-SCE release 1.0.1
 ========================
 
 Release 1.0.1 is release 1.0's design, run F12's three-column block, with hand-off views that a clean rebuild gives byte for byte.
-Its commit is named in the README's section "Release 1.0.1".
+Its commit is f4d1050, whose build inputs equal those of commit 7804b26 (see below).
 
 What changed against 1.0
 ------------------------
