@@ -73,7 +73,7 @@ def cluster(rng, origin, size, count):
 
 class Case:
     def __init__(self, name, coords, features, weights, scales, shifts, relu, sites, groups,
-                 tiles=None, table=None, site_beats=None, out_tiles=None):
+                 tiles=None, table=None, site_beats=None, out_tiles=None, out_table=None):
         self.name = name
         self.coords = coords
         self.table = table if table is not None else model.build_table(coords)
@@ -91,6 +91,7 @@ class Case:
         self.tiles = tiles if tiles is not None else model.tiles(len(sites))
         self.out_tiles = out_tiles if out_tiles is not None else self.tiles
         self.site_beats = site_beats
+        self.out_table = out_table if out_table is not None else self.table
 
     def second_slot_hits(self):
         count = 0
@@ -118,7 +119,7 @@ class Case:
             self.site_beats = model.site_beats(self.sites, self.tiles) * self.groups
         assert len(self.site_beats) == n * self.groups
 
-        out = model.layer(self.table, self.features, self.weights, self.scales, self.shifts,
+        out = model.layer(self.out_table, self.features, self.weights, self.scales, self.shifts,
                           self.relu, self.sites)
         beats = model.output_beats(out, self.out_tiles, self.groups)
 
@@ -131,7 +132,7 @@ class Case:
 
         saturated = sum(value in (-128, 127) for row in out for value in row[:C * self.groups])
         total = n * C * self.groups
-        hits = sum(map(sum, model.hits(self.table, self.sites)))
+        hits = sum(map(sum, model.hits(self.out_table, self.sites)))
         print(f"{self.name:18s} voxels {len(self.coords):3d}  sites {n:3d}  G {self.groups}  "
               f"hits/site {hits / n:5.2f}  second slot {self.second_slot_hits():3d}  "
               f"saturated {saturated}/{total}  load beats {len(load)}")
@@ -752,6 +753,46 @@ def late_handover():
     case.write()
 
 
+# Hash clear just before a start
+
+def clear_start():
+    """A chunk, then the same sites after a hash clear that no new table follows.
+
+    The first case runs on the loaded table. The other two send no hash entries after the clear,
+    so the model finds no neighbour and every channel is zero, with G = 1 and with G = 2.
+    """
+    rng = random.Random(35)
+    coords = cluster(rng, (90, 140, 190), (6, 6, 3), 48)
+    sites = coords[:32]
+    features = random_features(rng, len(coords))
+    weights = random_weights(rng)
+    table = model.build_table(coords)
+    scales, shifts = spread_scales(rng, table, features, weights, sites)
+    empty = [0] * model.SLOTS
+
+    loaded = Case("clear_start", coords, features, weights, scales, shifts, 0, sites, 1, table=table).write()
+    assert sum(value != 0 for row in loaded for value in row[:C]) >= len(sites)
+    for name, count, groups in (("clear_start_one", 32, 1), ("clear_start_two", 16, 2)):
+        out = Case(name, coords, features, weights, scales, shifts, 0, sites[:count], groups, table=table,
+                   out_table=empty).write()
+        assert not any(any(row) for row in out)
+
+
+# Weight banks under output back pressure
+
+def stale_bank():
+    """Eight voxels, none a neighbour of another, sent as one tile in each of GMAX passes.
+
+    Each site finds only itself, so a pass is short and every pass after the first waits for its
+    weight packet, while the bench stalls the output after pass 1.
+    """
+    coords = [model.pack(20 + 10 * i, 40 + 7 * i, 60 + 5 * i) for i in range(8)]
+    case = plain_case("stale_bank", 36, coords, list(coords), GROUPS_MAX, 0, tiles=[len(coords)])
+    for row in model.hits(case.table, coords):
+        assert [k for k in range(model.OFFSETS) if row[k]] == [13]
+    case.write()
+
+
 def main():
     for old in OUT.glob("*.hex"):
         old.unlink()
@@ -774,6 +815,8 @@ def main():
     end_handover()
     late_handover()
     reset_clear()
+    clear_start()
+    stale_bank()
 
 
 if __name__ == "__main__":
