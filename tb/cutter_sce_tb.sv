@@ -245,6 +245,8 @@ module cutter_sce_tb;
   longint load_mark = -1;
   longint load_mark_cycle = -1;
   longint clear_taken_cycle = -1000;
+  real clear_taken_ns = 0.0;
+  longint weight_packets_taken = 0;
   int weight_beats_taken = 0;
   logic paused_with_ready = 1'b0;
 
@@ -260,8 +262,12 @@ module cutter_sce_tb;
         fail($sformatf("load beat taken %0d cycles after a hash clear, which takes 256", core_cycle - clear_taken_cycle));
       if (layer_active && load_tdest != 2'd2)
         fail($sformatf("load beat of type %0d taken while a layer runs", load_tdest));
-      if (load_tdest == 2'd3)
+      if (load_tdest == 2'd3) begin
         clear_taken_cycle = core_cycle;
+        clear_taken_ns = $realtime;
+      end
+      if (load_tdest == 2'd2 && load_tlast)
+        weight_packets_taken++;
       if (load_tdest == 2'd2 && !load_tlast)
         weight_beats_taken++;
       else
@@ -376,13 +382,17 @@ module cutter_sce_tb;
     end
   end
 
-  function automatic void send_sites_now(int slot);
+  function automatic void push_sites(int slot, int first, int count);
     logic [24:0] beat;
-    for (int i = 0; i < case_site_beats[slot]; i++) begin
+    for (int i = first; i < first + count; i++) begin
       beat = site_pool[case_site_base[slot] + i];
       // bits 31 to 24 are ignored by the engine
       site_queue.push_back({beat[24], 8'($urandom), beat[23:0]});
     end
+  endfunction
+
+  function automatic void send_sites_now(int slot);
+    push_sites(slot, 0, case_site_beats[slot]);
   endfunction
 
   // Output sink
@@ -391,6 +401,10 @@ module cutter_sce_tb;
   int out_ready_percent = 100;
   longint out_stall_until = 0;
   int stall_on_first_valid = 0;
+  int stall_after_mark = 0;
+  int pass_check_sites = 0;
+  longint pass_check_base = 0;
+  longint pass_check_packets = 0;
   longint out_taken = 0;
   longint out_mark = -1;
   longint out_mark_cycle = -1;
@@ -411,6 +425,12 @@ module cutter_sce_tb;
       if (expect_queue.size() == 0) begin
         fail($sformatf("unexpected output beat tlast %b data %08h", out_tlast, out_tdata));
       end else begin
+        // A pass must not send before its own weight packet has been accepted.
+        if (pass_check_sites != 0 && (out_taken - pass_check_base) % pass_check_sites == 0 &&
+            weight_packets_taken - pass_check_packets <= (out_taken - pass_check_base) / pass_check_sites)
+          fail($sformatf("pass %0d sent its first beat %08h with only %0d of the layer's weight packets accepted",
+                         (out_taken - pass_check_base) / pass_check_sites, out_tdata,
+                         weight_packets_taken - pass_check_packets));
         if ({out_tlast, out_tdata} != expect_queue[0])
           fail($sformatf("output beat %0d of case %s: got tlast %b data %08h, expected tlast %b data %08h",
                          expect_label[0] % 65536, case_name[expect_label[0] / 65536],
@@ -427,8 +447,12 @@ module cutter_sce_tb;
         end
       end
       out_taken++;
-      if (out_taken == out_mark)
+      if (out_taken == out_mark) begin
         out_mark_cycle = core_cycle;
+        if (stall_after_mark != 0)
+          out_stall_until = core_cycle + stall_after_mark;
+        stall_after_mark = 0;
+      end
     end
 
     if (stall_on_first_valid != 0 && out_tvalid) begin
@@ -517,6 +541,69 @@ module cutter_sce_tb;
   task automatic core_reset(int cycles, logic flush);
     core_reset_assert(flush);
     core_reset_release(cycles);
+  endtask
+
+  // After a core reset no layer runs, so site_tready and out_tvalid stay low until the next start.
+  logic reset_quiet = 1'b0;
+  int quiet_cycle = 0;
+  logic quiet_site_seen = 1'b0;
+  logic quiet_out_seen = 1'b0;
+
+  always @(posedge core_clk) begin : reset_quiet_rule
+    if (reset_quiet && core_rst_n) begin
+      quiet_cycle++;
+      if (site_tready && !quiet_site_seen) begin
+        quiet_site_seen = 1'b1;
+        fail($sformatf("site_tready high in cycle %0d after a one-cycle core reset, with no layer started", quiet_cycle));
+      end
+      if (out_tvalid && !quiet_out_seen) begin
+        quiet_out_seen = 1'b1;
+        fail($sformatf("out_tvalid high in cycle %0d after a one-cycle core reset, data %08h of the dropped layer",
+                       quiet_cycle, out_tdata));
+      end
+    end
+  end
+
+  // core_rst_n is sampled low at exactly one core_clk edge. The host drops what it had in flight
+  // there and queues its next stimulus in the first cycle after the reset, so it is on offer from
+  // the next edge on.
+  longint pulse_first_edge = 0;
+
+  task automatic core_reset_pulse();
+    @(posedge core_clk);
+    #(period_ns / 4);
+    core_rst_n = 1'b0;
+    load_flush = 1'b1;
+    site_flush = 1'b1;
+    expect_queue.delete();
+    expect_label.delete();
+    site_budget = 0;
+    layer_pending = 1'b0;
+    layer_active = 1'b0;
+    quiet_cycle = 0;
+    quiet_site_seen = 1'b0;
+    quiet_out_seen = 1'b0;
+    reset_quiet = 1'b1;
+
+    @(posedge core_clk);
+    #(period_ns / 4);
+    core_rst_n = 1'b1;
+    pulse_first_edge = core_cycle;
+    load_mark = load_taken + 1;
+    load_mark_cycle = -1;
+  endtask
+
+  // the first load beat after the pulse is taken in cycle 258, once the reset's hash clear is over
+  task automatic expect_load_after_pulse(string what);
+    longint taken;
+    for (int i = 0; i < 400 && load_mark_cycle < 0; i++)
+      @(posedge core_clk);
+    taken = load_mark_cycle - pulse_first_edge + 1;
+    if (load_mark_cycle < 0)
+      fail($sformatf("%s: no load beat taken within 400 cycles of a one-cycle core reset", what));
+    else if (taken != RESET_READY_CYCLE)
+      fail($sformatf("%s: first load beat taken in cycle %0d after a one-cycle core reset, expected cycle %0d",
+                     what, taken, RESET_READY_CYCLE));
   endtask
 
   // Ring source: {reset_n, valid, data} per ring cycle
@@ -1668,6 +1755,62 @@ module cutter_sce_tb;
     finish_layer(0, 0);
   endtask
 
+  // Core resets of one cycle, with beats offered from the first cycle after them
+  task automatic test_core_reset_pulse();
+    int first_tile = 0;
+    longint sites_before;
+    read_case(1, "core_a");
+
+    // no layer running, the first beat of a hash packet on offer
+    core_reset_pulse();
+    send_packet(1, PACKET_HASH);
+    send_packet(1, PACKET_FEATURES);
+    send_weights(1, 0);
+    expect_load_after_pulse("hash beat offered through a one-cycle core reset");
+    clear_reset_seen();
+    wait_loads(5000);
+    reset_quiet = 1'b0;
+    start_layer(1, SITES_AFTER);
+    send_weights(1, 1);
+    finish_layer(1, 0);
+
+    // a layer with the first tile and one site of the next taken, and its first beat waiting at the pin
+    while (!site_pool[case_site_base[1] + first_tile][24])
+      first_tile++;
+    first_tile++;
+    send_weights(1, 0);
+    wait_loads(3000);
+    out_ready_enable = 1'b0;
+    sites_before = site_taken;
+    start_layer(1, SITES_LATER);
+    push_sites(1, 0, first_tile + 1);
+    send_weights(1, 1);
+    for (int i = 0; i < 3000 && (site_taken < sites_before + first_tile + 1 || !out_tvalid); i++)
+      cycles(1);
+    cycles(20);
+    if (site_taken != sites_before + first_tile + 1 || !out_tvalid)
+      fail($sformatf("one-cycle core reset: %0d sites taken and out_tvalid %b, so the case was not reached",
+                     site_taken - sites_before, out_tvalid));
+
+    // The reset drops the layer. The host then offers the next layer's first site and the chunk
+    // again, which must wait for the start and for the reset's hash clear.
+    core_reset_pulse();
+    send_sites(1);
+    send_chunk(1);
+    send_weights(1, 0);
+    expect_load_after_pulse("layer dropped by a one-cycle core reset");
+    out_ready_enable = 1'b1;
+    clear_reset_seen();
+    wait_loads(5000);
+    reset_quiet = 1'b0;
+    if (site_queue.size() != case_site_beats[1])
+      fail($sformatf("one-cycle core reset: %0d sites of the next layer taken before its start",
+                     case_site_beats[1] - site_queue.size()));
+    start_layer(1, SITES_QUEUED);
+    send_weights(1, 1);
+    finish_layer(1, 0);
+  endtask
+
   task automatic test_extra_starts();
     longint sent;
     read_case(4, "core_a");
@@ -1869,6 +2012,101 @@ module cutter_sce_tb;
     finish_layer(3, 0);
   endtask
 
+  // Hash clear accepted just before a start
+
+  // A start write takes effect at the ring edge that samples the idle cycle after its sixth byte,
+  // 70 ns after the edge that drives its first byte.
+  localparam real START_FRAME_NS = 70.0;
+  localparam int CLEAR_START_CYCLES = 4000;
+
+  task automatic clear_before_start(int slot, int distance);
+    longint sent;
+    real write_ns;
+    real measured;
+    logic [31:0] value;
+    string what;
+    what = $sformatf("clear %0d core cycles before the start, G = %0d", distance, case_groups[slot]);
+
+    // the chunk's own layer on its table, then the next layer's group 0
+    run_case(4);
+    send_weights(slot, 0);
+    wait_loads(3000);
+    ring_write(ADDRESS_LAYER, layer_word(slot));
+
+    arm_layer(slot, case_out_beats[slot]);
+    push_start();
+    sent = ring_sent + ring_queue.size() - 1;
+    wait (ring_sent >= sent - 5);
+    write_ns = $realtime + START_FRAME_NS;
+
+    // The clear is queued a quarter cycle after edge t0, driven at the next edge and taken at the one
+    // after, so t0 is the last edge at least distance + 2 cycles before the write.
+    @(posedge core_clk);
+    while ($realtime + period_ns <= write_ns - (distance + 2) * period_ns)
+      @(posedge core_clk);
+    #(period_ns / 4);
+    send_packet(slot, PACKET_CLEAR);
+    for (int group = 1; group < case_groups[slot]; group++)
+      send_weights(slot, group);
+    send_sites(slot);
+    while ($realtime < write_ns + period_ns)
+      @(posedge core_clk);
+    measured = (write_ns - clear_taken_ns) / period_ns;
+    $display("%s: clear taken %0.2f core cycles before the start write", what, measured);
+    if (measured < distance || measured >= distance + 1)
+      fail($sformatf("%s: the clear was taken %0.2f cycles before the write, so the case was not reached", what,
+                     measured));
+
+    // The start may wait for the clear to end, and the layer must then complete on the empty table.
+    for (int i = 0; i < CLEAR_START_CYCLES && expect_queue.size() != 0; i++)
+      cycles(1);
+    if (expect_queue.size() != 0) begin
+      ring_read(ADDRESS_STATUS, value);
+      fail($sformatf("%s: %0d of %0d output beats after %0d cycles, STATUS %08h", what,
+                     case_out_beats[slot] - expect_queue.size(), case_out_beats[slot], CLEAR_START_CYCLES,
+                     value & STATUS_MASK));
+      core_reset(4, 1'b1);
+      clear_reset_seen();
+      return;
+    end
+    finish_layer(slot, 0);
+  endtask
+
+  task automatic test_clear_at_start();
+    int distances[3] = '{3, 20, 40};
+    read_case(4, "clear_start");
+    read_case(5, "clear_start_one");
+    read_case(6, "clear_start_two");
+    foreach (distances[i]) begin
+      clear_before_start(5, distances[i]);
+      clear_before_start(6, distances[i]);
+    end
+  endtask
+
+  // Weight banks under output back pressure
+  task automatic test_stale_bank();
+    read_case(2, "stale_bank");
+    core_reset(4, 1'b1);
+    clear_reset_seen();
+    send_chunk(2);
+    wait_loads(3000);
+
+    // every pass is one tile, and the output stalls for 600 cycles after pass 1's last beat
+    out_mark = out_taken + 2 * case_sites[2];
+    out_mark_cycle = -1;
+    stall_after_mark = 600;
+    pass_check_sites = case_sites[2];
+    pass_check_base = out_taken;
+    pass_check_packets = weight_packets_taken;
+    start_layer(2, SITES_AFTER);
+    for (int group = 0; group < case_groups[2]; group++)
+      send_weights(2, group);
+    finish_layer(2, 0);
+    pass_check_sites = 0;
+    if (out_mark_cycle < 0 || out_stall_until != out_mark_cycle + 600)
+      fail("stale_bank: the output stall after pass 1 was not applied, so the case was not reached");
+  endtask
+
   // Run selection
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1884,16 +2122,21 @@ module cutter_sce_tb;
       "probe_banks": test_probe_banks();
       "placement": test_placement();
       "layers": test_layers();
-      "drain_backpressure": test_drain_backpressure();
+      "drain_backpressure": begin
+        test_drain_backpressure();
+        test_stale_bank();
+      end
       "ring_reset": test_ring_reset();
       "core_reset": begin
         test_core_reset();
         test_start_near_reset();
+        test_core_reset_pulse();
       end
       "loads_in_layer": begin
         test_loads_in_layer();
         test_load_order();
         test_reset_in_clear();
+        test_clear_at_start();
       end
       "requant": test_requant();
       "errors": begin
