@@ -56,12 +56,13 @@ export CELL_PAD_SITES = 1
 
 # Routing
 # Global routing keeps more of M2 and M3 free for pin access and sends long wires up: run F3 used M5 to M7 at
-# 10%, 17% and under 1%. The router stops after DETAIL_ROUTE_ITERATIONS; any violation left goes to the ECO stage.
+# 10%, 17% and under 1%. The router stops after DETAIL_ROUTE_ITERATIONS (ten); any violation left goes to the ECO
+# stage.
 export GRT_ADJUST_M2 = 0.50
 export GRT_ADJUST_M3 = 0.40
 export GRT_ADJUST_M4 = 0.25
 export GRT_ADJUST_UPPER = 0.15
-export DETAIL_ROUTE_ITERATIONS = 30
+export DETAIL_ROUTE_ITERATIONS = 10
 
 # Own stages
 export FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow

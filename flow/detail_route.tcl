@@ -45,11 +45,10 @@ utl::info FLW 82 "$moved pins moved onto tracks"
 # Iterations
 # In run F4 the violations fell 21,850, 2,564, 1,469, 45, 7, 7, 1 over the first seven iterations and stayed at 1
 # through the thirtieth; in run F5 they fell 21,762, 2,580, 1,371, 62, 3, 3, and the fifth and sixth iterations
-# took 6 and 4 minutes, so 24 more would have cost about two hours. The router stops after ten iterations at most
-# (DETAIL_ROUTE_ITERATIONS can set fewer), and the ECO stage takes what is left.
-set iterations [expr {min($::env(DETAIL_ROUTE_ITERATIONS), 10)}]
+# took 6 and 4 minutes, so 24 more would have cost about two hours. The router stops after DETAIL_ROUTE_ITERATIONS
+# (ten, flow/config.mk), and the ECO stage takes what is left.
 detailed_route -output_drc $reports/detail_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
-  -droute_end_iter $iterations
+  -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
 
 # The router leaves its markers in the report, one 'violation type' line each.
 set report [open $reports/detail_route_drc.rpt]

@@ -26,6 +26,7 @@ module cutter_cdc
   output logic [3:0] core_layer_groups,
   output logic core_layer_relu,
   input  logic core_busy,
+  input  logic core_clear_pending,
   input  logic core_error_weight_length,
   input  logic core_error_tile_size,
   input  logic core_error_site_count,
@@ -85,7 +86,7 @@ module cutter_cdc
   logic start_ack;
   logic busy_held;
 
-  assign core_start = start_request && !start_ack && !busy_held && !core_busy && !reset_seen;
+  assign core_start = start_request && !start_ack && !busy_held && !core_busy && !reset_seen && !core_clear_pending;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

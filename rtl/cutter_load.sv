@@ -4,8 +4,8 @@
 // decoder turns each beat into one registered write of a feature row, a hash
 // slot or a weight row; a hash clear writes all 256 rows of every hash bank,
 // and a core reset starts one of its own. Features, hash entries and clears
-// wait while a layer runs, and the first beat of a weight packet waits until
-// the free weight bank is empty.
+// wait while a layer runs, a layer waits for an accepted clear to end, and the
+// first beat of a weight packet waits until the free weight bank is empty.
 module cutter_load
   import cutter_pkg::*;
 (
@@ -22,6 +22,7 @@ module cutter_load
   input  logic pass_due,
   input  logic weight_bank_free,
   input  logic next_bank_full,
+  output logic clear_pending,
   output logic feature_write,
   output logic [1:0] feature_write_bank,
   output logic [7:0] feature_write_row,
@@ -129,7 +130,7 @@ module cutter_load
   end
 
   assign clear_start = take && dest == DEST_CLEAR;
-  assign clear_end = clearing && !layer_busy && clear_row == 8'd255;
+  assign clear_end = clearing && clear_row == 8'd255;
 
   // A core reset starts a clear, so no hash entry outlives it.
   always_ff @(posedge clk) begin
@@ -174,7 +175,7 @@ module cutter_load
         clear_row <= '0;
       end else if (clear_end) begin
         clearing <= 1'b0;
-      end else if (clearing && !layer_busy) begin
+      end else if (clearing) begin
         clear_row <= clear_row + 8'd1;
       end
     end
@@ -195,7 +196,7 @@ module cutter_load
   assign beat_row = in_packet ? weight_row : 9'd0;
   assign issue_feature = take && dest == DEST_FEATURES && in_packet;
   assign issue_hash = take && dest == DEST_HASH;
-  assign issue_clear = clearing && !layer_busy;
+  assign issue_clear = clearing;
   assign issue_weight = take && dest == DEST_WEIGHTS && beat_row <= 9'(SCALE_ROW);
   assign weight_last = take && dest == DEST_WEIGHTS && head.last;
   assign issue_any = issue_feature || issue_hash || issue_clear || issue_weight;
@@ -292,6 +293,11 @@ module cutter_load
   assign clear_accept = accept && load_tdest == DEST_CLEAR;
   assign clear_held = (clear_waiting && !clear_start) || clear_start || (clearing && !clear_end);
 
+  // The core takes no start from the cycle after a clear beat is accepted
+  // until the clear has written its last row, so no layer reads a table that
+  // is only partly cleared.
+  assign clear_pending = clear_waiting || clearing;
+
   // The pin inputs arrive late, so ready is worked out for both outcomes of
   // this cycle's handshake and the handshake picks one at the end.
   assign ready_held = held_count <= 2'd1 && !clear_held;
@@ -331,7 +337,7 @@ module cutter_load
   logic weights_missing;
 
   assign outside_held = load_tvalid && !load_tready && (pin_first ? load_tdest : pin_dest) != DEST_WEIGHTS;
-  assign next_held = clearing || (head_valid ? held_type : outside_held);
+  assign next_held = head_valid ? held_type : outside_held;
   assign weights_missing = pass_due && !next_bank_full && !weight_packet_good;
 
   always_ff @(posedge clk) begin
@@ -347,6 +353,8 @@ module cutter_load
     if (rst_n) begin
       assert (!(accept && pin_valid && skid_valid && !take))
         else $error("load skid overflow");
+      assert (!(clearing && layer_busy))
+        else $error("hash clear running in a layer");
     end
   end
 

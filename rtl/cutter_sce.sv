@@ -31,13 +31,17 @@ module cutter_sce
   // core reset
   // The pin's input delay leaves too little of the cycle to reach every
   // register, so the units take the reset one cycle late from this register.
-  // The stream ready and valid registers and the RAM enables still take the
-  // pin, so the ports and the memories stop and start at the same edges.
+  // The stream ready and valid registers and the RAM enables stop at the
+  // pin's first low edge and stay in reset until the units leave it, so a
+  // one-cycle pulse never lets them act on state from before the reset.
   logic core_reset_n;
+  logic port_reset_n;
 
   always_ff @(posedge core_clk) begin
     core_reset_n <= core_rst_n;
   end
+
+  assign port_reset_n = core_rst_n && core_reset_n;
 
   // scan chains are stitched after placement
   logic unused_scan;
@@ -61,6 +65,7 @@ module cutter_sce
   logic [3:0] core_layer_groups;
   logic core_layer_relu;
   logic core_busy;
+  logic clear_pending;
   logic error_weight_length;
   logic error_tile_size;
   logic error_site_count;
@@ -107,6 +112,7 @@ module cutter_sce
     .core_layer_groups(core_layer_groups),
     .core_layer_relu(core_layer_relu),
     .core_busy(core_busy),
+    .core_clear_pending(clear_pending),
     .core_error_weight_length(error_weight_length),
     .core_error_tile_size(error_tile_size),
     .core_error_site_count(error_site_count),
@@ -160,7 +166,7 @@ module cutter_sce
   cutter_load u_load (
     .clk(core_clk),
     .rst_n(core_reset_n),
-    .pin_rst_n(core_rst_n),
+    .pin_rst_n(port_reset_n),
     .scan_en(scan_en),
     .load_tvalid(load_tvalid),
     .load_tlast(load_tlast),
@@ -171,6 +177,7 @@ module cutter_sce
     .pass_due(pass_due),
     .weight_bank_free(weight_bank_free),
     .next_bank_full(next_bank_full),
+    .clear_pending(clear_pending),
     .feature_write(feature_write),
     .feature_write_bank(feature_write_bank),
     .feature_write_row(feature_write_row),
@@ -198,7 +205,7 @@ module cutter_sce
   cutter_site u_site (
     .clk(core_clk),
     .rst_n(core_reset_n),
-    .pin_rst_n(core_rst_n),
+    .pin_rst_n(port_reset_n),
     .scan_en(scan_en),
     .site_tvalid(site_tvalid),
     .site_tlast(site_tlast),
@@ -286,7 +293,7 @@ module cutter_sce
     .clk(core_clk),
     .root_clk(probe_clk),
     .rst_n(core_reset_n),
-    .pin_rst_n(core_rst_n),
+    .pin_rst_n(port_reset_n),
     .scan_en(scan_en),
     .root_enable(probe_root_enable),
     .layer_start(layer_start),
@@ -334,7 +341,7 @@ module cutter_sce
     .clk(core_clk),
     .root_clk(gather_clk),
     .rst_n(core_reset_n),
-    .pin_rst_n(core_rst_n),
+    .pin_rst_n(port_reset_n),
     .scan_en(scan_en),
     .root_enable(gather_root_enable),
     .feature_write(feature_write),
@@ -369,7 +376,7 @@ module cutter_sce
   cutter_weight u_weight (
     .clk(core_clk),
     .rst_n(core_reset_n),
-    .pin_rst_n(core_rst_n),
+    .pin_rst_n(port_reset_n),
     .scan_en(scan_en),
     .weight_write(weight_write),
     .weight_write_row(weight_write_row),
@@ -464,7 +471,7 @@ module cutter_sce
   cutter_requant u_requant (
     .clk(core_clk),
     .rst_n(core_reset_n),
-    .pin_rst_n(core_rst_n),
+    .pin_rst_n(port_reset_n),
     .scan_en(scan_en),
     .relu(relu),
     .drain_valid(drain_valid),

@@ -64,18 +64,23 @@ module cutter_weight
   } read_tag_t;
 
   // bank state
+  // A bank stays full from its good packet until its pass's last tile has
+  // taken its scales, which output back pressure can hold off past the next
+  // pass. So a pass may begin only on a bank loaded since it last served one.
   logic [1:0] bank_full;
+  logic [1:0] bank_loaded;
   logic scale_empty;
   logic scale_empty_bank;
 
   // The load unit may take the next packet's first beat in the cycle of the
   // good pulse, before the bank shows full, so the pulse already counts.
-  assign next_bank_full = bank_full[!bank_pointer];
+  assign next_bank_full = bank_loaded[!bank_pointer];
   assign weight_bank_free = !bank_full[!bank_pointer] && !weight_packet_good;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_full <= '0;
+      bank_loaded <= '0;
       bank_pointer <= 1'b0;
     end else begin
       if (pass_begin) begin
@@ -86,6 +91,12 @@ module cutter_weight
           bank_full[b] <= 1'b1;
         end else if (scale_empty && b == int'(scale_empty_bank)) begin
           bank_full[b] <= 1'b0;
+        end
+
+        if (weight_packet_good && b == int'(!bank_pointer)) begin
+          bank_loaded[b] <= 1'b1;
+        end else if (pass_begin && b == int'(!bank_pointer)) begin
+          bank_loaded[b] <= 1'b0;
         end
       end
     end
@@ -285,6 +296,8 @@ module cutter_weight
     if (rst_n) begin
       assert (!(scale_request && scale_pending))
         else $error("scale read requested twice");
+      assert (!(weight_packet_good && pass_begin))
+        else $error("pass began on a bank as its packet ended");
     end
   end
 
