@@ -235,7 +235,7 @@ A site beat holds ``{8'b0, z, y, x}`` (bits 31 to 24 are ignored).
 The host sends the chunk's ``N`` output sites once for each pass, in the same order each time, so a layer takes ``G * N`` site beats.
 ``site_tready`` is low while no layer runs, and rises within a few cycles after a layer starts.
 While both tile buffers are free, as at the start of a layer, the engine takes a site beat in every cycle in which one is offered until it holds two whole tiles, so a source without pauses sends the first two tiles of a layer in consecutive cycles.
-The layer's cycle count runs from the first cycle in which ``site_tready`` is high to the cycle in which the last output beat is accepted.
+The layer's cycle count is the number of the cycle in which the last output beat is transferred minus the number of the first cycle in which ``site_tready`` is high.
 After a layer has taken its ``G * N`` sites, ``site_tready`` stays low until the next layer starts.
 
 Malformed tiles are closed by the engine, and the flag in ``STATUS`` records the event.

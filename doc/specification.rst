@@ -695,7 +695,7 @@ The sustained test is defined as follows.
 * Layer: the full 32-to-32 layer, ``G`` = 11 at three columns (8 at four), with random features and weights, because the run's activity also gives the full-load power.
 * Before start: features, hash entries and group 0's weights are loaded.
   Each later group is loaded during the pass before it, and ``out_tready`` stays high.
-* Count: core clock cycles from the first cycle in which ``site_tready`` is high after the start, up to and including the cycle in which the last output beat is transferred.
+* Count: the number of the core clock cycle in which the last output beat is transferred minus the number of the first cycle after the start in which ``site_tready`` is high.
 * Target: at most 42,000 x ``G`` / 8 cycles, on RTL and on the final netlist, which is 57,750 at three columns and 42,000 at four.
 
 A surface patch is the common lidar case and the hardest one here, because most of its offsets are empty.
