@@ -135,7 +135,7 @@ An entry is 34 bits, ``{valid, z, y, x, voxel[8:0]}`` from bit 33 down to bit 0.
 A weight bank holds one column group of ``C`` output channels.
 For offset ``k`` (0 to 26), input channel ``i`` (0 to 31) and column ``j`` (0 to ``C`` - 1), let ``n = C * i + j``.
 The weight byte sits in row ``2 * C * k + n / 16``, byte ``n mod 16``, as a signed 8-bit value.
-Row ``54 * C`` (162 in this build) holds the requantizer settings: for column ``j``, bytes ``4j`` and ``4j + 1`` hold the unsigned 16-bit scale (low byte first), byte ``4j + 2`` holds the shift in bits 5 to 0, and byte ``4j + 3`` is zero.
+Row ``54 * C`` (162 in this build) holds the requantizer settings: for column ``j``, bytes ``4j`` and ``4j + 1`` hold the unsigned 16-bit scale (low byte first), byte ``4j + 2`` holds the shift in bits 5 to 0 (bits 7 and 6 are ignored), and byte ``4j + 3`` is zero.
 Column ``j`` of group ``g`` computes output channel ``C * g + j``.
 Where that channel does not exist (column 2 of group 10 in this build), the host sends zero weights and a zero scale for it, so its output byte is zero.
 The engine computes that column like any other and does not force the byte to zero.
@@ -164,12 +164,13 @@ Load stream
      - exactly ``54 * C + 1`` beats (163)
    * - 3
      - hash clear
-     - one beat
+     - one beat, and each further beat clears again
 
 Features.
 The header beat holds the first voxel index ``V`` in ``tdata[8:0]``, all other bits zero.
 Data beat ``2m`` carries channels 0 to 15 of voxel ``V + m`` (channel ``i`` in byte ``i``) and data beat ``2m + 1`` carries its channels 16 to 31.
 The voxel index counts modulo 512.
+A packet may end after its header or after any data beat, and each data beat writes its half of the voxel, so a header alone writes nothing.
 
 Hash entries.
 Each beat writes one slot: ``tdata[9:0]`` is the slot index and ``tdata[49:16]`` the 34-bit entry.
@@ -192,13 +193,15 @@ Features, hash entries and the hash clear are held at the pin (``load_tready`` l
 A packet of these types that is still arriving when a layer starts is held in the middle, and the part already written stays written.
 A clear that is under way when a layer starts stops at its current row until the layer is done.
 Weight packets are accepted while a layer runs.
-The first beat of a weight packet is held until the bank that is not in use is empty.
-Once two beats of a weight packet have been taken, a cycle without a beat never lowers ``load_tready`` before the packet's last beat, so a pause of the source costs no cycle.
+Up to two beats of a weight packet are taken before its bank, the one not in use, is empty, and the rest are held until it is.
+From then on a cycle without a beat never lowers ``load_tready`` before the packet's last beat, so a pause of the source costs no cycle.
+For example, group 1 sent right behind group 0 after a core reset has two beats taken, and its third beat waits until pass 0 has begun.
 
 The load stream is taken strictly in order, so a held beat also holds every packet behind it.
-The host must therefore follow two rules:
+The host must therefore follow three rules:
 
 * Start is written only after every feature, hash and clear packet of the chunk has been accepted.
+* A feature, hash or clear packet of a later chunk is offered only once the layer has started (see "Start").
 * While a layer runs, the load stream carries no packet of a later chunk ahead of a weight packet that the running layer still needs.
 
 Take a host that queues the features, the hash entries and group 0, and writes start before the last feature beat has been accepted.
@@ -233,7 +236,8 @@ Site stream
 A site beat holds ``{8'b0, z, y, x}`` (bits 31 to 24 are ignored).
 ``site_tlast`` closes a tile of 1 to 16 sites.
 The host sends the chunk's ``N`` output sites once for each pass, in the same order each time, so a layer takes ``G * N`` site beats.
-``site_tready`` is low while no layer runs, and rises within a few cycles after a layer starts.
+Any coordinate may be a site, a site may repeat, and each pass may cut its tiles differently.
+``site_tready`` is low while no layer runs, and rises two ``core_clk`` cycles after a layer starts (see "Start").
 While both tile buffers are free, as at the start of a layer, the engine takes a site beat in every cycle in which one is offered until it holds two whole tiles, so a source without pauses sends the first two tiles of a layer in consecutive cycles.
 The layer's cycle count is the number of the cycle in which the last output beat is transferred minus the number of the first cycle in which ``site_tready`` is high.
 After a layer has taken its ``G * N`` sites, ``site_tready`` stays low until the next layer starts.
@@ -248,7 +252,7 @@ Malformed tiles are closed by the engine, and the flag in ``STATUS`` records the
    * - 17th site of a tile without ``site_tlast`` on the 16th
      - the tile is closed after 16 sites, the 17th site starts a new tile, and the tile size error is set
    * - site ``N`` of a pass without ``site_tlast``
-     - the tile is closed there, the next beat belongs to the next pass, and the site count error is set
+     - the tile is closed there, the next beat belongs to the next pass, and the site count error is set (the tile size error is not set, even when the site is the 16th of its tile)
    * - ``site_tlast`` with fewer than ``N`` sites in the pass so far
      - normal, the pass goes on with the next tile
 
@@ -309,7 +313,8 @@ A frame with the done bit clear and a hop count of zero is executed by this node
 A read returns the register's value in the data bytes of the same frame (the value at the time the address byte arrives), and a write forwards its data unchanged.
 
 A node executes only whole frames: six valid bytes that follow an idle cycle.
-A write takes effect after its sixth byte, and a run of valid bytes that is shorter or longer than six writes nothing.
+A write takes effect at the end of the idle cycle that follows its sixth byte, and a run of valid bytes that is shorter or longer than six writes nothing.
+Such a run is still forwarded one cycle later with its first byte handled as a header, and the values of its other bytes are free.
 After its own reset a node neither executes nor forwards until it has seen an idle cycle, so a frame cut by the reset is never taken for a new one.
 
 Registers
@@ -329,7 +334,7 @@ Registers
    * - 1
      - ``LAYER``
      - read, write
-     - [9:0] site count ``N``, [19:16] group count ``G``, [24] ReLU enable; reset value 0
+     - [9:0] site count ``N``, [19:16] group count ``G``, [24] ReLU enable, other bits read as zero; reset value 0
    * - 2
      - ``CONTROL``
      - write
@@ -374,9 +379,14 @@ Writes to ``LAYER`` are ignored while ``STATUS.busy`` is set.
      - the core was reset; a start pending at the time was dropped
 
 Bits 0, 1 and 8 to 11 are kept in the core and read through synchronizers.
+A read whose address byte reaches the node three ``ring_clk`` cycles or more after a core event returns the new value of these bits.
+The events are the layer's last output beat (``busy`` and ``done``), the layer start and a core reset (the error bits clear), and for an error the cause: a wrong weight packet's last beat taken into its bank, a malformed tile's site beat taken into a tile buffer, or a pass that begins to wait behind a held beat.
+So a tile error shows by the time ``done`` is set for its layer.
+A start write sets ``busy`` and clears ``done`` at once, so a read right behind the start frame returns the new ``busy`` and ``done`` with the old error bits.
 Bits 8 to 11 are cleared when a layer starts and by a core reset, and writes do not change bits 0 to 11.
 So the host reads ``load_order_error`` before it resets the core to end the waiting layer.
 Bits 16 and 17 are kept in the ring node and cleared by writing 1.
+``core_reset_seen`` is set within seven ``ring_clk`` cycles after a core reset ends, and a write that clears it before the reset-seen handshake is over may leave it set.
 After power-up both resets leave ``core_reset_seen`` set.
 
 Start
@@ -387,6 +397,11 @@ The core takes the request when it is idle, copies ``N``, ``G`` and the ReLU ena
 ``STATUS.busy`` stays set from the write until the layer is done, and ``STATUS.done`` is then set.
 Before it writes start, the host has every feature, hash and clear packet of the chunk accepted (see "Load stream").
 
+The request passes a two-stage synchronizer, and the layer starts at most four ``core_clk`` cycles after the later of the write taking effect (see "Control ring") and the end of any hash clear accepted before it.
+A feature, hash or clear beat transferred from the layer start on is held, ``load_tready`` falls one cycle later unless a weight beat is next, and ``site_tready`` rises two cycles later, so within six ``core_clk`` cycles of the write when no clear is in the way.
+The host cannot see the layer start, so it offers a later chunk's feature, hash or clear packet only once the start has surely passed.
+A safe point is the ``ring_clk`` cycle after the start frame's last byte has come back to the ring master, but no sooner than 300 ``core_clk`` cycles after a clear accepted before the start, or else any time after ``STATUS.done`` has been read as 1.
+
 A start is refused in three cases: while ``STATUS.busy`` is set (a start is pending or a layer runs), while the ring node takes part in the reset-seen handshake that follows a core reset, and when ``N`` or ``G`` is out of range.
 A refused start sends no request to the core, sets ``start_refused`` and changes nothing else.
 The reset-seen handshake begins a few ``ring_clk`` cycles after a core reset ends, and it is over by the time a read of ``STATUS`` that shows ``core_reset_seen`` as 1 has passed the node.
@@ -396,7 +411,7 @@ Resets
 ------
 
 Both resets are synchronous and active low, and either can be asserted alone.
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset, and a beat transferred at the edge that first samples ``core_rst_n`` low is dropped with the reset.
 ``site_tready`` is low during a core reset and in the first cycle after it, and rises from the second cycle on when the engine can take a beat.
 Every core reset starts a hash clear of all 256 rows of every hash bank, so no entry of the old table survives the reset.
 ``load_tready`` stays low during the reset and for the 256 cycles of that clear, which begins in the second cycle after the reset because the core reset is registered once inside the block, so it rises in the 258th cycle after the reset (counting the first cycle with ``core_rst_n`` high as cycle 1) unless a layer has been started in the meantime.
@@ -409,7 +424,7 @@ A core reset invalidates the loaded chunk, so the host sends the hash table and 
    * - event
      - outcome
    * - core reset alone
-     - all core registers return to idle; the three streams stop; the running layer and any packet or tile in flight are dropped; both weight banks are empty and the bank pointer is 0; the hash table is cleared and the feature bank contents stay; the ring node sees the reset and sets ``core_reset_seen``
+     - all core registers return to idle; the three streams stop; the running layer and any packet or tile in flight are dropped; both weight banks are empty and the bank pointer is 0; the hash table is cleared and the feature bank contents stay; ``STATUS.done`` and the error bits clear; the ring node sees the reset and sets ``core_reset_seen``
    * - core reset during a hash clear
      - the clear that the reset starts covers every slot again, so no entry of the old table is left
    * - start taken before the clear that follows a core reset has ended
@@ -419,7 +434,7 @@ A core reset invalidates the loaded chunk, so the host sends the hash table and 
    * - start during a core reset, or a core reset with a start pending, or a start written after a core reset before the reset-seen handshake begins
      - the request is dropped once the core is out of reset, ``core_reset_seen`` is set and ``busy`` clears
    * - ring reset alone
-     - ring registers return to their reset values and ``ring_out_valid`` stays low; a running layer completes with the shape it copied at its start; the node then waits for an idle cycle; ``STATUS`` reads ``core_reset_seen`` as 0 afterwards, since the core was not reset
+     - ring registers return to their reset values and ``ring_out_valid`` stays low; a running layer completes with the shape it copied at its start, and so does a start whose write took effect before the reset, since the core takes it within four ``core_clk`` cycles when no hash clear holds it back (see "Start"), while a start frame cut by the reset has no effect; the node then waits for an idle cycle; ``STATUS`` reads ``core_reset_seen`` as 0 afterwards, since the core was not reset
    * - ring frames during a ring reset
      - not forwarded and not executed; a frame that is under way when the reset ends is ignored up to the next idle cycle
 
@@ -434,13 +449,15 @@ Requests that meet
    * - feature, hash or clear packet while a layer runs
      - held at the pin until the layer is done
    * - weight packet while its target bank is still in use or full
-     - held at the pin until the bank is empty; the bank in use is never written
+     - up to two beats are taken and the rest are held at the pin until the bank is empty; the bank in use is never written
    * - start while busy (a start pending or a layer running)
      - refused, ``start_refused`` set
    * - start while the reset-seen handshake is under way
      - refused, ``start_refused`` set, and no request reaches the core
    * - start while a feature, hash or clear packet of the chunk is still arriving
      - not allowed; the rest of the packet is held until the layer is done, so the layer reads a partly loaded chunk, and a pass that then waits for weights behind the held beats sets ``load_order_error`` and waits until a core reset
+   * - feature, hash or clear beat of a later chunk offered while a start is on its way to the core
+     - not allowed; a beat transferred before the layer starts is written, and the layer may read it
    * - packet of a later chunk ahead of a weight packet that the running layer still needs
      - not allowed; the packet is held, the pass that needs the weights sets ``load_order_error`` and waits until a core reset
    * - ``LAYER`` write while busy
