@@ -6,7 +6,8 @@ Each finding below has a failing case that shows it, and the plan was changed fo
 Findings R17 to R22 came from a second reading of the plan and from the RTL's own checks, after the RTL was written. R17 to R19 and R22 needed changes to the RTL and the interface or the specification, and R20 and R21 were already handled by the RTL and only needed a directed test and a rule in the interface.
 Findings R23 to R27 came from a review of the weight fetch and control changes (R17 to R19 and R22), made the same way by working cases through the changed design, some of them in simulation. R23, R24 and R27 were fixed, R25 stands as a stated trade-off, and R26 is partly open.
 Findings R28 to R35 came from a reading of run F8's records, constraints, flow scripts and layout picture, and R36 to R38 from a review of the change to three array columns, made by working cases through the three-column RTL, the interface and the model, some of them in simulation. R39 came from F11's first sign-off run, and R40 from a breakdown of F11's idle power by group of cells.
-Twelve findings are serious (R1, R3, R4, R6, R7, R8, R18, R20, R22, R23, R28 and R29).
+R41 to R43 came from inputs that the interface allows, run against release 1.0.1's RTL, each of which gave wrong results or a hang; they were mended in the RTL (commit 8904514), which was laid out again (run F14).
+Fifteen findings are serious (R1, R3, R4, R6, R7, R8, R18, R20, R22, R23, R28, R29, R41, R42 and R43).
 
 The covering runs named here are runs of the top-level testbench and of the flow.
 The status column gives the last result, from the bench through ``signoff run --only bench`` on commit 96971c3 and from runs P2 and P3 of the flow (``runs/``), for R17 to R21 from the bench on the commit that added their directed tests, and for R1, R4, R5 and R22 from the bench on the commit that released an empty table ahead of a tile end, which followed the weight fetch change.
@@ -261,3 +262,21 @@ The status column gives the last result, from the bench through ``signoff run --
      - The clock-tree stage makes every delay or balance buffer that drives only up to three inputs of tree buffers or clock gates within 15 um a BUFx2 (``flow/cts.tcl``, "Delay lines"), before the delay chains are trimmed and in each balance round, so that the balance measures the delays that these cells give; the last buffer of a register group's own chain stays BUFx12. RTL and clock gating are unchanged. Swapping the masters in F11's final netlist, with its activity, gave 13.7% (2.242 against 16.361 mW) before any layout was built.
      - The idle-ratio target on the next final database, the clock report's skew and slew, and sign-off.
      - F12: 14.6% on the final netlist (2.419 against 16.571 mW), the delay lines at 0.334 mW at idle; sign-off passes with setup +9.9 ps and hold +5.1 ps, and the spread at the registers falls from 70.6 to 45.4 ps at SS (``runs/f12_delay_lines.rst``); closed
+   * - R41
+     - serious
+     - A core reset of one cycle, with an output beat waiting behind ``out_tready`` low and a site offered from the cycle after the reset. ``site_tready``, ``load_tready``, ``out_tvalid`` and the RAM enables took the pin reset alone, while the units take the registered copy one cycle later, so in the cycle after the pulse those registers loaded their next state from the units' state before the reset. The site was taken in the second cycle and came out as the first result of the next layer, every later beat one site late; a beat of the dropped layer (0x00000000) was offered; a hash beat waiting at the load pin was taken in the second cycle instead of the 258th and survived the clear.
+     - The stream ready and valid registers and the RAM enable and write registers take ``port_reset_n``, low while the pin or the registered reset is low, so they stop at the pin's first low edge and leave reset with the units.
+     - ``core_reset``: a one-cycle reset with no layer running and a hash beat offered through it, and one in mid-layer with an output beat waiting and sites and a chunk offered through it; ``site_tready`` and ``out_tvalid`` stay low until the next start, the first load beat is taken in cycle 258, and the next layer is bit-exact.
+     - fails on release 1.0.1's RTL (first load beat in cycle 2, ``site_tready`` and ``out_tvalid`` high in cycle 2, output beat 20 of ``core_a`` wrong), passes on commit 8904514
+   * - R42
+     - serious
+     - A hash clear accepted 3 to 40 core cycles before the start write takes effect. The core took the start while the clear ran or its beat still waited in the load unit, and the clear then stopped for the layer: with ``G`` = 1 the layer read the old table (0x00150ee0 where the empty table gives 0), and with ``G`` = 2 and group 1 sent after the clear, the stopped clear held group 1 back and the layer waited for ever with ``load_order_error`` set (``STATUS`` 0x00000801). A start written during the clear that follows a core reset hung the same way.
+     - The load unit reports ``clear_pending`` from the cycle after a clear beat is accepted until the clear has written its last row, and the core takes no start meanwhile. No clear can then run in a layer, so the clear no longer waits for ``layer_busy``, the load order check no longer counts a stopped clear, and an assertion checks that a clear never meets a layer. The interface states that a start waits for an accepted clear.
+     - ``loads_in_layer``: a clear 3, 20 and 40 core cycles before the start takes effect, with ``G`` = 1 and with ``G`` = 2 and group 1 sent after the clear, each checked bit-exact against the model's results for an empty table (cases ``clear_start_one`` and ``clear_start_two``).
+     - fails on release 1.0.1's RTL (96 wrong beats, and 16 of 32 beats with ``STATUS`` 0x00000801 at each distance), passes on commit 8904514; with an empty table every result is zero, so the case does not show which bank group 1 went to
+   * - R43
+     - serious
+     - Eight sites, none a neighbour of another, ``N`` = 8 and ``G`` = 11, the weights sent after the start and ``out_tready`` low for 600 cycles after pass 1's last beat. A bank counted as ready for a pass while it was full, and it stays full until the last tile of its pass has taken its scales, which waits for the drain copy under back pressure. So the pass after next began on the bank that still held the group of two passes earlier, and its beats were computed with the wrong weights.
+     - A bank is ready for a pass (``bank_loaded``) from its good packet until a pass begins on it, and every user of the ready flag takes it: the probe's pass begin and fetch look-ahead, and the load order check. The full flag still decides when the load unit may write the bank.
+     - ``drain_backpressure``: the case ``stale_bank`` with the stall; the bench fails any pass whose first beat leaves before its own weight packet has been taken, and compares every beat with the model.
+     - fails on release 1.0.1's RTL (pass 5's first beat 0x0013144c with 5 of 11 packets taken, 48 wrong beats), passes on commit 8904514

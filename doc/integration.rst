@@ -432,11 +432,11 @@ Resets
 
 Both resets are synchronous and active low: ``core_rst_n`` on ``core_clk`` and ``ring_rst_n`` on ``ring_clk``.
 Each must be driven from a reset synchronizer on its own clock, with that clock running, and is timed with the budgets above.
-``core_rst_n`` is registered once inside the block, so the core leaves reset one cycle after the pin.
+``core_rst_n`` is registered once inside the block, so the core leaves reset one cycle after the pin, and a reset of one cycle is enough.
 After every core reset the block clears its hash table, and ``load_tready`` rises in the 258th cycle after the reset ends.
 After power-up both resets leave ``core_reset_seen`` set in ``STATUS``, and the host clears it before the first start.
-The testbench applies core resets of three cycles and longer and ring resets of one to four ring cycles.
-Shorter core resets were not simulated.
+The testbench applies core resets of one cycle, of three cycles and longer, and ring resets of one to four ring cycles.
+Core resets of two cycles were not simulated.
 
 Either reset may be asserted alone, with the outcomes of the interface document, section "Resets", and the specification, section "Resets".
 A ring reset of one engine stops every frame that reaches it until the reset has ended, because a node in reset neither forwards nor executes.

@@ -191,7 +191,7 @@ A core reset starts the same clear of its own (see "Resets").
 
 Features, hash entries and the hash clear are held at the pin (``load_tready`` low) from the start of a layer until it is done, because the running layer reads those banks.
 A packet of these types that is still arriving when a layer starts is held in the middle, and the part already written stays written.
-A clear that is under way when a layer starts stops at its current row until the layer is done.
+The core takes no start while an accepted clear beat waits or its clear runs, so a layer never reads a partly cleared table, and a start written then is taken once the clear has written its last row.
 Weight packets are accepted while a layer runs.
 Up to two beats of a weight packet are taken before its bank, the one not in use, is empty, and the rest are held until it is.
 From then on a cycle without a beat never lowers ``load_tready`` before the packet's last beat, so a pause of the source costs no cycle.
@@ -207,7 +207,7 @@ The host must therefore follow three rules:
 Take a host that queues the features, the hash entries and group 0, and writes start before the last feature beat has been accepted.
 The remaining feature beats are held until the layer is done, group 0 waits behind them, and pass 0 waits for its bank for ever.
 The engine flags such a deadlock.
-It sets ``load_order_error`` whenever a pass cannot begin because the other bank is not full while a feature, hash or clear beat is held at the load pin, or while a clear has stopped.
+It sets ``load_order_error`` whenever a pass cannot begin because the other bank is not ready while a feature, hash or clear beat is held at the load pin.
 Because the stream is ordered, such a beat can never let the weights through, so the flag has no false alarms.
 The layer stays waiting, and only a core reset ends it.
 
@@ -217,12 +217,13 @@ Weight banks
 The engine has two weight banks and a bank pointer that names the bank in use.
 A core reset empties both banks and sets the pointer to bank 0.
 A weight packet always goes to the other bank, the one that the pointer does not name, and only once that bank is empty.
-A bank becomes full when its packet has been accepted.
+A bank becomes full when its packet has been accepted, and it is ready for a pass from then until a pass begins on it.
 
 The pointer toggles at every pass change, and the start of a layer counts as one.
-A pass begins only once the other bank is full, and the pointer toggles in that cycle, so a packet that is still arriving keeps its bank.
+A pass begins only once the other bank is ready, and the pointer toggles in that cycle, so a packet that is still arriving keeps its bank.
 So pass 0 of a layer runs on the bank that was loaded last, and while pass ``p`` runs the host may load group ``p + 1`` into the other bank.
 The bank of a pass becomes empty again once the last tile of that pass has taken its scales, which is before that tile's results have left.
+Under output back pressure that can be after the next pass has ended, and the pass after it then waits until the bank has been emptied and loaded with its group.
 The pointer carries over from one layer to the next, so the group 0 weights of the next layer can be loaded during the last pass of a layer or after it.
 
 Example, G = 2, after a core reset: the host sends group 0 (to bank 1) and starts the layer; the pointer moves to bank 1 and pass 0 runs.
@@ -414,7 +415,8 @@ Both resets are synchronous and active low, and either can be asserted alone.
 No port accepts a transfer while the logic behind it is in reset, and a beat transferred at the edge that first samples ``core_rst_n`` low is dropped with the reset.
 ``site_tready`` is low during a core reset and in the first cycle after it, and rises from the second cycle on when the engine can take a beat.
 Every core reset starts a hash clear of all 256 rows of every hash bank, so no entry of the old table survives the reset.
-``load_tready`` stays low during the reset and for the 256 cycles of that clear, which begins in the second cycle after the reset because the core reset is registered once inside the block, so it rises in the 258th cycle after the reset (counting the first cycle with ``core_rst_n`` high as cycle 1) unless a layer has been started in the meantime.
+``load_tready`` stays low during the reset and for the 256 cycles of that clear, which begins in the second cycle after the reset because the core reset is registered once inside the block, so it rises in the 258th cycle after the reset (counting the first cycle with ``core_rst_n`` high as cycle 1).
+These figures hold for a reset of any length, one cycle included, because the stream ready and valid registers stay in reset until the core leaves it.
 An offered beat is simply held by the source until then.
 A core reset invalidates the loaded chunk, so the host sends the hash table and the features again before the next start.
 
@@ -427,8 +429,8 @@ A core reset invalidates the loaded chunk, so the host sends the hash table and 
      - all core registers return to idle; the three streams stop; the running layer and any packet or tile in flight are dropped; both weight banks are empty and the bank pointer is 0; the hash table is cleared and the feature bank contents stay; ``STATUS.done`` and the error bits clear; the ring node sees the reset and sets ``core_reset_seen``
    * - core reset during a hash clear
      - the clear that the reset starts covers every slot again, so no entry of the old table is left
-   * - start taken before the clear that follows a core reset has ended
-     - the clear stops until the layer is done, and both weight banks are empty, so pass 0 waits for weights that cannot pass the clear; ``load_order_error`` is set and the layer waits until a core reset
+   * - start written before the clear that follows a core reset has ended
+     - the core takes it once the clear has ended; both weight banks are empty, so pass 0 waits for the next weight packet
    * - packet cut by a core reset
      - the stream sources restart at a packet or tile boundary; the remaining beats of a cut packet, if the source sends them, are taken as a new packet, so a cut weight packet ends with the wrong length and sets the weight length error
    * - start during a core reset, or a core reset with a start pending, or a start written after a core reset before the reset-seen handshake begins

@@ -92,12 +92,12 @@ It takes the scales from its accumulator copy and never from the weight bank, wh
 Load order check
 ~~~~~~~~~~~~~~~~
 
-A pass begins only once its weights have arrived, and the load stream is taken in order.
+A pass begins only once its weights have arrived in the other bank since that bank last served a pass, and the load stream is taken in order.
 Feature, hash and clear beats are held while a layer runs, so one of them ahead of the weights that a pass needs stops the layer for good.
 We flag that case rather than let it hang silently.
 The sequencer marks a pass as due from the layer start, or from the end of the previous pass, until the pass begins.
-The load unit sets ``load_order_error`` when a pass is due, the other weight bank is not full, and the next beat of the stream is one that it must hold, or a stopped clear.
-A weight packet whose last beat was taken in the cycle before counts as arrived, because its bank shows full one cycle later.
+The load unit sets ``load_order_error`` when a pass is due, the other weight bank is not ready, and the next beat of the stream is one that it must hold.
+A weight packet whose last beat was taken in the cycle before counts as arrived, because its bank shows ready one cycle later.
 The due mark follows the registered pass end, so it rises one cycle after the probe's own pass request and never before it.
 The check ends in one register, fed from registers and the load pins through a few gates, and the flag reaches ``STATUS`` like the other error flags.
 
@@ -508,7 +508,7 @@ A hit found in its first reads reaches stage 4 in exactly the cycle the fetch re
 The probe unit decides which offset the fetch serves.
 
 * Whenever nothing holds the shadow registers, the fetch starts for the offset that the probe will load next, even before its tile has arrived, and passes to that offset's table when it loads.
-  It needs the layer running and, between passes, the next group's bank to be full.
+  It needs the layer running and, between passes, the next group's bank to be ready.
 * A table keeps the fetch for the three cycles its first reads take, and for good once it has a hit.
   If its first results (stage 4) show no hit, the fetch moves to the next offset in that same cycle.
 * The oldest table with a hit and no weights takes the fetch from any other table, starting again at row 0.
@@ -831,9 +831,10 @@ Resets
 
 Both resets are synchronous and active low: ``core_rst_n`` on ``core_clk`` and ``ring_rst_n`` on ``ring_clk``.
 The core reset is registered once at the top before it fans out to the units, because the pin's input delay leaves too little of the cycle to reach every register, so the core leaves reset one cycle after the pin does.
+The stream ready and valid registers and the RAM enables take the pin and the registered copy together, so they stop at the pin's first low edge and leave reset with the units, even after a pulse of one cycle.
 What each reset does alone, to the ports, the banks, the bank pointer and the ring, is specified in the interface document, section "Resets".
 The feature bank contents are kept through a core reset, and both weight banks are marked empty.
-The hash table is not kept: every core reset starts a clear of all 256 rows of every hash bank, and the load stream stays stopped until it has ended.
+The hash table is not kept: every core reset starts a clear of all 256 rows of every hash bank, and the load stream stays stopped and no layer starts until it has ended.
 A clear that was cut by the reset would otherwise leave old entries in its upper rows, and an old entry can match the neighbour of a site that is empty in the next chunk.
 
 Clock-domain crossings
