@@ -135,6 +135,35 @@ foreach name $ends {
     [get_property [get_pins $name] slack_min] $setup [get_property [get_pins $name] slack_max]]
 }
 utl::info FLW 73 "hold top-up: $topups delay buffers"
+
+# Scan inputs: a larger hold margin
+# In run F14 the path from scan_in[6] to its chain's first flop read -12.3 ps of hold at FF once routed, where this
+# stage had left every endpoint at 5.2 ps or more on its estimate, and the ECO's Vt swaps cannot slow the port's
+# buffer past RVT. So the first flop of each chain gets delay buffers at its scan input until the estimate holds
+# scan_hold_margin, 30 ps over the margin above, as RAM inputs do. The path keeps hundreds of picoseconds of setup
+# in function mode, and shift mode runs at 100 MHz.
+set scan_hold_margin 35
+set scan_topups 0
+foreach port [get_ports scan_in*] {
+  set path [find_timing_paths -from $port -path_delay min -corner fast]
+  if {[llength $path] != 1} { error "no hold path from [get_full_name $port]" }
+  set name [get_full_name [get_property $path endpoint]]
+  set before [get_property [get_pins $name] slack_min]
+  for {set added 0} {$added < 4} {incr added} {
+    set pin [get_pins $name]
+    if {[get_property $pin slack_min] >= $scan_hold_margin} break
+    if {[get_property $pin slack_max] < $setup_room} {
+      utl::warn FLW 76 [format "scan top-up: %s left at %.1f ps, setup has no room" $name [get_property $pin slack_min]]
+      break
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    incr scan_topups
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name scan_topup$scan_topups -net_name scan_topup_net$scan_topups
+  }
+  utl::info FLW 75 [format "scan top-up: %s from %.1f to %.1f ps with %d delay buffers, setup %.1f ps" $name $before \
+    [get_property [get_pins $name] slack_min] $added [get_property [get_pins $name] slack_max]]
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_topped_up.rpt
