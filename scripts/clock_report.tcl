@@ -60,6 +60,23 @@ foreach net [$block getNets] {
 # extract_parasitics alone leaves the timer without them, so every arrival would come from the cells alone
 # (run F8's final database read 249 to 359 ps that way, against 389 to 499 ps extracted). The extraction is
 # written out and read back, and a clock net that the timer still sees without parasitics stops the report.
+# Repair can clone a cell of a submodule to the top under a name that keeps the slash (F15's
+# clone_1_u_gather_root_gate/u_icg), which the timer then reads as a path through a module that has no such
+# cell, so the SPEF read back misses its pins. Such cells are renamed in this session alone.
+set top [$block getTopModule]
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string first / $name] < 0 || [$inst getModule] ne $top} continue
+  set flat [string map {/ _} $name]
+  if {[$block findInst $flat] ne "NULL" || ![$inst rename $flat]} {
+    fail "cannot rename the top-level cell $name"
+  }
+  incr renamed
+}
+if {$renamed} {
+  puts "clock_report: $renamed top-level cells with a slash in their names renamed for the SPEF read back"
+}
 if {$routed} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(FLOW_BUILD)/reports/${stage}_clock_$corner.spef
