@@ -6,7 +6,7 @@ Each finding below has a failing case that shows it, and the plan was changed fo
 Findings R17 to R22 came from a second reading of the plan and from the RTL's own checks, after the RTL was written. R17 to R19 and R22 needed changes to the RTL and the interface or the specification, and R20 and R21 were already handled by the RTL and only needed a directed test and a rule in the interface.
 Findings R23 to R27 came from a review of the weight fetch and control changes (R17 to R19 and R22), made the same way by working cases through the changed design, some of them in simulation. R23, R24 and R27 were fixed, R25 stands as a stated trade-off, and R26 is partly open.
 Findings R28 to R35 came from a reading of run F8's records, constraints, flow scripts and layout picture, and R36 to R38 from a review of the change to three array columns, made by working cases through the three-column RTL, the interface and the model, some of them in simulation. R39 came from F11's first sign-off run, and R40 from a breakdown of F11's idle power by group of cells.
-R41 to R43 came from inputs that the interface allows, run against release 1.0.1's RTL, each of which gave wrong results or a hang; they were mended in the RTL (commit 8904514), which was laid out again (run F14).
+R41 to R43 came from inputs that the interface allows, run against release 1.0.1's RTL, each of which gave wrong results or a hang; they were mended in the RTL (commit 8904514), which was laid out again (runs F14 and F15).
 Fifteen findings are serious (R1, R3, R4, R6, R7, R8, R18, R20, R22, R23, R28, R29, R41, R42 and R43).
 
 The covering runs named here are runs of the top-level testbench and of the flow.

@@ -18,7 +18,7 @@ The ``ring_clk`` register of ``shift`` is F12's.
 The two Liberty views keep F12's pins, arcs and area, and their delays, leakage and mean clock arrivals are new (see "Clocks").
 In F15's sign-off run the sign-off command ends in **SIGNOFF PASS** (29 checks passed, and ``frozen``, ``antenna``, ``levels``, ``faults`` and ``record`` not applicable), with setup +10.0 ps at SS and hold +5.0 ps at FF.
 In the same run the scan shift simulation, the floorplan check, the views check and all ten own targets pass, the idle ratio among them at 14.6% against the specification's 15% (see "Power").
-The clock report fails, because its session finds no parasitics on four clock nets at a copy of the gather root gate (see "Clocks"), so ``make signoff`` fails and **F15 is not signed off in full**.
+The first ``make signoff`` (commit af551e0) stopped in the clock report, whose session did not match the name of a copy of the gather root gate (see "Clocks"). With the report mended (commit 130cd46), ``make signoff`` at commit bb09f25 passes every own script as well, so **F15 is signed off in full**.
 
 Releases 1.0 and 1.0.1 were run F12's design, on the RTL before those mends, which was signed off in full with the figures that the text gives for F12.
 F11 also ended in SIGNOFF PASS, but its idle ratio read 15.7% against the specification's 15%, so it was not signed off in full.
@@ -26,8 +26,8 @@ Before F12, the last signed-off design was the four-column one, run F8: ``make s
 Its outline, pins and interface differ from F15's, so F8's figures below describe that build and not the committed views.
 
 Every figure names the run it comes from, so that a later run can replace it row by row.
-"F15 sign-off" means the figures of F15's sign-off run (``make signoff SIGNOFF_CORES=12`` at commit af551e0, recorded in ``runs/signoff.csv``), "F15 LEF", "F15 Liberty", "F15 SDC" and "F15 scan table" the committed views.
-"F12 clock report" means ``make clock-report CLOCK_STAGE=final`` on F12's final database, since F15's stopped before it gave figures (see "Clocks").
+"F15 sign-off" means the figures of F15's sign-off run (``make signoff SIGNOFF_CORES=12`` at commit bb09f25, recorded in ``runs/signoff.csv``), "F15 LEF", "F15 Liberty", "F15 SDC" and "F15 scan table" the committed views.
+"F15 clock report" means ``make clock-report CLOCK_STAGE=final`` on F15's final database, and "F12 clock report" the same on F12's.
 Where F15's outputs give no figure, the text gives an earlier run's and says which.
 F12's figures come from its sign-off run at commit 7896fb8 and the scripts run on its final database, and F8's from its sign-off report and timing reports at four columns.
 
@@ -342,12 +342,12 @@ To use the budgets as written, the chip's tree treats the block's clock pin as a
      - 5.2
 
 Each register's delay is the midpoint of its early and late arrival, with extracted parasitics and the 5% derates, counted from the clock edge at the input of the driving cell that the SDC assumes at the pin (a ``BUFx2_ASAP7_75t_R``).
-Clock gates and the RAMs' clock pins are not counted among the registers. F15's outputs give no figure for the RAM clock pins, which lay at 434.7 to 462.6 ps at SS in the F12 clock report.
+Clock gates and the RAMs' clock pins are not counted among the registers. The RAM clock pins lie at 449.5 to 475.7 ps at SS (F15 clock report; F12: 434.7 to 462.6 ps).
 The ``core_clk`` port registers (225 in ``func``, 232 in ``shift``) lie within 16.3 ps of the mean at SS, where sign-off's limit is 44.4 ps, and sign-off's ``clocks`` check passes all 16 items (F15 sign-off).
 At TT the means are 340.2 ps for ``core_clk`` and 132.0 ps for ``ring_clk`` (F15 sign-off).
 
-The figures above are sign-off's, because F15's clock report stopped before it gave any.
-After extraction its session finds four clock nets without parasitics, ``clonenet_1_gather_clk`` among them, at the pins of ``clone_1_u_gather_root_gate/u_icg``, a copy of the gather root gate made before the clock tree, whose name OpenSTA does not match when it reads the SPEF back.
+The figures above are sign-off's, and the F15 clock report reads 446.2 to 495.0 ps at SS (48.8 ps) and 253.2 to 286.3 ps at FF (33.1 ps) over the same 10,890 registers.
+Its session renames ``clone_1_u_gather_root_gate/u_icg``, a copy of the gather root gate made before the clock tree, whose name OpenSTA does not match when it reads the SPEF back.
 The report and sign-off count alike, and on F8's final database the report read 389.3 to 498.8 ps at SS (a spread of 109.5 ps), the figures of F8's sign-off.
 Since F9 the tree is balanced after it is built, which took the routed spread at SS from F8's 109.5 ps to 68.5 ps in F9, 70.6 ps in F11 and 45.4 ps in F12 (mean 437.2 ps, F12 clock report).
 In F15 the spread at SS is 48.8 ps, and the mean lies 31.0 ps after F12's.
@@ -599,7 +599,7 @@ Known weaknesses
 
 These points come from the project overview ("Cutter-SCE", section "Known weaknesses") and from the figures above, where they concern the chip.
 
-- F15's clock report fails, so ``make signoff`` fails and F15 is not signed off in full. OpenSTA does not match the name of the cloned gather root gate, ``clone_1_u_gather_root_gate/u_icg``, when it reads the SPEF, so that gate's pins get no parasitics (warnings STA-1648 and STA-1650) in the clock report, the ECO, the final stage and the sessions that write the Liberty views. Sign-off's timing finds every one of its 62,460 routed nets annotated, so its figures are not affected.
+- OpenSTA does not match the name of the cloned gather root gate, ``clone_1_u_gather_root_gate/u_icg``, when it reads the SPEF back in the hierarchical database, so that gate's four clock nets get no parasitics (warnings STA-1648 and STA-1650) in the ECO, the final stage and the sessions that write the Liberty views. Sign-off's timing annotates every one of its 62,460 routed nets, the clock report renames the clone in its own session, and the views check, which reads the flat netlist, finds the Liberty arcs within 0.655 ps of it, so those figures are not affected.
 - F15's hold at FF is +5.0 ps at sign-off, on a register path (``u_site.g_fill[12].entry[5]`` to ``u_site.tile_coords[293]``), just over the flow's 5 ps margin. F15 sign-off's hold slacks at the 1,004 RAM inputs are at least 26.2 ps at FF (``addr_in[7]`` of weight bank 1), at most 16.7 ps below the global route's estimate, against the 30 ps margin that the global route gave them (F12: 18.6 ps after a drop of up to 26.7 ps, by ``make ram-hold``, which was not run on F15). A chip check with a larger derate or other parasitics will show these paths as misses first.
 - The ECO stage's buffer repair stays off (``ECO_BUFFERS`` = 0), because its router left violations on its own nets in F9. F15's ECO, like F11's and F12's, mended what routing left with Vt swaps only, so a later change that needs hold or slew buffers after routing has no routed fix yet.
 - Paths at the RAMs are timed with typical views at every corner, with twice the cells' derate (10%). Since F11 the global route repairs the RAM inputs for hold to 35 ps on the estimate, which rests on an estimate of the RAM's hold time at FF, and the hand-off Liberty models carry the same estimate.

@@ -238,6 +238,8 @@ From run F5 on, the stitch stage puts an AND gate with the scan enable in front 
 
 ``clock_report.tcl`` extracted the routed wires but never handed the result to the timer, so every routed figure it gave (runs F4 to F8) came from the cells alone: F8's final database read 249.3 to 359.3 ps and port registers within 52.4 ps of the mean that way, against 389.3 to 498.8 ps and 37.3 ps (sign-off's port skew to the tenth of a picosecond) once the extraction is written and read back.
 It now does that, and fails when any clock net is left without parasitics.
+On run F15's final database that rule stopped it (``4 clock nets without parasitics in final, such as clonenet_1_gather_clk``), because repair had cloned a submodule's clock gate to the top of the hierarchical database as ``clone_1_u_gather_root_gate/u_icg``, a name that the timer reads as a path through a module.
+The report now renames every top-level cell with a slash in its name in its own session, and fails if the new name is taken; on the same database it then passes at both corners. The rule on bare clock nets stands, and it is what caught the clone. The rename itself was not tried on a database whose renamed name is taken.
 
 ``check_floorplan.tcl`` had only ever run before the stitch stage, so its chain trace had not met the AND gate in front of each ``scan_out``, nor its layer walk a routed wire, nor its enable trace the scan-enable tree of about thirty buffers that the stitch stage's repair builds. On F8's final database the first two broke every chain and stopped the script. The trace now passes an AND gate whose other input hangs on the ``scan_en`` tree, the layer walk reads each wire with odb's wire decoder, and the enable trace follows up to a hundred buffers.
 

@@ -929,6 +929,7 @@ The frozen core stands in ``flow/config.mk`` (``FROZEN_CORE_WIDTH`` and ``FROZEN
 The floorplan check still holds that utilization and the aspect ratio to the targets above, and the outline to the frozen figures.
 Sign-off holds the outline to the freeze as well, with a die of 39,480 to 39,490 um2, a core of 37,760 to 37,767 um2 and 1.400 to 1.403 wide over high.
 A later RTL change needs a reason from a report, a review finding or a failing test, written in its commit message.
+The one change since is commit 8904514, which mends three faults that failing tests showed (design review R41 to R43) and keeps the outline; its synthesis gives 53,406 standard cells, 46.0% utilization in the frozen core at the floorplan.
 
 The four-column RTL was frozen before at commit 48630dc (core 237.978 x 169.830 um, die 242.298 x 174.150 um) and signed off in run F8, and it stays buildable from that commit.
 

@@ -218,6 +218,26 @@ The table gives each run's last stage and its figures at that stage, setup at SS
      - 0
      - 9,367
      - :doc:`f13_views_rebuilt`
+   * - F14
+     - 8904514 (three mends)
+     - ``slack`` of sign-off alone on the final database: FAIL on one hold endpoint (``scan_in[6]``), ``electrical`` passes
+     - 9.7
+     - 0
+     - -10.2
+     - 0
+     - 0
+     - not read
+     - :doc:`f14_f15_rtl_mends`
+   * - F15
+     - 8904514 (three mends)
+     - sign-off (SIGNOFF PASS), F14 through the tree, global route with scan inputs topped up (51cfaab)
+     - 10.0
+     - 0
+     - 5.0
+     - 0
+     - 0
+     - 9,331
+     - :doc:`f14_f15_rtl_mends`
    * - T1
      - 48630dc (frozen)
      - repair after the clock tree, from F8's detailed placement database (tree balance)
@@ -250,7 +270,7 @@ The table gives each run's last stage and its figures at that stage, setup at SS
      - :doc:`f8_eco_buffers`
 
 Up to P4, hold is read with ideal clocks before the clock tree, so it says little.
-F1 to F13 give their figures at the last stage reached (F4, F5, F7, F8, F9, F11, F12 and F13 from their sign-off runs, F6 from its ECO stage), with the global route's parasitics at global route and extracted ones after detailed routing.
+F1 to F15 give their figures at the last stage reached (F4, F5, F7, F8, F9, F11, F12, F13 and F15 from their sign-off runs, F14 from sign-off's ``slack`` check alone, F6 from its ECO stage), with the global route's parasitics at global route and extracted ones after detailed routing.
 P4 is the four-column frozen RTL's placement, taken from the flow that CI runs, read with ``make flow-report``.
 P5 to P7 are the size candidates, each from its own build folder with ``make flow-report`` (P5 and P7 on 4 threads, P6 on 3).
 The T runs are trials of single flow changes from one of F8's databases on 3 threads, each beside a rerun of the same stages with the scripts before the change, read on placement parasitics.
