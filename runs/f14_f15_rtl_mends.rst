@@ -34,7 +34,7 @@ F14 ran ``make gds NUM_CORES=12`` at commit 8904514 from an empty build folder (
 
    * - stage
      - F14
-     - F12 (frozen RTL)
+     - F12 (frozen RTL, placement as F9)
    * - detailed placement
      - 53,587 cells, 48.3% utilization; setup -12.3 ps at SS on one endpoint (``core_rst_n`` to ``u_site.site_tready``), hold -14.8 ps at FF before repair
      - 53,543 cells, 48.3%; setup +5.2 ps, hold -14.8 ps
