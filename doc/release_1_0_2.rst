@@ -2,7 +2,7 @@ Cutter-SCE release 1.0.2
 ========================
 
 Release 1.0.2 is run F15's block: the three-column RTL with three mends (commit 8904514), laid out again on the frozen outline.
-Its commit is the one that adds this note, whose build inputs equal those of commit bb09f25, where ``make signoff`` ran (see below).
+Its commit is 83e2e7a, which adds this note, and its build inputs equal those of commit bb09f25, where ``make signoff`` ran (see below).
 
 What changed against 1.0.1
 --------------------------
