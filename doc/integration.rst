@@ -459,7 +459,7 @@ The rules that a chip's host must keep are these:
 
 - The load stream is taken strictly in order, so a held beat holds everything behind it.
 - Features, hash entries and hash clears are held at the pin from the start of a layer until it is done. Start is written only after every such packet of the chunk has been accepted.
-- A layer starts at most four ``core_clk`` cycles after the later of its start write taking effect (the end of the idle cycle after the frame's sixth byte) and the end of any hash clear accepted before it. A later chunk's feature, hash or clear packet is offered only after that, for example from the ``ring_clk`` cycle after the start frame's last byte has come back to the ring master, and no sooner than 300 ``core_clk`` cycles after such a clear.
+- A layer starts at most four ``core_clk`` cycles after the later of its start write taking effect (the end of the idle cycle after the frame's sixth byte) and the end of any hash clear accepted before it. A later chunk's feature, hash or clear packet is offered only after that, for example from one ``ring_clk`` cycle after the ring master has taken back the start frame's last byte, and no sooner than 300 ``core_clk`` cycles after such a clear.
 - While a layer runs, no packet of a later chunk may stand ahead of a weight packet that the running layer still needs.
 - A weight packet is exactly 163 beats and goes to the bank that is not in use, once that bank is empty.
 - The chunk's ``N`` sites are sent once for each of the ``G`` passes (up to 11), in the same order, in tiles of 1 to 16 sites, and the output stream returns ``G`` x ``N`` beats in that order, three channels to a beat.

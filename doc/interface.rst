@@ -401,7 +401,9 @@ Before it writes start, the host has every feature, hash and clear packet of the
 The request passes a two-stage synchronizer, and the layer starts at most four ``core_clk`` cycles after the later of the write taking effect (see "Control ring") and the end of any hash clear accepted before it.
 A feature, hash or clear beat transferred from the layer start on is held, ``load_tready`` falls one cycle later unless a weight beat is next, and ``site_tready`` rises two cycles later, so within six ``core_clk`` cycles of the write when no clear is in the way.
 The host cannot see the layer start, so it offers a later chunk's feature, hash or clear packet only once the start has surely passed.
-A safe point is the ``ring_clk`` cycle after the start frame's last byte has come back to the ring master, but no sooner than 300 ``core_clk`` cycles after a clear accepted before the start, or else any time after ``STATUS.done`` has been read as 1.
+A safe point is one ``ring_clk`` cycle after the ring master has taken back the start frame's last byte, but no sooner than 300 ``core_clk`` cycles after a clear accepted before the start, or else any time after ``STATUS.done`` has been read as 1.
+The last engine on the ring forwards the sixth byte during the idle cycle that follows it, so the master takes that byte back at the same ``ring_clk`` edge at which the write takes effect.
+The further ``ring_clk`` cycle (10 ns) covers the four ``core_clk`` cycles (3.6 ns) in which the layer starts.
 
 A start is refused in three cases: while ``STATUS.busy`` is set (a start is pending or a layer runs), while the ring node takes part in the reset-seen handshake that follows a core reset, and when ``N`` or ``G`` is out of range.
 A refused start sends no request to the core, sets ``start_refused`` and changes nothing else.
